@@ -114,3 +114,8 @@ max = 2.0
 [[goal]]
 figure = "bench_first_write_latency_cycles"
 max = 14
+
+# Outline at RTL freeze: 48% starting utilization of cells and macros on a 5:2 core
+[[goal]]
+figure = "die_area_um2"
+max = 63251
