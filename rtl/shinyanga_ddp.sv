@@ -489,18 +489,18 @@ module shinyanga_ddp #(
   );
 
   // transmit feedthrough
-  logic [543:0] ft_middle;
+  logic [543:0] ft_middle_n;
 
   ddp_tx_station u_tx_station_west (
     .clk (clk),
     .d   (ft_in),
-    .q   (ft_middle)
+    .q_n (ft_middle_n)
   );
 
   ddp_tx_station u_tx_station_east (
     .clk (clk),
-    .d   (ft_middle),
-    .q   (ft_out)
+    .d   (ft_middle_n),
+    .q_n (ft_out)
   );
 
 endmodule
