@@ -35,7 +35,7 @@ $(CASES_DIR)/verilator/cases: $(CASES_SOURCES)
 	  -o cases -j $(CASES_JOBS) $(CASES_SOURCES) > $(CASES_DIR)/verilator/build.log 2>&1 \
 	  || { tail -n 20 $(CASES_DIR)/verilator/build.log; exit 1; }
 
-.PHONY: bench-cases bench-cases-poppy
+.PHONY: bench-cases bench-cases-four-state
 
 bench-cases: $(CASES_DIR)/verilator/cases
 	@passed=0; failed=0; \
@@ -52,7 +52,7 @@ $(CASES_DIR)/poppy/files.f: $(CASES_DESIGN)
 	@mkdir -p $(CASES_DIR)/poppy
 	@printf '%s\n' --timescale 1ns/1ps -Itb $(CASES_SOURCES) > $@
 
-bench-cases-poppy: $(CASES_DIR)/poppy/files.f
+bench-cases-four-state: $(CASES_DIR)/poppy/files.f
 	@passed=0; failed=0; \
 	for group in $(CASES_GROUPS); do \
 	  log=$(CASES_DIR)/poppy/run.$$group.log; \

@@ -55,7 +55,7 @@ define no_unmatched
 	@if grep -E '$(UNMATCHED)' $1; then echo "FAIL: a constraint matches nothing ($1)"; exit 1; fi
 endef
 
-.PHONY: synth floorplan global-place place scan cts route eco final routability image image-final ci-flow eqcheck early check-floorplan check-chains FORCE
+.PHONY: synth floorplan global-place place scan cts route eco final routability image image-final ci-flow equivalence early check-floorplan check-chains FORCE
 
 synth: $(FLOW)/synth.done
 floorplan: $(FLOW)/floorplan.done
@@ -201,7 +201,7 @@ CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.l
 MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(macro).lib) \
               views/thermal_monitor_ss.lib
 
-eqcheck: $(FLOW)/global_place.done
+equivalence: $(FLOW)/global_place.done
 	rm -rf $(EQ) && mkdir -p $(EQ)/in
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) -o $(EQ)/in/ref.v \
 	  --findings $(EQ)/in/findings.txt $(RTL_FILES) > $(EQ)/ref.log 2>&1 || { tail -20 $(EQ)/ref.log; exit 1; }

@@ -36,7 +36,7 @@ $(SIM_DIR)/verilator/bench: $(SIM_INPUTS)
 	  -o bench -j $(SIM_JOBS) $(SIM_SOURCES) > $(SIM_DIR)/verilator/build.log 2>&1 \
 	  || { tail -n 20 $(SIM_DIR)/verilator/build.log; exit 1; }
 
-.PHONY: bench bench-poppy
+.PHONY: bench bench-four-state
 
 bench: $(SIM_DIR)/verilator/bench
 	@passed=0; failed=0; \
@@ -52,7 +52,7 @@ $(SIM_DIR)/poppy/files.f: $(SIM_DESIGN)
 	@mkdir -p $(SIM_DIR)/poppy
 	@printf '%s\n' --timescale 1ns/1ps -Itb $(SIM_SOURCES) > $@
 
-bench-poppy: $(SIM_DIR)/poppy/files.f
+bench-four-state: $(SIM_DIR)/poppy/files.f
 	@passed=0; failed=0; \
 	for test in $(SIM_TESTS); do \
 	  log=$(SIM_DIR)/poppy/run.$$test.log; \
