@@ -26,7 +26,7 @@ model-test:
 	python3 -m unittest discover -s model -p 'test_*.py' -v
 
 # Every CI check, each counted once
-CI_STEPS := signoff-function ci-flow eqcheck early model-test check-selftest
+CI_STEPS := signoff-function ci-flow equivalence early model-test check-selftest
 
 ci:
 	@passed=0; failed=0; \
