@@ -62,6 +62,37 @@ proc y_span {cells} {
     expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
 }
 
+# Put a stretch of flops into a chain where it adds the least wire
+proc insert_stretch {order stretch} {
+    set best_cost 1e30
+    for {set index 1} {$index < [llength $order] - 2} {incr index} {
+        set cost [expr {[distance [lindex $order $index] [lindex $stretch 0]] + [distance [lindex $stretch end] [lindex $order $index+1]]}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set at $index
+        }
+    }
+    concat [lrange $order 0 $at] $stretch [lrange $order $at+1 end]
+}
+
+# Order a band's flops with the flops of each clock gate in one stretch. The gated
+# branches' arrivals differ by up to 30 ps, and links between them took 2,063 of the
+# 3,284 hold cells on scan inputs when the chains ran through the gates' flops in
+# order of place.
+proc band_order {cells} {
+    set groups [dict create]
+    foreach inst $cells {
+        dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set free [dict get $groups clk]
+    set order [serpentine $free [strip_count [y_span $free]]]
+    dict for {net members} $groups {
+        if {$net eq "clk"} continue
+        set order [insert_stretch $order [serpentine $members [strip_count [y_span $members]]]]
+    }
+    return $order
+}
+
 # Sort the scan flops by clock; macros and the monitor are registers too
 set scan_flops {}
 set clock_of [dict create]
@@ -122,7 +153,7 @@ for {set band 0} {$band < $other_chains} {incr band} {
     if {$band == $foreign_band} { set size [expr {$size - $foreign}] }
     set cells [lmap pair [lrange $core_sorted $first [expr {$first + $size - 1}]] { lindex $pair 0 }]
     incr first $size
-    dict set chains [expr {$band + 1}] [serpentine $cells [strip_count [y_span $cells]]]
+    dict set chains [expr {$band + 1}] [band_order $cells]
 }
 
 # Split the fabric flops around the sensor flops, so that every change of clock
@@ -130,19 +161,8 @@ for {set band 0} {$band < $other_chains} {incr band} {
 set fabric_order [serpentine $fabric_flops 2]
 set half [expr {[llength $fabric_order] / 2}]
 set stretch [list [lrange $fabric_order 0 $half-1] [serpentine $sensor_flops 2] [lrange $fabric_order $half end]]
-set stretch_first [lindex $stretch 0 0]
-set stretch_last [lindex $stretch end end]
 set host [expr {$foreign_band + 1}]
-set order [dict get $chains $host]
-set best_cost 1e30
-for {set index 1} {$index < [llength $order] - 2} {incr index} {
-    set cost [expr {[distance [lindex $order $index] $stretch_first] + [distance $stretch_last [lindex $order $index+1]]}]
-    if {$cost < $best_cost} {
-        set best_cost $cost
-        set at $index
-    }
-}
-dict set chains $host [concat [lrange $order 0 $at] {*}$stretch [lrange $order $at+1 end]]
+dict set chains $host [insert_stretch [dict get $chains $host] [concat {*}$stretch]]
 
 # Keep a synchronizer's first stage off the end of a chain, where the scan output
 # would sample it directly
