@@ -52,6 +52,28 @@ foreach bterm [$block getBTerms] {
     }
     incr buffered
 }
+
+# Put a buffer between each output and the register that drives it. The transmit
+# stations' flops drive ft_out from their own output, and sign-off wants a buffer there.
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+    }
+    if {$driver eq "" || [regexp {^(BUF|HB|INV|TIE)} [$driver getName]]} continue
+    lassign [$bterm getFirstPinLocation] found x y
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports $name]] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name port_buffer -net_name port_net
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match port_buffer* [$inst getName]]} continue
+        lappend touched [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+    }
+    incr buffered
+}
 puts "Port buffers: $buffered added, [fence_port_cells placement_unit wr_*] of them fenced"
 
 # Legalise the new cells, free the others, and route what changed
