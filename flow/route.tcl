@@ -44,6 +44,34 @@ set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $route_hold_margin
 puts "Hold buffers at global route: [expr {[llength [$block getInsts]] - $before}]"
 set_dont_use [get_lib_cells $hold_delay_cells]
+
+# Make buffers of the inverters that repair put on the transmit feedthrough. Repair
+# drives long nets through inverter pairs, and the stations may pass repeaters alone;
+# every path holds an even number of them, so the polarity stays.
+set pending {}
+foreach bterm [$block getBTerms] {
+    if {[string match ft_in* [$bterm getName]]} { lappend pending [$bterm getNet] }
+}
+foreach inst [$block getInsts] {
+    if {[string match u_tx_station_* [$inst getName]]} { lappend pending [[$inst findITerm QN] getNet] }
+}
+set inverters {}
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(INV|BUF|HB)} [[$inst getMaster] getName]]} continue
+        if {[string match INV* [[$inst getMaster] getName]]} { lappend inverters $inst }
+        lappend pending [[$inst findITerm Y] getNet]
+    }
+}
+foreach inst [lsort -unique $inverters] {
+    regexp {^INVx(\d+)_(.*)$} [[$inst getMaster] getName] -> strength library
+    set master [[ord::get_db] findMaster BUFx[expr {max(2, min($strength, 4))}]_$library]
+    $inst swapMaster $master
+}
+puts "Feedthrough inverters made buffers: [llength [lsort -unique $inverters]]"
 puts "Fenced buffers: [fence_buffers placement_unit]"
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/route_congestion.rpt
