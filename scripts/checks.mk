@@ -19,6 +19,10 @@ IR_DIR         ?= $(SIGNOFF_OUT)/ir
 CLOCK_DEF      ?= $(FINAL_DEF)
 CLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 CLOCK_TABLE    ?= $(CHECK_DIR)/clock_tree.tsv
+FEEDTHROUGH_NETLIST ?= $(FINAL_NETLIST)
+FEEDTHROUGH_WIDTH   ?= 544
+KEEPOUT_DEF         ?= $(FINAL_DEF)
+KEEPOUT_OPENING     ?= 0.1
 
 # Kit cell models under the names of every threshold, for gate-level runs
 KIT_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -30,7 +34,7 @@ $(CHECK_DIR)/cells/asap7_%.v: $(wildcard $(KIT_MODELS)/*.v)
 	@mkdir -p $(dir $@)
 	cat $(filter-out %/dff.v,$(wildcard $(KIT_MODELS)/*.v)) | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
-.PHONY: cell-models own-checks check-selftest check-layout check-clock-tree
+.PHONY: cell-models own-checks check-selftest check-layout check-clock-tree check-feedthrough check-keepout
 
 # Threshold mix, utilization, monitor distance and the monitor's supply drop
 LAYOUT_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_LEF) \
@@ -56,8 +60,17 @@ check-clock-tree:
 	  cat $(CHECK_DIR)/clock/func.tsv $(CHECK_DIR)/clock/shift.tsv; } > $(CLOCK_TABLE); \
 	echo "Clock tree table: $(CLOCK_TABLE)"
 
+# Transmit feedthrough: two station flops per bit on chain 0, buffers alone between them
+check-feedthrough:
+	python3 scripts/check_feedthrough.py $(FEEDTHROUGH_NETLIST) --width $(FEEDTHROUGH_WIDTH)
+
+# Nothing on M1 to M5 over the monitor but M4 stubs to its pins, and no cell in its halo
+check-keepout:
+	python3 scripts/check_keepout.py $(KEEPOUT_DEF) --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --lef-dir $(PLATFORM_LEF) \
+	  --lef views/thermal_monitor.lef --opening $(KEEPOUT_OPENING)
+
 # Every check once, each with one line
-OWN_CHECKS := check-scan check-reset-x check-layout check-clock-tree
+OWN_CHECKS := check-scan check-reset-x check-layout check-clock-tree check-feedthrough check-keepout
 
 own-checks:
 	@mkdir -p $(CHECK_DIR)
@@ -78,6 +91,7 @@ SELFTEST := $(CHECK_DIR)/selftest
 CASES    := tests/cases
 LAYOUT_SELFTEST := LAYOUT_DEF=$(CASES)/layout_small.def IR_DIR=$(CASES)/layout_voltage LAYOUT_FLOORPLAN_CHECK=
 SMALL_SCAN := SCAN_NETLIST=$(CASES)/scan_small.v SCAN_COUNT=2
+SMALL_FEEDTHROUGH := FEEDTHROUGH_WIDTH=4
 
 define expect
 if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $3 > $(SELFTEST)/$2.log 2>&1; then result=pass; else result=fail; fi; \
@@ -92,6 +106,13 @@ check-selftest: cell-models
 	@cp $(CASES)/layout_voltage/VSS.voltage.csv $(SELFTEST)/voltage_high/
 	@grep -v '^u_sensor,' $(CASES)/layout_voltage/VDD.voltage.csv > $(SELFTEST)/voltage_moved/VDD.voltage.csv
 	@grep -v '^u_sensor,' $(CASES)/layout_voltage/VSS.voltage.csv > $(SELFTEST)/voltage_moved/VSS.voltage.csv
+	@sed -e 's/^  BUFx2_ASAP7_75t_R middle_buffer_2 /  INVx1_ASAP7_75t_R middle_buffer_2 /' $(CASES)/feedthrough_small.v > $(SELFTEST)/feedthrough_inverter.v
+	@sed -e 's/\.SI(east_q_n_2)/.SI(core_q)/' -e 's/scan_out_buffer_0 (\.A(ft_out\[3\])/scan_out_buffer_0 (.A(east_q_n_2)/' \
+	  -e 's/assign scan_out\[1\] = core_q;/assign scan_out[1] = ft_out[3];/' $(CASES)/feedthrough_small.v > $(SELFTEST)/feedthrough_off_chain.v
+	@sed -e 's/M3 ( 12099 2727 ) ( \* 19000 )/M3 ( 25011 2727 ) ( * 19000 )/' $(CASES)/keepout_small.def > $(SELFTEST)/keepout_across.def
+	@sed -e 's/M4 ( 19899 7302 ) ( 20012 \* )/M4 ( 19899 7302 ) ( 20300 * )/' $(CASES)/keepout_small.def > $(SELFTEST)/keepout_deep.def
+	@sed -e 's/u_sensor_if._3_ BUFx2_ASAP7_75t_R + PLACED ( 12000 2700 )/u_sensor_if._3_ BUFx2_ASAP7_75t_R + PLACED ( 33000 2970 )/' \
+	  $(CASES)/keepout_small.def > $(SELFTEST)/keepout_halo.def
 	@passed=0; failed=0; \
 	$(call expect,pass,scan_small,check-scan SCAN_CHAINS=$(CASES)/scan_small.tsv $(SMALL_SCAN) SCAN_DIR=$(SELFTEST)/scan_small); \
 	$(call expect,fail,scan_swapped,check-scan SCAN_CHAINS=$(CASES)/scan_small_swapped.tsv $(SMALL_SCAN) SCAN_DIR=$(SELFTEST)/scan_swapped); \
@@ -102,4 +123,12 @@ check-selftest: cell-models
 	$(call expect,fail,layout_drop,check-layout $(LAYOUT_SELFTEST) IR_DIR=$(SELFTEST)/voltage_high); \
 	$(call expect,fail,layout_no_row,check-layout $(LAYOUT_SELFTEST) IR_DIR=$(SELFTEST)/voltage_moved); \
 	$(call expect,fail,clock_no_spef,check-clock-tree CLOCK_DEF=$(CASES)/layout_small.def CLOCK_SPEF_DIR=$(SELFTEST)/no_spef CHECK_DIR=$(SELFTEST)); \
+	$(call expect,pass,feedthrough_small,check-feedthrough $(SMALL_FEEDTHROUGH) FEEDTHROUGH_NETLIST=$(CASES)/feedthrough_small.v); \
+	$(call expect,fail,feedthrough_inverter,check-feedthrough $(SMALL_FEEDTHROUGH) FEEDTHROUGH_NETLIST=$(SELFTEST)/feedthrough_inverter.v); \
+	$(call expect,fail,feedthrough_off_chain,check-feedthrough $(SMALL_FEEDTHROUGH) FEEDTHROUGH_NETLIST=$(SELFTEST)/feedthrough_off_chain.v); \
+	$(call expect,pass,keepout_small,check-keepout KEEPOUT_DEF=$(CASES)/keepout_small.def); \
+	$(call expect,fail,keepout_across,check-keepout KEEPOUT_DEF=$(SELFTEST)/keepout_across.def); \
+	$(call expect,fail,keepout_deep,check-keepout KEEPOUT_DEF=$(SELFTEST)/keepout_deep.def); \
+	$(call expect,pass,keepout_wide_opening,check-keepout KEEPOUT_DEF=$(SELFTEST)/keepout_deep.def KEEPOUT_OPENING=0.4); \
+	$(call expect,fail,keepout_halo,check-keepout KEEPOUT_DEF=$(SELFTEST)/keepout_halo.def); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

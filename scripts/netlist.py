@@ -6,6 +6,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?
 PIN = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*;", re.M)
 RANGE = re.compile(r"^(\S+?)\s*\[(\d+):(\d+)\]$")
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", re.M)
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
 
 # Output pins of the kit's cells
@@ -51,6 +52,17 @@ class Netlist:
             else:
                 self.alias[plain(left)] = plain(right)
 
+        # Read the port directions bit by bit
+        self.ports = {}
+        for direction, high, low, names in PORT.findall(text):
+            for name in names.split(","):
+                name = plain(name)
+                if high:
+                    for index in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                        self.ports[f"{name}[{index}]"] = direction
+                elif name:
+                    self.ports[name] = direction
+
     def source(self, net):
         """The net behind any chain of assignments."""
         seen = set()
@@ -58,3 +70,16 @@ class Netlist:
             seen.add(net)
             net = self.alias[net]
         return net
+
+    def loads(self):
+        """Input pins on each net as (instance, pin), and output ports as (None, port), keyed by the net behind its assignments.
+        Every pin of a master outside the kit counts as an input."""
+        loads = {}
+        for name, connections in self.pins.items():
+            for pin, net in connections.items():
+                if net and pin not in OUTPUT_PINS:
+                    loads.setdefault(self.source(net), []).append((name, pin))
+        for port, direction in self.ports.items():
+            if direction == "output":
+                loads.setdefault(self.source(port), []).append((None, port))
+        return loads
