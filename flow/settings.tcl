@@ -65,7 +65,7 @@ set sram_clock_lead 35
 set sram_buffer_delay 24
 set sram_tap_reach 30
 set sram_lead_tolerance 10
-set cts_setup_margin 0
+set cts_setup_margin 15
 set cts_hold_margin 5
 set hold_delay_cells {HB*xp67_ASAP7_75t_*}
 
@@ -77,7 +77,7 @@ set port_skew_rounds 4
 set quiet_inputs {scan_en test_mode rst_n hresetn sensor_rst_n}
 
 # Routing: repair margins, the router's time limit in seconds, fill
-set route_setup_margin 0
+set route_setup_margin 25
 set route_hold_margin 5
 set route_slew_margin 10
 set route_time_limit 4800
