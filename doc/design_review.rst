@@ -8,7 +8,9 @@ specification, and each has a run or check that covers it. The runs are
 those of the top-level testbench (``+test=NAME``), the testbench of the
 protocol models' counterexamples (``+case=NAME``), the protocol models
 (``make model``) and the flow. R3-1 was found later by the top-level
-testbench, after the RTL freeze, and changed the RTL.
+testbench, after the RTL freeze, and changed the RTL. R3-2 and R3-3 were
+found by reading the signed-off layout of run release-03 against the
+requirements; R3-2 changed the RTL and the flow, R3-3 added a check.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +147,29 @@ testbench, after the RTL freeze, and changed the RTL.
      - The access holds back first beats from the cycle it reaches the
        core until it has its tracker slot.
      - ``+test=ahb`` at seeds 1, 2, 3, 7, 20, 42, 99 and 1234
+   * - R3-2
+     - The netlist put an inverter on each of the 544 feedthrough bits
+       between the two stations and another ahead of ``ft_out``, because
+       the scan flops have only an inverted output and synthesis kept
+       the registers' polarity. Repair then drove the long station nets
+       through inverter pairs. The requirements allow no logic between
+       the stations.
+     - medium
+     - Each station gives its output inverted, so the bus runs inverted
+       between the stations and no cell is needed. The routing stage
+       makes buffers of the inverters that repair puts on these paths,
+       and the change stage buffers each output that a register drives.
+     - ``make check-feedthrough`` on the final netlist (every bit passes
+       two station flops on chain 0 with buffers alone); its self-test
+       case with one inverter put back fails
+   * - R3-3
+     - The monitor keep-out was tested only on the placed DEF, with a
+       0.11 um tolerance on M4, so a wire routed over the box would not
+       have been seen.
+     - medium
+     - The routed layout is tested. Only M4 stubs to the monitor's own
+       pins may enter the box, inside the 0.1 um openings at its pin
+       sides.
+     - ``make check-keepout`` on the final DEF; its self-test cases with
+       a wire across the box, a stub reaching too far and a cell in the
+       halo fail

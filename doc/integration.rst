@@ -212,6 +212,12 @@ the band between the tall macros and the page-list macros, and the wires
 between them are repeated in that band. Each side has the 500 ps budget
 above, and the stations share scan chain 0 with nothing else.
 
+The stations carry no logic. The scan flops have only an inverted output,
+so the bus runs inverted between the two stations and comes out true,
+and each bit passes only buffers (repeaters, hold delay cells and the
+output port buffer) between ``ft_in``, its two flops and ``ft_out``.
+``make check-feedthrough`` tests this bit by bit on the final netlist.
+
 SRAM models
 -----------
 
