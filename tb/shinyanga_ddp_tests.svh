@@ -292,6 +292,7 @@
     bit [63:0] to;
     int payload;
     longint start;
+    longint span;
 
     environment(4, 3, 4, 32'h0001_0000);
     good = regions[0];
@@ -615,6 +616,68 @@
     foreach (held[i]) context_expect(held[i], 0);
     foreach (stuck[i]) context_expect(stuck[i], 0);
     note("errors: failing segments held in every entry of the decision queue");
+
+    // Hold a passing segment with wr_ready low and decide a mismatched one
+    // behind it. Five decisions a round move the mismatched segment over
+    // every entry of the 8-entry decision queue in eight rounds.
+    for (int round = 0; round < 16; round++) begin
+      ddp_segment cut;
+      ddp_segment odd;
+      int cut_stream;
+      int odd_stream;
+      open_tagged_stream(cut_stream);
+      open_tagged_stream(odd_stream);
+      wr_ready_percent = 0;
+      payload = $urandom_range(60, 20);
+      cut = tagged_segment(cut_stream, good, pick_offset(good, payload, $urandom_range(31)), payload, roll(50), 0);
+      cut.carried = TAGGED_HEADER + $urandom_range(18, 1);
+      cut.offset = $urandom_range(32 - cut.carried);
+      cut.build();
+      send(cut);
+      for (int i = 0; i < 2; i++)
+        send(tagged_segment(closed, good, pick_offset(good, 18, 0), $urandom_range(18), 1'b1, 0));
+      payload = $urandom_range(160, 100);
+      send(tagged_segment(passing, good, pick_offset(good, payload, $urandom_range(31)), payload, roll(50),
+                          $urandom_range(31)));
+      // Run a whole beat past rx_length, or cut after 1 to 8 payload bytes
+      if (round < 8) begin
+        payload = $urandom_range(12, 1);
+        odd = tagged_segment(odd_stream, good, pick_offset(good, payload, $urandom_range(31)), payload, roll(50),
+                             $urandom_range(18 - payload));
+        odd.carried = 32 - odd.offset + $urandom_range(32, 1);
+      end else begin
+        payload = $urandom_range(60, 20);
+        odd = tagged_segment(odd_stream, good, pick_offset(good, payload, $urandom_range(31)), payload, roll(50), 0);
+        odd.carried = TAGGED_HEADER + round - 7;
+        odd.offset = $urandom_range(32 - odd.carried);
+      end
+      odd.build();
+      send(odd);
+
+      // Check that the case was made: the mismatched segment arrived in full while wr_ready was low
+      start = cycle;
+      while (odd.last_beat_cycle < 0 && cycle - start < 300) @(posedge clk);
+      if (odd.last_beat_cycle < 0)
+        fail($sformatf("bench: %s was not taken while the segment ahead of it was held", odd.describe()));
+      wait_cycles(30);
+      wr_ready_percent = 100;
+      drain("errors, mismatched segments behind a held one");
+    end
+    note("errors: mismatched segments decided behind a held one");
+
+    // Take long failing segments back to back at one beat per cycle
+    measure_start();
+    for (int i = 0; i < 40; i++) begin
+      payload = $urandom_range(2048, 256);
+      send(tagged_segment(closed, good, pick_offset(good, payload, 0), payload, roll(50), $urandom_range(18)));
+    end
+    drain("errors, failing segments back to back");
+    span = last_beat_cycle - hundredth_beat_cycle;
+    note($sformatf("errors: %0d beats of failing segments, %0d cycles from the 100th beat to the last", beats_accepted,
+                   span));
+    if (beats_accepted - 100 < span)
+      fail($sformatf("failing segments taken at %0.4f beats per cycle, below 1.0",
+                     real'(beats_accepted - 100) / real'(span)));
 
     // A rewritten context brings a stream back
     for (int i = 0; i < 3; i++) begin
@@ -1693,8 +1756,9 @@
 
   // Both resets together in either order, as at power-up
   task automatic test_powerup();
-    first_reading_kept(1'b1, "first reading after both resets, the sensor reset released first");
-    first_reading_kept(1'b0, "first reading after both resets, the fabric reset released first");
+    first_reading_kept(1'b1, 0, "first reading after both resets, the sensor reset released first");
+    first_reading_kept(1'b0, 0, "first reading after both resets, the fabric reset released first");
+    first_reading_kept(1'b0, 6, "first reading after both resets, the fabric reset released six sensor cycles first");
   endtask
 
   //--------------------------------------------------------------------------
@@ -1825,13 +1889,14 @@
     note("feedthrough: averaging, enable and fabric reset");
 
     // Both resets together, the monitor's released first
-    first_reading_kept(1'b1, "first reading after both resets, the sensor reset released first");
+    first_reading_kept(1'b1, 0, "first reading after both resets, the sensor reset released first");
   endtask
 
   // Reset the fabric and the monitor together, enable the monitor and change
   // the codes at its first reading. That reading is kept, so SENSOR must show
-  // it before the next one.
-  task automatic first_reading_kept(bit sensor_first, string what);
+  // it before the next one. With the fabric reset released first, the sensor
+  // reset ends lead sensor cycles after it.
+  task automatic first_reading_kept(bit sensor_first, int lead, string what);
     bit [31:0] first;
     bit [31:0] next;
     bit [31:0] value;
@@ -1854,7 +1919,7 @@
     end else begin
       @(negedge hclk);
       hresetn = 1'b1;
-      @(negedge sensor_clk);
+      repeat (lead + 1) @(negedge sensor_clk);
       sensor_rst_n = 1'b1;
     end
     fabric_reset_seen();
