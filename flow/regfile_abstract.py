@@ -5,11 +5,14 @@ import argparse
 import re
 import sys
 
+# Farthest legal M4 of a wire or V4 pad at a pin (0.028) plus the M4 spacing of a wide rail (0.072)
+RAIL_CLEARANCE = 0.1
+
 
 def main():
     parser = argparse.ArgumentParser(description="Copy the register file's LEF abstract with its M4 supply rails cut back from the pin edge.")
     parser.add_argument("--lef", required=True, help="the kit's abstract")
-    parser.add_argument("--clearance", type=float, default=0.3, help="distance of the rails' ends from the pin edge, um")
+    parser.add_argument("--clearance", type=float, default=RAIL_CLEARANCE, help="distance of the rails' ends from the pin edge, um")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
