@@ -32,18 +32,25 @@ report_corners "global route"
 
 # Repair on the global routes, then route the changed nets again
 global_route -start_incremental
-# The scan enable is held constant in every mode, so repair sees its tree only
-# without that. Its leaves had moved apart in the tree stage and reached 435 ps of
-# slew at SS in run release-01.
-unset_case_analysis [get_ports $scan_enable_port]
+# The test controls are held constant in every mode, so repair sees their nets only
+# without that. The scan enable's leaves had moved apart in the tree stage and reached
+# 435 ps of slew at SS in run release-01, and the inverted test_mode that idles the
+# SRAM banks reached 383 ps in build cand1.
+unset_case_analysis [get_ports $test_controls]
 repair_design -slew_margin $route_slew_margin
-set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports $test_controls]
 repair_timing -setup -setup_margin $route_setup_margin -skip_buffer_removal -skip_last_gasp
 unset_dont_use [get_lib_cells $hold_delay_cells]
 set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $route_hold_margin
 puts "Hold buffers at global route: [expr {[llength [$block getInsts]] - $before}]"
 set_dont_use [get_lib_cells $hold_delay_cells]
+
+# Repair slew again after the timing repairs, whose new cells had left three pins
+# 2 ps over the limit at SS after detailed routing in trial-slew
+unset_case_analysis [get_ports $test_controls]
+repair_design -slew_margin $route_slew_margin
+set_case_analysis 0 [get_ports $test_controls]
 
 # Make buffers of the inverters that repair put on the transmit feedthrough. Repair
 # drives long nets through inverter pairs, and the stations may pass repeaters alone;
@@ -53,7 +60,8 @@ foreach bterm [$block getBTerms] {
     if {[string match ft_in* [$bterm getName]]} { lappend pending [$bterm getNet] }
 }
 foreach inst [$block getInsts] {
-    if {[string match u_tx_station_* [$inst getName]]} { lappend pending [[$inst findITerm QN] getNet] }
+    set output [$inst findITerm QN]
+    if {[string match u_tx_station_* [$inst getName]] && $output ne "NULL"} { lappend pending [$output getNet] }
 }
 set inverters {}
 while {[llength $pending]} {

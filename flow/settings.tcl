@@ -37,6 +37,7 @@ set clock_layers M4-M7
 
 # Scan
 set scan_enable_port scan_en
+set test_controls {scan_en test_mode}
 set scan_chains 8
 set station_flops 1088
 set scan_strip_height 4.0
@@ -79,7 +80,7 @@ set quiet_inputs {scan_en test_mode rst_n hresetn sensor_rst_n}
 # Routing: repair margins, the router's time limit in seconds, fill
 set route_setup_margin 25
 set route_hold_margin 5
-set route_slew_margin 10
+set route_slew_margin 30
 set route_time_limit 4800
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
