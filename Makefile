@@ -4,8 +4,10 @@ SIGNOFF_CONFIG := signoff/shinyanga_ddp.toml
 SIGNOFF_CORES  ?= 8
 # Set to 1 to write the run's figures to runs/signoff.csv
 SIGNOFF_RECORD ?=
+# Set to 1 for the release bars: nothing may be open, and only the main testbench counts
+SIGNOFF_RELEASE ?=
 
-.PHONY: all ci signoff signoff-function model-test
+.PHONY: all ci signoff signoff-function model-test readme-image
 
 all: handoff
 
@@ -42,6 +44,12 @@ ci:
 # Whole sign-off: layout to GDS, the sign-off command on every check, then the own checks.
 # The own checks run even when the command fails, since both reports are the next work.
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# The README picture from the final layout
+readme-image: $(FLOW)/eco.done
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/final/$(DESIGN).def IMAGE_PNG=$(abspath $(FLOW))/readme.png IMAGE_WIDTH=900 \
+	  openroad -gui -exit scripts/readme_image.tcl > $(FLOW)/readme_image.log 2>&1 < /dev/null || { tail -5 $(FLOW)/readme_image.log; exit 1; }
+	@echo "picture: $(FLOW)/readme.png"
