@@ -61,6 +61,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_max_skew 20
 set cts_max_slew 60
 set cts_cluster_size 24
+set cts_cluster_diameter 30
 set sram_clock_buffer BUFx6f_ASAP7_75t_L
 set sram_clock_lead 35
 set sram_buffer_delay 24
