@@ -34,7 +34,7 @@ $(CHECK_DIR)/cells/asap7_%.v: $(wildcard $(KIT_MODELS)/*.v)
 	@mkdir -p $(dir $@)
 	cat $(filter-out %/dff.v,$(wildcard $(KIT_MODELS)/*.v)) | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
-.PHONY: cell-models own-checks check-selftest check-layout check-clock-tree check-feedthrough check-keepout
+.PHONY: cell-models own-checks check-selftest check-layout check-clock-tree check-feedthrough check-keepout hold-cells
 
 # Threshold mix, utilization, monitor distance and the monitor's supply drop
 LAYOUT_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_LEF) \
@@ -68,6 +68,14 @@ check-feedthrough:
 check-keepout:
 	python3 scripts/check_keepout.py $(KEEPOUT_DEF) --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --lef-dir $(PLATFORM_LEF) \
 	  --lef views/thermal_monitor.lef --opening $(KEEPOUT_OPENING)
+
+# Hold delay cells by endpoint class, a report of the final layout
+HOLD_NETLIST ?= $(FINAL_NETLIST)
+HOLD_DEF     ?= $(FINAL_DEF)
+
+hold-cells:
+	python3 scripts/hold_cells.py --netlist $(HOLD_NETLIST) --def $(HOLD_DEF) --lef-dir $(PLATFORM_LEF) \
+	  --lef views/thermal_monitor.lef --lef $(REGFILE_LEF)
 
 # Every check once, each with one line
 OWN_CHECKS := check-scan check-reset-x check-layout check-clock-tree check-feedthrough check-keepout
@@ -111,6 +119,8 @@ check-selftest: cell-models
 	  -e 's/assign scan_out\[1\] = core_q;/assign scan_out[1] = ft_out[3];/' $(CASES)/feedthrough_small.v > $(SELFTEST)/feedthrough_off_chain.v
 	@sed -e 's/M3 ( 12099 2727 ) ( \* 19000 )/M3 ( 25011 2727 ) ( * 19000 )/' $(CASES)/keepout_small.def > $(SELFTEST)/keepout_across.def
 	@sed -e 's/M4 ( 19899 7302 ) ( 20012 \* )/M4 ( 19899 7302 ) ( 20300 * )/' $(CASES)/keepout_small.def > $(SELFTEST)/keepout_deep.def
+	@grep -v '^    - hold6 ' $(CASES)/hold_small.def | sed -e 's/^COMPONENTS 16 ;/COMPONENTS 15 ;/' > $(SELFTEST)/hold_missing.def
+	@sed -e 's/hold4 (.A(logic_out),/hold4 (.A(logic_out) +,/' $(CASES)/hold_small.v > $(SELFTEST)/hold_garbled.v
 	@sed -e 's/u_sensor_if._3_ BUFx2_ASAP7_75t_R + PLACED ( 12000 2700 )/u_sensor_if._3_ BUFx2_ASAP7_75t_R + PLACED ( 33000 2970 )/' \
 	  $(CASES)/keepout_small.def > $(SELFTEST)/keepout_halo.def
 	@passed=0; failed=0; \
@@ -131,4 +141,7 @@ check-selftest: cell-models
 	$(call expect,fail,keepout_deep,check-keepout KEEPOUT_DEF=$(SELFTEST)/keepout_deep.def); \
 	$(call expect,pass,keepout_wide_opening,check-keepout KEEPOUT_DEF=$(SELFTEST)/keepout_deep.def KEEPOUT_OPENING=0.4); \
 	$(call expect,fail,keepout_halo,check-keepout KEEPOUT_DEF=$(SELFTEST)/keepout_halo.def); \
+	$(call expect,pass,hold_small,hold-cells HOLD_NETLIST=$(CASES)/hold_small.v HOLD_DEF=$(CASES)/hold_small.def); \
+	$(call expect,fail,hold_missing,hold-cells HOLD_NETLIST=$(CASES)/hold_small.v HOLD_DEF=$(SELFTEST)/hold_missing.def); \
+	$(call expect,fail,hold_garbled,hold-cells HOLD_NETLIST=$(SELFTEST)/hold_garbled.v HOLD_DEF=$(CASES)/hold_small.def); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
