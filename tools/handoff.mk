@@ -1,20 +1,177 @@
-# Hand-off views from the routed layout: LEF abstract, netlist, SPEF, SDC, and Liberty per corner
+# Hand-off views from the routed layout, and the checks on them
 
-HANDOFF := $(FLOW)/handoff
+HANDOFF         := $(FLOW)/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_INPUTS  := flow/handoff.tcl flow/load.tcl $(SDC_FILES) $(VIEWS)
 
-.PHONY: handoff
+.PHONY: handoff check-handoff check-handoff-selftest check-abstract check-liberty check-handoff-equivalence
 
 handoff: $(HANDOFF)/handoff.done
 
-# One session a corner, so that each view carries only its own corner's delays
-$(HANDOFF)/handoff.done: $(FLOW)/final.done flow/handoff.tcl constraints/func.sdc constraints/common.sdc constraints/crossings.sdc
-	mkdir -p $(HANDOFF)
-	FLOW_CORNER=SS FLOW_IN=$(FLOW) FLOW_OUT=$(HANDOFF) laypnr -exit flow/handoff.tcl > $(HANDOFF)/SS.log 2>&1 \
-	  || { tail -20 $(HANDOFF)/SS.log; exit 1; }
-	for corner in TT FF; do \
-	  FLOW_CORNER=$$corner FLOW_IN=$(FLOW) FLOW_OUT=$(HANDOFF) laypnr -exit flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
-	    || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+# laypnr times the inputs of a gate that carry one signal as switching together, and the
+# sign-off timer times each on its own. On the layout of run release-03 that put the models'
+# setup and hold arcs up to 19.5 ps (SS) away from flat timing behind AO32 cells, so the
+# hand-off sessions time them one by one.
+HANDOFF_TOOL_SETTINGS := $(HANDOFF)/laypnr_settings.tcl
+
+# One laypnr session for each part, so that each model carries its own corner's delays alone
+define handoff_part
+FLOW_TOOL_SETTINGS=$(HANDOFF_TOOL_SETTINGS) FLOW_CORNER=$2 HANDOFF_PART=$1 HANDOFF_THREADS=$3 \
+  FLOW_IN=$(FLOW) FLOW_OUT=$(HANDOFF) laypnr -exit flow/handoff.tcl > $(HANDOFF)/$1.log 2>&1
+endef
+
+# The slow session writes the slow SPEF that the others read, so it runs first, and the
+# other four run side by side on one thread each.
+$(HANDOFF)/handoff.done: $(FLOW)/final.done $(HANDOFF_INPUTS) tools/handoff.mk
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	{ $(if $(FLOW_TOOL_SETTINGS),echo 'source $(FLOW_TOOL_SETTINGS)';) echo 'set_joint_inputs 0'; } > $(HANDOFF_TOOL_SETTINGS)
+	@start=$$(date +%s); \
+	$(call handoff_part,SS,SS,$(HANDOFF_THREADS)) || { tail -20 $(HANDOFF)/SS.log; exit 1; }; \
+	echo "SS session: $$(( $$(date +%s) - start )) s"; \
+	jobs=""; for part in FF TT func shift; do \
+	  corner=$$part; case $$part in func|shift) corner=SS;; esac; \
+	  { $(call handoff_part,$$part,$$corner,1); } & jobs="$$jobs $$!"; \
+	done; \
+	failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
+	for part in SS FF TT func shift; do grep -E '^(Supply pin|Pin windows|Physical-only|SPEF|Constraints|Timing model)' $(HANDOFF)/$$part.log; done; \
+	if [ $$failed -ne 0 ]; then grep -H -E 'ERROR|Error' $(HANDOFF)/*.log | head -20; echo "FAIL: a hand-off session stopped"; exit 1; fi; \
+	echo "Sessions: $$(( $$(date +%s) - start )) s"
+	@for part in SS FF TT func shift; do \
+	  if grep -E '$(UNMATCHED)' $(HANDOFF)/$$part.log; then echo "FAIL: a constraint matches nothing ($(HANDOFF)/$$part.log)"; exit 1; fi; \
 	done
 	cp $(FLOW)/final/$(DESIGN).gds $(HANDOFF)/
+	cp $(VIEWS) $(HANDOFF)/
 	ls -l $(HANDOFF)
 	touch $@
+
+# Checks on the views
+HANDOFF_CHECKS ?= $(CHECK_DIR)/handoff
+TECH_LEF       := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+# Abstract against the final DEF
+ABSTRACT_LEF ?= $(HANDOFF)/$(DESIGN).lef
+ABSTRACT_DEF ?= $(FLOW)/final/$(DESIGN).def
+
+check-abstract:
+	@for file in $(ABSTRACT_LEF) $(ABSTRACT_DEF); do test -f $$file || { echo "FAIL $$file is missing"; exit 1; }; done
+	python3 scripts/check_abstract.py $(ABSTRACT_LEF) --def $(ABSTRACT_DEF) --tech $(TECH_LEF) --macro $(DESIGN)
+
+# Liberty models against flat timing of the final netlist; @ stands for the corner
+LIBERTY_TOLERANCE := 5.0
+LIBERTY_CORNERS ?= SS FF
+LIBERTY_MODEL   ?= $(HANDOFF)/$(DESIGN)_@.lib
+LIBERTY_SPEF    ?= $(HANDOFF)/$(DESIGN)_@.spef
+LIBERTY_NETLIST ?= $(FLOW)/final/$(DESIGN).v
+LIBERTY_DIR     ?= $(HANDOFF_CHECKS)/liberty
+LIBERTY_FLAT    ?= $(LIBERTY_DIR)/flat_@.tsv
+
+.PHONY: liberty-flat liberty-compare
+
+check-liberty:
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory liberty-flat && \
+	 $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory liberty-compare
+
+# Both corners side by side, two threads each
+liberty-flat:
+	@mkdir -p $(LIBERTY_DIR)
+	@start=$$(date +%s); jobs=""; for corner in $(LIBERTY_CORNERS); do \
+	  rm -f $(subst @,$$corner,$(LIBERTY_FLAT)); \
+	  PORT_CORNER=$$corner PORT_NETLIST=$(LIBERTY_NETLIST) PORT_SPEF=$(subst @,$$corner,$(LIBERTY_SPEF)) \
+	  PORT_TABLE=$(subst @,$$corner,$(LIBERTY_FLAT)) FLOW_HOME=$(FLOW_HOME) \
+	    timeout 7200 sta -no_splash -threads 2 -exit scripts/port_timing.tcl > $(LIBERTY_DIR)/flat_$$corner.log 2>&1 < /dev/null & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
+	for corner in $(LIBERTY_CORNERS); do \
+	  grep -h -E '^(PORT TIMING|FAIL|Error)' $(LIBERTY_DIR)/flat_$$corner.log || echo "FAIL flat timing at $$corner ended early"; \
+	  grep -q '^PORT TIMING DONE' $(LIBERTY_DIR)/flat_$$corner.log || failed=1; \
+	done; \
+	echo "Flat port timing: $$(( $$(date +%s) - start )) s"; \
+	if [ $$failed -ne 0 ]; then echo "FAIL flat port timing; see $(LIBERTY_DIR)/"; exit 1; fi
+
+liberty-compare:
+	@mkdir -p $(LIBERTY_DIR)
+	@failed=0; for corner in $(LIBERTY_CORNERS); do \
+	  python3 scripts/check_liberty.py $(subst @,$$corner,$(LIBERTY_MODEL)) --flat $(subst @,$$corner,$(LIBERTY_FLAT)) \
+	    --sdc constraints/common.sdc --tolerance $(LIBERTY_TOLERANCE) --corner $$corner \
+	    --table $(LIBERTY_DIR)/compared_$$corner.tsv || failed=1; \
+	done; [ $$failed -eq 0 ]
+
+# The hand-off netlist against the RTL, test controls held off and scan outputs taken off both sides
+HANDOFF_EQ_NETLIST ?= $(HANDOFF)/$(DESIGN).v
+HANDOFF_EQ_RTL     ?= $(RTL_FILES)
+HANDOFF_EQ_HINTS   ?= $(FLOW)/synth/stages
+HANDOFF_EQ_DIR     ?= $(HANDOFF_CHECKS)/equivalence
+
+check-handoff-equivalence:
+	@for file in $(HANDOFF_EQ_NETLIST) $(HANDOFF_EQ_RTL) $(HANDOFF_EQ_HINTS); do test -e $$file || { echo "FAIL $$file is missing"; exit 1; }; done
+	rm -rf $(HANDOFF_EQ_DIR) && mkdir -p $(HANDOFF_EQ_DIR)/in
+	gatesyn ref --top $(DESIGN) --threads 4 --remove-port scan_out $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
+	  -o $(HANDOFF_EQ_DIR)/in/ref.v --findings $(HANDOFF_EQ_DIR)/in/findings.txt $(HANDOFF_EQ_RTL) \
+	  > $(HANDOFF_EQ_DIR)/ref.log 2>&1 || { tail -20 $(HANDOFF_EQ_DIR)/ref.log; exit 1; }
+	sed -e '/^    scan_out,$$/d' -e 's/^ output \[7:0\] scan_out;$$/ wire [7:0] scan_out;/' $(HANDOFF_EQ_NETLIST) > $(HANDOFF_EQ_DIR)/in/net.v
+	@if grep -q -E '^ *output .*scan_out' $(HANDOFF_EQ_DIR)/in/net.v || ! grep -q '^ wire \[7:0\] scan_out;' $(HANDOFF_EQ_DIR)/in/net.v; then \
+	  echo "FAIL scan_out is still a port of $(HANDOFF_EQ_DIR)/in/net.v"; exit 1; fi
+	$(if $(HANDOFF_EQ_HINTS),cp -r $(HANDOFF_EQ_HINTS) $(HANDOFF_EQ_DIR)/in/stages)
+	sed -e 's|@TOP@|$(DESIGN)|g' \
+	    -e 's|@LIBS@|$(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),"$(abspath $(lib))",)|' \
+	    $(if $(HANDOFF_EQ_HINTS),,-e '/^hints:/d') tools/handoff_eqcheck_job.yaml | sed -e 's|,\]|]|' > $(HANDOFF_EQ_DIR)/job.yaml
+	@start=$$(date +%s); cd $$(realpath $(HANDOFF_EQ_DIR)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	  tail -15 eqcheck.log; echo "eqcheck: $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -ne 0 ]; then echo "FAIL: eqcheck exit $$status"; exit 1; fi; echo "EQUIVALENCE PASS"
+
+# Every check once, each with one line
+HANDOFF_CHECK_TARGETS := check-abstract check-liberty check-handoff-equivalence
+
+check-handoff: $(HANDOFF)/handoff.done
+	@mkdir -p $(HANDOFF_CHECKS)
+	@passed=0; failed=0; \
+	for check in $(HANDOFF_CHECK_TARGETS); do \
+	  log=$(HANDOFF_CHECKS)/$$check.log; start=$$(date +%s); \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check > $$log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS  $$check ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "FAIL  $$check ($$(( $$(date +%s) - start )) s): $$(grep -m 1 -E '^FAIL|FAIL:|rror' $$log | cut -c 1-160)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Each check on good and broken inputs: the good must pass and the broken must fail
+HANDOFF_SELFTEST := $(HANDOFF_CHECKS)/selftest
+SMALL_ABSTRACT   := ABSTRACT_DEF=tests/cases/handoff_abstract.def
+SMALL_LIBERTY    := LIBERTY_CORNERS=SS LIBERTY_DIR=$(HANDOFF_SELFTEST)/liberty
+SMALL_EQUIVALENCE = HANDOFF_EQ_RTL=tests/cases/handoff_eq_small.sv HANDOFF_EQ_HINTS= HANDOFF_EQ_DIR=$(HANDOFF_SELFTEST)/$1
+
+define handoff_expect
+if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $3 > $(HANDOFF_SELFTEST)/$2.log 2>&1; then result=pass; else result=fail; fi; \
+if [ $$result = $1 ]; then passed=$$((passed + 1)); echo "PASS  $2: $1ed, as it must"; \
+else failed=$$((failed + 1)); echo "FAIL  $2: $${result}ed where it must $1 ($(HANDOFF_SELFTEST)/$2.log)"; fi
+endef
+
+check-handoff-selftest:
+	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
+	@sed -e 's/SIZE 12 BY 8.64/SIZE 12.096 BY 8.64/' tests/cases/handoff_abstract.lef > $(HANDOFF_SELFTEST)/abstract_size.lef
+	@sed -e 's/RECT  0 4 0.24 4.032 ;/RECT  0 4.2 0.24 4.232 ;/' tests/cases/handoff_abstract.lef > $(HANDOFF_SELFTEST)/abstract_moved.lef
+	@sed -e '/PIN VDD/,/END VDD/s/LAYER M8 ;/LAYER M7 ;/' tests/cases/handoff_abstract.lef > $(HANDOFF_SELFTEST)/abstract_supply.lef
+	@sed -e '/^    LAYER M3 ;/{n;s/RECT  0 0 12 8.64/RECT  0 0 11.5 8.64/}' tests/cases/handoff_abstract.lef > $(HANDOFF_SELFTEST)/abstract_gap.lef
+	@sed -e 's/values("-21.5,/values("-12.5,/' tests/cases/handoff_model_SS.lib > $(HANDOFF_SELFTEST)/model_late_SS.lib
+	@grep -v '^data_out\[0\].*min' tests/cases/handoff_flat_SS.tsv > $(HANDOFF_SELFTEST)/flat_unpaired_SS.tsv
+	@sed -e 's/^ INVx1_ASAP7_75t_R output_inverter / BUFx2_ASAP7_75t_R output_inverter /' tests/cases/handoff_eq_small.v > $(HANDOFF_SELFTEST)/eq_buffer.v
+	@for file in abstract_size.lef abstract_moved.lef abstract_supply.lef abstract_gap.lef model_late_SS.lib eq_buffer.v; do \
+	  if cmp -s $(HANDOFF_SELFTEST)/$$file tests/cases/handoff_abstract.lef || cmp -s $(HANDOFF_SELFTEST)/$$file tests/cases/handoff_model_SS.lib \
+	    || cmp -s $(HANDOFF_SELFTEST)/$$file tests/cases/handoff_eq_small.v; then echo "FAIL the broken copy $$file is unchanged"; exit 1; fi; \
+	done
+	@passed=0; failed=0; \
+	$(call handoff_expect,pass,abstract_small,check-abstract ABSTRACT_LEF=tests/cases/handoff_abstract.lef $(SMALL_ABSTRACT)); \
+	$(call handoff_expect,fail,abstract_size,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_size.lef $(SMALL_ABSTRACT)); \
+	$(call handoff_expect,fail,abstract_moved,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_moved.lef $(SMALL_ABSTRACT)); \
+	$(call handoff_expect,fail,abstract_supply,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_supply.lef $(SMALL_ABSTRACT)); \
+	$(call handoff_expect,fail,abstract_gap,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_gap.lef $(SMALL_ABSTRACT)); \
+	$(call handoff_expect,pass,liberty_small,liberty-compare $(SMALL_LIBERTY) LIBERTY_MODEL=tests/cases/handoff_model_@.lib LIBERTY_FLAT=tests/cases/handoff_flat_@.tsv); \
+	$(call handoff_expect,fail,liberty_late,liberty-compare $(SMALL_LIBERTY) LIBERTY_MODEL=$(HANDOFF_SELFTEST)/model_late_@.lib LIBERTY_FLAT=tests/cases/handoff_flat_@.tsv); \
+	$(call handoff_expect,fail,liberty_unpaired,liberty-compare $(SMALL_LIBERTY) LIBERTY_MODEL=tests/cases/handoff_model_@.lib LIBERTY_FLAT=$(HANDOFF_SELFTEST)/flat_unpaired_@.tsv); \
+	$(call handoff_expect,fail,liberty_no_spef,liberty-flat $(SMALL_LIBERTY) LIBERTY_NETLIST=tests/cases/handoff_eq_small.v LIBERTY_SPEF=$(HANDOFF_SELFTEST)/missing_@.spef); \
+	$(call handoff_expect,pass,equivalence_small,check-handoff-equivalence HANDOFF_EQ_NETLIST=tests/cases/handoff_eq_small.v $(call SMALL_EQUIVALENCE,eq_small)); \
+	$(call handoff_expect,fail,equivalence_buffer,check-handoff-equivalence HANDOFF_EQ_NETLIST=$(HANDOFF_SELFTEST)/eq_buffer.v $(call SMALL_EQUIVALENCE,eq_buffer)); \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
