@@ -28,7 +28,7 @@ model-test:
 	python3 -m unittest discover -s model -p 'test_*.py' -v
 
 # Every CI check, each counted once
-CI_STEPS := signoff-function ci-flow equivalence early model-test check-selftest
+CI_STEPS := signoff-function ci-flow equivalence early model-test check-selftest check-handoff-selftest
 
 ci:
 	@passed=0; failed=0; \
@@ -41,11 +41,13 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
-# Whole sign-off: layout to GDS, the sign-off command on every check, then the own checks.
-# The own checks run even when the command fails, since both reports are the next work.
+# Whole sign-off: layout to GDS, the sign-off command on every check, then the own checks
+# and the checks of the hand-off views. These run even when the command fails, since
+# every report is the next work.
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory check-handoff || status=1; \
 	exit $$status
 
 # The README picture from the final layout
