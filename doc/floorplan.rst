@@ -36,15 +36,15 @@ the macros by about 420 um2.
      - 1,123.6
    * - Thermal monitor (12 x 12 um)
      - 144.0
-   * - Cells, with scan twins, of the synthesis in the flow folder at this
-       writing (50,896 cells)
-     - 9,133
+   * - Cells, with scan twins, of the synthesis of run release-04
+       (50,281 cells)
+     - 9,070
 
-For that synthesis the core is (9,133 + 20,786 + 144) / 0.48 = 62,632 um2.
+For that synthesis the core is (9,070 + 20,786 + 144) / 0.48 = 62,500 um2.
 The width is the square root of 2.5 times that area, 395.7 um, rounded up
 to a multiple of 0.432 um (eight sites), and the height is the width over
 2.5, rounded up to a multiple of 2.16 um (eight rows). The outline is therefore
-395.712 x 159.840 um (63,251 um2), and the starting utilization is 47.5%.
+395.712 x 159.840 um (63,251 um2), and the starting utilization is 47.4%.
 The stage prints these figures in its ``Core:`` line.
 
 Macros
@@ -157,8 +157,9 @@ placement unit's fence, centred across the column and halfway up below
 the staging macros, on the row and track grids. It is then shifted by
 less than one strap pitch to keep the M5 strap gap widest. It must lie
 within 30 um of the cell centroid of ``u_placement``, which
-``make check-floorplan`` tests on the placed DEF. In place-04 it sat
-0.8 um from that centroid at global placement.
+``make check-floorplan`` tests on the placed DEF, and ``make
+check-layout`` on the final one. In run release-04 it sits at (189.216,
+19.440) um.
 
 A placement blockage covers the monitor and a 2 um halo around it, and
 the rows under the halo are cut, so that row ends and taps stay outside.
@@ -211,8 +212,8 @@ The M5 straps drop a via stack to the rails every 0.54 um, and one beside
 an SRAM pin edge fills the M4 tracks on which those pins escape. The
 floorplan stage therefore takes every macro pin edge modulo the strap
 pitch and centres the strap pairs in the widest gap that remains. It
-prints the clearance in its ``M5 straps`` line. In place-06 every pin
-edge was 1.16 um clear of a strap (*Routability at placement*). The M8
+prints the clearance in its ``M5 straps`` line. In run release-04 every
+pin edge was 0.79 um clear of a strap. The M8
 and M9 offsets are chosen so that one strap pair of each layer crosses
 the monitor.
 
@@ -260,7 +261,7 @@ power from the sign-off power run.
 
 The sign-off command adds these figures to the power that each macro's
 Liberty view gives, so a macro draws 4.8 to 7.6 mW in its analysis. In run
-release-03 the worst drop was 1.76% on VDD and 1.91% (13.4 mV) on VSS, fed
+release-04 the worst drop was 1.80% on VDD and 2.05% (14.3 mV) on VSS, fed
 over the M9 straps, and 1.31 mV and 1.46 mV at the monitor's supply pins.
 
 Clocks
@@ -269,7 +270,14 @@ Clocks
 The clock stage (``make cts``) builds one tree each for ``clk``, ``hclk``
 and ``sensor_clk`` after the scan chains are stitched. The trees use
 ``BUFx12f_ASAP7_75t_L`` under a ``BUFx16f_ASAP7_75t_L`` root, with a skew
-bound of 20 ps, a slew bound of 60 ps and clusters of 24 sinks. They are
+bound of 20 ps, a slew bound of 60 ps and leaf clusters of at most 24
+sinks and 30 um across. The decision-queue clock gates' flops are spread
+over the whole placement fence, and without the bound on the span their
+leaves held clusters 50 um tall that missed the 60 ps clock slew limit at
+TT (build cand1 in *Stations without logic, and the hold cells*). With
+the bound the clusters are compact, but the tree's buffers are legalized
+outside the fence, and in run release-04 18 pins behind those gates
+still reached 64.9 ps, which is open (*Run release-04*). They are
 built without looking at the data paths, because the timing-driven build
 skewed ``clk`` on purpose and cost hold buffers (route-03). Clock wires
 are routed on M4 to M7 and are priced as M5 while the tree is built and
@@ -297,8 +305,8 @@ than 35 ps from their mean onto the nearest leaf, within 40 um, whose
 arrival brings it within 17.5 ps of that mean. It prints the count in its
 ``Port registers`` line.
 
-The run record *Clock tree and SRAM clocks* gives the only measured
-figures, on the placement of run place-11 with the tree built as above.
+The clock figures of run release-04, from the change stage's timing on
+the extracted routes (``final_clocks.rpt``), are below.
 
 .. list-table::
    :header-rows: 1
@@ -306,23 +314,28 @@ figures, on the placement of run place-11 with the tree built as above.
    * - Figure
      - Slow
      - Fast
-   * - Spread of ``clk`` over its registers, derates included (ps)
-     - 54
-     - 42
+   * - Insertion of ``clk`` at its registers, mean (ps)
+     - 273.5
+     - 140.8
+   * - Spread of ``clk`` over its registers (ps)
+     - 61.7
+     - 51.0
    * - SRAM clock arrival ahead of the registers (ps)
-     - -23 to 95
-     - -18 to 49
-   * - Hold buffers
-     - 3,425
-     -
+     - -3.9 to 73.6
+     - -4.6 to 36.3
 
-The page-list macros on the north edge find no tree buffer early enough,
-so their clocks arrive barely ahead of the registers and hold repair pads
-their inputs. The hold buffers exceed the budget of about 2,000, because
-about 1,250 input port bits need 50 to 75 ps each. The insertion delay of each tree and the skew of
-``hclk`` and ``sensor_clk`` are written to ``cts_clocks.rpt`` by every
-clock stage, but no run record gives them yet. The clock slew at the
-typical corner has not been measured.
+Page-list macros 0 and 1, on the north edge, find no tree buffer early
+enough, so their clocks arrive with the registers, and hold repair puts
+30 delay cells on their address inputs. Every other SRAM input meets its
+hold through the early clock alone.
+
+The flow adds 5,554 hold delay cells in run release-04, against a plan of
+about 2,000. The input ports take 3,559 of them, because about 1,500
+input bits with a minimum input delay of 0 at the mean clock arrival need
+50 to 75 ps each; this share stands. Scan links take 1,089, nearly all
+between flops of the free branches on different leaves. The run record
+*Stations without logic, and the hold cells* gives the classes, and
+``scripts/hold_cells.py`` counts them on any final layout.
 
 Scan
 ----
@@ -347,7 +360,10 @@ west edge.
 
 Each band is run in an even number of horizontal strips about 4 um high,
 east and west in turn, so that its chain starts and ends near the scan
-pins on the west edge. A lockup latch (``DLLx1_ASAP7_75t_R``) on the clock
+pins on the west edge. The flops of each decision-queue clock gate are
+taken out and stitched as one stretch of their own, inserted where it
+adds the least wire, because links between two gated branches needed
+hold delay cells (2,988 of them in run release-03, 80 in run release-04). A lockup latch (``DLLx1_ASAP7_75t_R``) on the clock
 of the flop before it follows every change of clock, and every such
 change is between two clocks whose crossings are already bounded. A
 chain never ends on the first stage of a synchronizer, and no such stage
@@ -360,8 +376,7 @@ The scan enable drives every scan flop, so its repair buffers are
 replaced by a tree of clustered buffers, from the leaves up:
 ``BUFx6f_ASAP7_75t_R`` for at most 32 loads each, then
 ``BUFx8_ASAP7_75t_R`` for 16, ``BUFx12f_ASAP7_75t_R`` for 8 and one
-``BUFx12f_ASAP7_75t_R`` at the root. In the run record *Scan stitching
-by location*, on the placement of 46,576 cells, the chains held 1,088
-flops (chain 0) and 1,879 or 1,880 flops (chains 1 to 7) with 4 lockup
-latches. No run record gives a shift simulation of the stitched chains
-yet (``make check-scan``, described in *Project checks*).
+``BUFx12f_ASAP7_75t_R`` at the root. In run release-04 the chains held
+1,088 flops (chain 0) and 2,039 or 2,040 flops (chains 1 to 7) with 4
+lockup latches, and ``make check-scan`` shifted a pattern through all
+eight chains of the final netlist.

@@ -12,47 +12,183 @@ state of sign-off and the run that its figures come from.
 Hand-off views
 --------------
 
-The layout views are built under ``build/flow/shinyanga_ddp/`` by the
-make targets of ``tools/flow.mk`` and ``tools/handoff.mk``, which *Flow
-tools* (in ``tools/``) describes with the tool that runs each step.
-``make handoff`` (the default target of ``make``) builds the routed layout
-if needed and writes every view into ``handoff/``.
+The views are written from the routed layout by ``make handoff`` (the
+default target of ``make``), which builds the layout first if needed,
+into ``build/flow/shinyanga_ddp/handoff/``. The make targets are those of
+``tools/flow.mk`` and ``tools/handoff.mk``, which *Flow tools* (in
+``tools/``) describes with the tool that runs each step. Each timing model
+and each mode's constraints are written in a layout tool session of their
+own, so that no view carries another corner's delays. ``make
+check-handoff`` checks the views and ends with ``N passed, M failed``, and
+``make check-handoff-selftest`` shows each of its checks failing on a
+broken input. *Project checks*, section Hand-off checks, describes both.
+
+The checks in the table ran on the views of the layout of run release-03,
+written by ``make handoff`` from a copy of that run's flow folder.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Target and file
-     - State
+     - File in ``handoff/``
+     - Checked against
    * - GDS
-     - ``handoff/shinyanga_ddp.gds``, from ``make final``
-     - merged from ``final/shinyanga_ddp.def`` with the kit's cell layouts.
-       The SRAM and monitor cells are left empty, so you must merge their
-       own layouts.
-   * - Netlist
-     - ``handoff/shinyanga_ddp.v``
-     - the routed netlist with its repair, clock and hold buffers
+     - ``shinyanga_ddp.gds``, copied from ``final/`` (``make final``)
+     - The sign-off command's DRC and LVS of run release-03, on the same
+       file. The SRAM and monitor cells are left empty, so you must merge
+       their own layouts.
+   * - Netlist for simulation and equivalence
+     - ``shinyanga_ddp.v``, without fill, decap and tap cells
+     - The RTL, by ``make check-handoff-equivalence``, with ``scan_en``
+       and ``test_mode`` held at 0 and ``scan_out`` taken off both sides
+   * - Netlist for LVS
+     - ``shinyanga_ddp_physical.v``, every cell, with the supply
+       connections
+     - Not checked. The sign-off LVS compares the GDS with the final
+       netlist, which lacks the physical-only cells.
    * - LEF abstract
-     - ``handoff/shinyanga_ddp.lef``
-     - pins and obstructions of the routed block, occupied layers bloated
-   * - Liberty timing model, SS, TT and FF
-     - ``handoff/shinyanga_ddp_SS.lib``, ``_TT.lib`` and ``_FF.lib``
-     - each written in a session with only its own corner loaded, on the
-       extracted parasitics and without the port driver, so that the
-       clock-to-output arcs carry that corner's delays alone
-   * - SPEF
-     - ``handoff/shinyanga_ddp.spef``
-     - extracted with the kit's one set of rules, which serves every
-       corner
-   * - SDC
-     - ``handoff/shinyanga_ddp.func.sdc``
-     - the functional constraints as the timer reads them, with the port
-       budgets written out. The sources stay ``constraints/func.sdc`` and
-       ``constraints/shift.sdc``.
-   * - Monitor views
-     - ``views/thermal_monitor.lef``, ``views/thermal_monitor_ss.lib``,
-       ``_tt.lib`` and ``_ff.lib``
-     - kept in the repository, written by hand (see Thermal monitor)
+     - ``shinyanga_ddp.lef``
+     - ``final/shinyanga_ddp.def``, by ``make check-abstract``
+   * - Liberty model, SS and FF
+     - ``shinyanga_ddp_SS.lib``, ``shinyanga_ddp_FF.lib``
+     - Flat timing of the final netlist with the SPEF of the same corner,
+       by ``make check-liberty`` (see Timing models)
+   * - Liberty model, TT
+     - ``shinyanga_ddp_TT.lib``
+     - Not checked; it is written as the other two are, on the slow
+       extraction
+   * - SPEF, slow and fast
+     - ``shinyanga_ddp_SS.spef``, ``shinyanga_ddp_FF.spef``
+     - Read by the flat timing of ``make check-liberty``. Not compared
+       with the sign-off command's own extraction.
+   * - SDC, ``func`` and ``shift``
+     - ``shinyanga_ddp.func.sdc``, ``shinyanga_ddp.shift.sdc``
+     - Not checked; written as the timer reads ``constraints/func.sdc``
+       and ``constraints/shift.sdc`` on the extracted layout
+   * - Monitor abstract and timing views
+     - ``thermal_monitor.lef``, ``thermal_monitor_ss.lib``, ``_tt.lib``
+       and ``_ff.lib``, copied from ``views/``
+     - Read by the sign-off command in run release-03. They are written
+       by hand (see Thermal monitor).
+
+On the views of run release-03, ``make check-abstract`` passed and ``make
+check-liberty`` passed at FF and failed at SS on three arcs (see Timing
+models). ``make check-handoff-equivalence`` proved the netlist equal to
+the RTL of that run (commit ``756fc83``) in 24 s. The RTL has changed
+since then (the transmit stations hold the bus inverted from commit
+``46b4f64`` on), and against the current RTL the equivalence tool gave no
+answer in 835 s. To check the views of an earlier layout, name its RTL
+with ``HANDOFF_EQ_RTL``.
+
+The kit has one model in its extraction rules, and the flow takes it for
+both its slow and its fast corner, so the two SPEF files describe the same
+parasitics (they differ only in the last digits of a few coupling values).
+The typical model is timed on the slow file.
+
+The abstract gives each signal pin on the layer, edge and place of the
+DEF, and the supply pins on M8 and M9 alone. The grid's rails and straps
+also end on the die edge on M1, M2, M5 and M6, where the DEF lists them
+as supply pins. The abstract leaves those ends out, and you must connect
+the block's supply from the mesh above it. Every layer that the block
+uses is blocked over the whole die, except for a window two routing
+pitches wider than each pin on the pin's own layer. The layout tool
+blocks the pins too, and OpenROAD's detailed router then finds no access
+point on them. This was seen once by hand, in a top that places the block
+and routes six of its pins on M4 to M7 (DRT-0073 on ``clk``). With the
+windows the same top routed all six with no violation. No check repeats
+that test. The obstructions on M1 to M3 and on the implant layers reach
+0.023 um beyond the outline, and the supply pins 0.009 um.
+
+Timing models
+-------------
+
+The models are written from ``constraints/func.sdc`` without the port
+driver, with propagated clocks and the extracted parasitics of their
+corner. They contain the block's clock insertion in every arc, and in the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of each clock
+pin, so you must time the block with propagated clocks. With ideal clocks
+a timer takes the insertion off again (at SS, the late clock-to-output of
+``wr_data[0]`` falls from 388.9 to 103.4 ps in OpenSTA).
+
+The input arcs hold no driver and the output arcs no load, so the drivers
+and loads of your own netlist count in their place. A timer reads the
+setup and hold arcs at the transition of your signal at the block's pin,
+and the clock-to-output arcs at your net's capacitance plus the pin's own
+capacitance (the block's wire to the port). To time the block alone
+against its port budgets, give it the constraints of *Port budgets*,
+which are ``set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y`` on every
+input and ``set_load 5.0`` on every output.
+
+The setup and hold arcs include the block's 5% on-chip variation. The
+clock-to-output arcs do not, because a timer derates a model's delays as
+it does any cell's and leaves its checks alone. Apply the block's derates
+(``set_timing_derate -early 0.95`` and ``-late 1.05``) to the model at
+the top. Without them the late clock-to-output arcs come 5% too early and
+the early ones 5% too late, both optimistic, by about 19 ps on
+``wr_data[0]`` at SS.
+
+The reset ports ``rst_n``, ``hresetn`` and ``sensor_rst_n`` have setup
+arcs to their own clocks and no hold arcs. Inside the block they are
+bounded by a maximum delay, since each enters a synchronizer. The
+test controls have no arcs, because the models are written with
+``test_mode`` and ``scan_en`` held at 0, and ``scan_in`` and ``scan_out``
+carry the functional arcs of the first and last flop of each chain.
+
+``make check-liberty`` times the final netlist flat in OpenSTA, with the
+cell views, the SPEF and the constraints of the same corner, and holds
+every setup, hold and clock-to-output arc of the SS and FF models to the
+flat figure, port by port and for a rising and a falling signal. The
+tolerance is 5 ps either way, for the following reasons.
+
+- A model error counts one for one into your slack at the port. The
+  tightest figure that you take from the models is hold, which the
+  constraints close with 8 ps of uncertainty, so an error must stay well
+  below 8 ps.
+- The model and the flat timing read the same netlist, parasitics, cell
+  views and constraints. A correct model can therefore differ only by the
+  delay calculation of the two timers on the same wires, by its values
+  rounded to 0.01 ps, and by the linear lookup between its load points.
+  Each of these is a fraction of a picosecond on a stage, and a port's
+  path has a few stages besides the clock tree.
+
+5 ps lies between the two. The layout tool times the inputs of a gate
+that carry one signal as switching together, while OpenSTA, like the
+sign-off command, times each on its own. With the tool's default the
+models missed flat timing by up to 19.5 ps at SS, on ports whose first
+register sits behind an AO32 cell, so ``make handoff`` writes the models
+with inputs timed one by one.
+
+On the views of run release-03 the check gave the figures below
+(difference is the model less flat timing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Arcs
+     - Within 1 ps
+     - Largest optimistic error
+     - Largest pessimistic error
+     - Verdict
+   * - SS
+     - 8,310
+     - 8,241
+     - 0.69 ps (``cpl_data[75]``, late fall)
+     - 6.19 ps (``wr_ready``, setup, falling)
+     - 3 arcs over 5 ps, fail
+   * - FF
+     - 8,310
+     - 8,306
+     - 0.75 ps (``cpl_data[101]``, late fall)
+     - 2.21 ps (``post_valid``, setup, falling)
+     - pass
+
+The three arcs over the tolerance are the falling setup of ``wr_ready``
+(+6.19 ps), ``rx_valid`` (+5.28 ps) and ``post_valid`` (+5.04 ps). The
+layout tool's own flat timing agrees with OpenSTA on those ports, so the
+difference lies in how the tool writes the model. At those three ports
+the SS model asks up to 6.2 ps more setup time than the block needs. That
+is safe, but it costs you that much slack there.
 
 Thermal monitor
 ---------------
@@ -99,24 +235,68 @@ every placed DEF to that rule.
 The static drop at the monitor's supply pins may be at most 14 mV. It is
 read by ``make check-layout`` from ``VDD.voltage.csv`` and
 ``VSS.voltage.csv`` in the ``ir`` folder of the sign-off run, on the
-monitor's pin shapes. In run release-03 it was 1.31 mV on VDD and 1.46 mV
-on VSS, with the monitor at (189.216, 19.440) in R0, 6.4 um from the cell
-centroid of ``u_placement``. These are the figures to hand on with the
-monitor's placement.
+monitor's pin shapes.
+
+Monitor hand-off note
+~~~~~~~~~~~~~~~~~~~~~
+
+These figures come from run release-04 (commit ``8f43d28``, *Run
+release-04*), whose layout passed every sign-off check but the clock
+slew at TT on 18 pins of ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - As built
+   * - Place and orientation
+     - lower left corner at (189.216, 19.440) um, R0
+   * - Distance from the cell centroid of ``u_placement``
+     - 6.1 um (centroid at (201.1, 27.1) um over 16,695 cells), limit 30 um
+   * - Placement keep-out
+     - a 2 um halo all round the 12 x 12 um box with no cell in it; rows
+       under the halo are cut
+   * - Routing keep-out
+     - nothing on M1 to M5 over the box but 29 M4 stubs to the monitor's
+       own pins, each 0.024 um into the box, inside the 0.1 um openings at
+       the west and east pin sides (``make check-keepout``)
+   * - Supply
+     - M6 bars of the monitor, reached by M7 straps of a grid of its own
+       and joined to the M8 and M9 mesh
+   * - Static drop at its supply pins
+     - 1.31 mV on VDD, 1.46 mV on VSS (limit 14 mV, 2%)
+
+The openings are 0.1 um wide because the pins are 0.024 um squares on
+the box edge and the router must end an M4 wire on each from outside the
+box. The M4 obstruction over the rest of the box keeps every other wire
+out, and the monitor's own LEF obstructs M1 to M5 over the whole box.
 
 Staging register files
 ----------------------
 
-The kit's abstract of ``fakeregfile_128x64`` draws its M4 supply rails to
-within 48 nm of the pin side, in line with 52 of its 210 signal pins. A
-wire into one of those pins cannot then meet the M4 end-of-line rule,
-and in run release-01 the router left 105 markers at them. The flow
-therefore reads a copy of the abstract, written at build time by
+The kit's abstract of ``fakeregfile_128x64`` starts its M4 supply rails
+48 nm from the pin side, only 24 nm past the ends of the signal pins and
+in line with 52 of its 210 pins. The rails are 96 nm wide, so the M4
+spacing table of the technology LEF (``SPACINGTABLE PARALLELRUNLENGTH``,
+0.072 um for a shape wider than 0.025 um at any run length, measured in
+any direction) keeps every other M4 shape 0.072 um from them. The
+router's M4 at a pin reaches at most 28 nm into the macro: a wire ends at
+the pin's end (24 nm), and a V4 landing pad stops 0.072 um short of the
+abstract's own M4 obstruction at 0.1 um. The rails must therefore start
+at least 0.028 + 0.072 = 0.1 um from the pin side.
+
+The flow reads a copy of the abstract, written at build time by
 ``flow/regfile_abstract.py`` into ``build/flow/shinyanga_ddp/views/``, in
-which every supply rail starts 0.3 um inside the pin side. The floorplan,
-the GDS merge and the sign-off configuration all read that copy. You must
-check that the register file that replaces this model keeps its own rails
-at least that far from its pins, or give the flow its real abstract.
+which every supply rail starts 0.1 um inside the pin side and nothing
+else differs. The floorplan, the GDS merge and the sign-off configuration
+all read that copy. You must check that the register file that replaces
+this model keeps its M4 rails, and any other M4 of its own, at least
+0.1 um from its pin side, or give the flow its real abstract. In run
+release-01, on the kit's abstract, 262 of the router's 465 remaining
+markers and 81 of its 201 shorts lay within 1 um of a register file's pin
+side, 58 of them M4 shorts against a rail. That run's sign-off reports,
+with their 87 LVS shorts, were not kept, so how many of those lay at the
+pins is not known.
 
 Clocks and resets
 -----------------

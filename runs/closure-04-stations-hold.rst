@@ -119,11 +119,24 @@ worst 416 ps at ``rebuffer6285/A``. Fourteen were on the inverted
 the constraints hold ``test_mode`` constant, and the rest on single long
 nets that detailed routing made slower than the global routes. Repair on
 the global routes now lifts the case on both test controls and keeps 30%
-of each slew limit in hand, against 10% before.
+of each slew limit in hand, against 10% before. Trial-slew (the routing
+and change stages of cand1 with that) still left three pins 2 ps over at
+SS, all on cells that the timing repairs had added, so slew repair now
+runs again after them.
+
+Cand1 also failed sign-off's 60 ps clock slew at TT at 28 pins (64.5 ps
+at ``u_placement.queued_page[318]``). Each decision-queue gate's flops
+are spread over the whole placement fence, and the tree's leaves held
+clusters of 24 flops up to 16 x 50 um. A leaf cluster is now at most
+30 um across as well as at most 24 sinks.
+
+These last two changes went into run release-04 without a trial of their
+own; its record gives their effect.
 
 Not checked here
 ----------------
 
-Cand1 is not a whole sign-off run; the release run records that. The
+Cand1 is not a whole sign-off run (bench, coverage and mutants were left
+out); run release-04 is. The
 free branches' scan links (689 cells) would need the chains ordered by
 clock-tree leaf after the tree is built, which was not tried.

@@ -30,3 +30,8 @@ release-02a,sign-off,38.1,0.0,3.6,0,0,31897,whole run at commit 9043e29: IR 3.03
 check-02b,sign-off subset,,,,,,,crossings electrical ir on the layout of 397b438: crossings 9 of 9; slew clean; IR 1.76% VDD 1.91% VSS; clock check stopped unfinished
 release-02,sign-off,,,-1.7,0,0,,make signoff SIGNOFF_RECORD=1 in a fresh clone of 397b438; 21 checks passed; hold -1.7 ps at FF on one scan link between gated branches; stopped after 22 checks
 release-03,sign-off,45.8,0.0,4.2,0,0,31986,make signoff SIGNOFF_RECORD=1 in the same clone at 756fc83 (change stage and GDS rebuilt): SIGNOFF PASS; IR 1.76% VDD 1.91% VSS; port skew 19.8 ps; own checks pass; figures in runs/signoff.csv
+station-01,sign-off subset,12.5,0.0,5.0,,,31826,make final on 46b4f64 (stations give their output inverted); slack and electrical: 543 ft_out ports without a buffer; 487 feedthrough bits with repair inverter pairs; see closure-04-stations-hold.rst
+trial-scan,route,22.9,0.0,7.6,0,0,31743,from the scan stage with each clock gate's flops in one stretch of its chain; 4843 hold cells against 6733; flow's own timing
+cand1,sign-off subset,41.8,0.0,7.1,0,0,31805,make final on 50c1418 with the 0.1 um register file clearance; 21 checks passed; clock slew 64.5 ps at TT on 28 pins; signal slew 17 pins at SS; 4777 hold cells
+trial-slew,sign-off subset,,,,,0,,routing and change stages of cand1 with slew repair on the test controls and a 30% margin; 3 pins 2 ps over the slew limit at SS
+release-04,sign-off,19.5,0.0,7.1,0,0,31850,make signoff SIGNOFF_RECORD=1 in a fresh clone of 8f43d28 from synthesis: SIGNOFF FAIL on clock slew at TT (64.9 ps at 18 pins behind the decision-queue gates); 27 passed; IR 1.80% VDD 2.05% VSS; port skew 21.5 ps; 5554 hold cells; own checks 6 of 6; see release-04.rst
