@@ -35,6 +35,7 @@ puts "SRAMs taken off the clock: [dict size $sram_pins]"
 # the whole fence, and leaves 50 um tall gave 64.5 ps of clock slew at TT in build cand1.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -may_skew 0 -no_timing \
     -max_slew $cts_max_slew -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+puts "Fenced clock buffers: [fence_buffers placement_unit 1]"
 estimate_parasitics -placement
 
 # Every buffer of the clk tree, from the root down, with the early or late arrival
