@@ -23,8 +23,8 @@ check-handoff`` checks the views and ends with ``N passed, M failed``, and
 ``make check-handoff-selftest`` shows each of its checks failing on a
 broken input. *Project checks*, section Hand-off checks, describes both.
 
-The checks in the table ran on the views of the layout of run release-03,
-written by ``make handoff`` from a copy of that run's flow folder.
+The checks in the table ran on the views of release 1.0, written by
+``make handoff`` in the release run (*Release 1.0*).
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ written by ``make handoff`` from a copy of that run's flow folder.
      - Checked against
    * - GDS
      - ``shinyanga_ddp.gds``, copied from ``final/`` (``make final``)
-     - The sign-off command's DRC and LVS of run release-03, on the same
+     - The sign-off command's DRC and LVS of release 1.0, on the same
        file. The SRAM and monitor cells are left empty, so you must merge
        their own layouts.
    * - Netlist for simulation and equivalence
@@ -68,17 +68,14 @@ written by ``make handoff`` from a copy of that run's flow folder.
    * - Monitor abstract and timing views
      - ``thermal_monitor.lef``, ``thermal_monitor_ss.lib``, ``_tt.lib``
        and ``_ff.lib``, copied from ``views/``
-     - Read by the sign-off command in run release-03. They are written
+     - Read by the sign-off command in release 1.0. They are written
        by hand (see Thermal monitor).
 
-On the views of run release-03, ``make check-abstract`` passed and ``make
-check-liberty`` passed at FF and failed at SS on three arcs (see Timing
-models). ``make check-handoff-equivalence`` proved the netlist equal to
-the RTL of that run (commit ``756fc83``) in 24 s. The RTL has changed
-since then (the transmit stations hold the bus inverted from commit
-``46b4f64`` on), and against the current RTL the equivalence tool gave no
-answer in 835 s. To check the views of an earlier layout, name its RTL
-with ``HANDOFF_EQ_RTL``.
+On the views of release 1.0, ``make check-abstract`` passed, ``make
+check-handoff-equivalence`` proved the netlist equal to the RTL in 25 s,
+and ``make check-liberty`` failed at SS and FF on arcs that the models
+make pessimistic (see Timing models). To check the views of an earlier
+layout, name its RTL with ``HANDOFF_EQ_RTL``.
 
 The kit has one model in its extraction rules, and the flow takes it for
 both its slow and its fast corner, so the two SPEF files describe the same
@@ -149,17 +146,21 @@ tolerance is 5 ps either way, for the following reasons.
   delay calculation of the two timers on the same wires, by its values
   rounded to 0.01 ps, and by the linear lookup between its load points.
   Each of these is a fraction of a picosecond on a stage, and a port's
-  path has a few stages besides the clock tree.
+  path has a few stages besides the clock tree. A few arcs also differ
+  by the output loads that the model assumes (see Output loads in the
+  models).
 
-5 ps lies between the two. The layout tool times the inputs of a gate
-that carry one signal as switching together, while OpenSTA, like the
-sign-off command, times each on its own. With the tool's default the
-models missed flat timing by up to 19.5 ps at SS, on ports whose first
+5 ps lies between the two. The layout tool times the inputs of a gate that
+carry one signal as switching together, while OpenSTA, like the sign-off
+command, times each on its own. With the tool's default the models of run
+release-03 missed flat timing by up to 19.5 ps at SS, on ports whose first
 register sits behind an AO32 cell, so ``make handoff`` writes the models
 with inputs timed one by one.
 
-On the views of run release-03 the check gave the figures below
-(difference is the model less flat timing).
+On the views of release 1.0 the check gave the figures below (difference
+is the model less flat timing). An error is optimistic where the model
+gives you more slack than the block has, and pessimistic where it gives
+you less.
 
 .. list-table::
    :header-rows: 1
@@ -172,23 +173,164 @@ On the views of run release-03 the check gave the figures below
      - Verdict
    * - SS
      - 8,310
-     - 8,241
-     - 0.69 ps (``cpl_data[75]``, late fall)
-     - 6.19 ps (``wr_ready``, setup, falling)
-     - 3 arcs over 5 ps, fail
+     - 8,236
+     - 0.63 ps (``cpl_data[80]``, late fall)
+     - 104.64 ps (``scan_out[0]``, late rise)
+     - 9 arcs over 5 ps, fail
    * - FF
      - 8,310
-     - 8,306
-     - 0.75 ps (``cpl_data[101]``, late fall)
-     - 2.21 ps (``post_valid``, setup, falling)
-     - pass
+     - 8,302
+     - 0.44 ps (``cpl_data[8]``, late fall)
+     - 46.57 ps (``scan_out[0]``, late fall)
+     - 2 arcs over 5 ps, fail
 
-The three arcs over the tolerance are the falling setup of ``wr_ready``
-(+6.19 ps), ``rx_valid`` (+5.28 ps) and ``post_valid`` (+5.04 ps). The
-layout tool's own flat timing agrees with OpenSTA on those ports, so the
-difference lies in how the tool writes the model. At those three ports
-the SS model asks up to 6.2 ps more setup time than the block needs. That
-is safe, but it costs you that much slack there.
+Every arc over the tolerance is pessimistic. They come from the output
+loads that the model assumes, described below, and the check fails on
+them at both corners for that reason.
+
+Output loads in the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout tool writes the setup arcs and the late clock-to-output arcs
+of a model with every other output of the block at the largest load of
+its own table, and the early clock-to-output arcs with every other output
+at the smallest. The largest load is the ``max_capacitance`` written on
+the output pin, which is the limit of the cell that drives it (23.04 to
+184.32 fF), and the smallest is the pin's own capacitance. The ``set_load`` of the constraints does not
+count in these arcs, and a Liberty arc cannot depend on the load of
+another pin, so this is a property of the model and not of the hand-off
+session.
+
+An output's load reaches another port's arc only where the output's net
+also feeds logic inside the block. Of the 1,070 outputs, 769 do: 543
+``ft_out`` nets feed the scan input of a register, 224 outputs feed an
+AO32 hold multiplexer, ``post_ready`` feeds an AND2, and ``ft_out[336]``
+feeds the buffer chain to ``scan_out[0]``. A timer keeps the worst slew
+that reaches each pin, so where such a net meets an input's path at one
+gate, the output's slow edge at the large load sets the slew at the
+gate's output, and the stages after the gate get slower. On the path to
+``scan_out[0]`` the net of ``ft_out[336]`` is itself a stage, so the load
+that the model assumes there sets that stage's delay in the late and the
+early arc alike.
+
+The table gives every arc that the check failed, with the gate where the
+output's net meets the path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Arc
+     - Gate shared with an output
+     - Output
+     - Model
+     - Flat, 5 fF
+     - Flat, the model's loads
+   * - SS
+     - ``cpl_ready``, setup, falling
+     - ``u_completion._4320_`` (AO32, pin B1)
+     - ``cpl_data[8]``
+     - 263.93 ps
+     - 256.92 ps
+     - 263.90 ps
+   * - SS
+     - ``post_valid``, setup, falling
+     - ``u_post._1132_`` (AND2, pin B)
+     - ``post_ready``
+     - 301.54 ps
+     - 293.66 ps
+     - 301.55 ps
+   * - SS
+     - ``post_valid``, setup, rising
+     - ``u_post._1132_`` (AND2, pin B)
+     - ``post_ready``
+     - 286.11 ps
+     - 277.17 ps
+     - 286.01 ps
+   * - SS
+     - ``wr_ready``, setup, falling
+     - ``u_placement._16470_`` (AO32, pin B1)
+     - ``wr_addr[22]``
+     - 178.47 ps
+     - 172.08 ps
+     - 178.55 ps
+   * - SS
+     - ``wr_ready``, setup, rising
+     - ``u_placement._16470_`` (AO32, pin B1)
+     - ``wr_addr[22]``
+     - 176.79 ps
+     - 170.39 ps
+     - 176.86 ps
+   * - SS
+     - ``scan_out[0]``, late, falling
+     - ``load_slew10250`` (BUF, pin A)
+     - ``ft_out[336]``
+     - 652.18 ps
+     - 558.07 ps
+     - 651.30 ps
+   * - SS
+     - ``scan_out[0]``, late, rising
+     - ``load_slew10250`` (BUF, pin A)
+     - ``ft_out[336]``
+     - 667.19 ps
+     - 562.55 ps
+     - 666.79 ps
+   * - SS
+     - ``scan_out[0]``, early, falling
+     - ``load_slew10250`` (BUF, pin A)
+     - ``ft_out[336]``
+     - 473.84 ps
+     - 481.55 ps
+     - 473.85 ps
+   * - SS
+     - ``scan_out[0]``, early, rising
+     - ``load_slew10250`` (BUF, pin A)
+     - ``ft_out[336]``
+     - 477.17 ps
+     - 485.91 ps
+     - 477.52 ps
+   * - FF
+     - ``scan_out[0]``, late, falling
+     - ``load_slew10250`` (BUF, pin A)
+     - ``ft_out[336]``
+     - 406.44 ps
+     - 359.87 ps
+     - 406.10 ps
+   * - FF
+     - ``scan_out[0]``, late, rising
+     - ``load_slew10250`` (BUF, pin A)
+     - ``ft_out[336]``
+     - 396.34 ps
+     - 352.07 ps
+     - 395.44 ps
+
+The clock-to-output figures include the block's derates. Every error is
+pessimistic when you load the outputs with 5 fF. The setup arcs ask for
+up to 8.9 ps more setup time than the block needs, the late arcs of
+``scan_out[0]`` place the output up to 104.6 ps later than it changes,
+and its early arcs up to 8.7 ps earlier. With the model's loads on the
+other outputs and 5 fF on the arc's own output, OpenSTA's flat timing
+agrees with all 8,310 arcs of the SS model within 1.75 ps and with all
+8,310 arcs of the FF model within 0.90 ps, and the check passes at both
+corners. The hold arcs move by 0.20 ps at most between the smallest and
+the largest output loads.
+
+If you load ``ft_out[336]`` with more than 5 fF, the true late arrival at
+``scan_out[0]`` moves towards the model, because the model counts the
+largest load there. A lower ``set_max_capacitance`` in the hand-off
+session would shrink the error as well, but it would also lower the
+limit written on every output, and with it the load that you may put on
+each output.
+
+The cure that lets the check pass and keeps the cells' own limits is to
+drive every output port from a buffer of its own, so that the port's net
+has no other load. The load you put on an output then reaches no path
+inside the block, and no arc of the model depends on it. This has not
+been built or checked on the layout.
+
+These figures come from the views and the final netlist of release 1.0,
+at SS and FF. The flat timing at the model's loads was run by hand on the
+identical layout of a trial build, and no make target repeats it.
 
 Thermal monitor
 ---------------
@@ -240,9 +382,8 @@ monitor's pin shapes.
 Monitor hand-off note
 ~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from run release-04 (commit ``8f43d28``, *Run
-release-04*), whose layout passed every sign-off check but the clock
-slew at TT on 18 pins of ``clk``.
+These figures come from release 1.0 (commit ``8ec8870``, *Release
+1.0*), whose layout the sign-off command passed with the release bars.
 
 .. list-table::
    :header-rows: 1
@@ -252,7 +393,7 @@ slew at TT on 18 pins of ``clk``.
    * - Place and orientation
      - lower left corner at (189.216, 19.440) um, R0
    * - Distance from the cell centroid of ``u_placement``
-     - 6.1 um (centroid at (201.1, 27.1) um over 16,695 cells), limit 30 um
+     - 6.1 um (centroid at (201.1, 27.1) um over 16,676 cells), limit 30 um
    * - Placement keep-out
      - a 2 um halo all round the 12 x 12 um box with no cell in it; rows
        under the halo are cut
@@ -264,7 +405,7 @@ slew at TT on 18 pins of ``clk``.
      - M6 bars of the monitor, reached by M7 straps of a grid of its own
        and joined to the M8 and M9 mesh
    * - Static drop at its supply pins
-     - 1.31 mV on VDD, 1.46 mV on VSS (limit 14 mV, 2%)
+     - 1.33 mV on VDD, 1.49 mV on VSS (limit 14 mV, 2%)
 
 The openings are 0.1 um wide because the pins are 0.024 um squares on
 the box edge and the router must end an M4 wire on each from outside the

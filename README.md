@@ -7,29 +7,45 @@ stream, region and page tables, and writes the payload to host memory at its
 final address. The block is flat in ASAP7 at 1.0 GHz, with 20 SRAM macros, a
 544-bit transmit feedthrough and the thermal monitor as a black box.
 
-![Macros (green), the thermal monitor (yellow), the placement unit's fence (cyan) and the feedthrough band with its stations (magenta), final layout of run release-04](doc/layout_readme.png)
+![Macros (green), the thermal monitor (yellow), the placement unit's fence (cyan) and the feedthrough band with its stations (magenta), final layout of release 1.0](doc/layout_readme.png)
 
 ## Status
 
-The block is **not signed off**. Run release-04, `make signoff
-SIGNOFF_RECORD=1` in a fresh clone of commit `8f43d28`, built the layout
-from synthesis and ended SIGNOFF FAIL: 27 checks passed, 6 were not
-applicable, and one failed. The clock slew at TT is 64.9 ps against
-60 ps at 18 of 15,368 clock pins, behind the decision-queue clock gates
-in the placement unit's fence; it stands in `signoff/pending` with its
-cause. The project's own checks all passed on the same layout (6 of 6).
-The figures below come from that run, and runs/signoff.csv holds its
-record.
+**Release 1.0** is the layout of commit `8ec8870`, and it is signed off:
+`make signoff SIGNOFF_RELEASE=1` in a fresh clone of that commit built the
+layout from synthesis and ended SIGNOFF PASS, with 29 checks passed and 5
+not applicable. The release bars held every check to its limit with
+nothing open, counted the main testbench alone for coverage and mutants,
+and found the run's figures within 2% of the record in `runs/signoff.csv`.
+That record comes from the sign-off command run with `--record` on a
+layout built in a fresh clone of commit `fef1c84`, whose design inputs
+equal those of `8ec8870`, and the two final DEF files are identical. The
+project's own checks passed (6 of 6). Of the hand-off checks, the abstract
+and the netlist equivalence passed, and the Liberty models failed on a few
+pessimistic arcs (see below). The figures below come from that layout, and
+[runs/release-1.0.rst](runs/release-1.0.rst) records both runs.
 
-The first invocation in that clone, `make signoff SIGNOFF_RECORD=1
-SIGNOFF_RELEASE=1`, built the whole layout and then stopped, because the
-sign-off command refuses to record in a release run. The recording run
-followed in the same clone on that layout. No release run (`--release`)
-has been made, since an item is open, and the hand-off checks joined
-`make signoff` after the run (commit `eecce36`) and have not yet run on
-this layout. The record is [runs/release-04.rst](runs/release-04.rst);
-the changes that led to it are in
-[runs/closure-04-stations-hold.rst](runs/closure-04-stations-hold.rst).
+What is open:
+
+- `make check-liberty` fails. At SS, five setup arcs of the inputs
+  `wr_ready`, `post_valid` and `cpl_ready` ask 6.4 to 8.9 ps more than
+  flat timing at the constraints' 5 fF output load. The late
+  clock-to-output arcs of `scan_out[0]` lie 94 to 105 ps late at SS and
+  44 to 47 ps late at FF, and its early arcs up to 8.7 ps early at SS. Every error is
+  pessimistic for the integrator. The model writer times these arcs with
+  the other outputs at an end of their load tables (the largest load for
+  setup and late arcs, the smallest for early ones), and each of these
+  paths meets an output port's own net. With those loads, flat timing
+  agrees with every arc within 1.75 ps (see *Shinyanga-DDP integration
+  notes*, Timing models). A buffer of its own on each output whose net has
+  other loads would let the check pass without limiting your load. It has
+  not been built.
+- The TT Liberty model and the netlist for LVS are written and not
+  checked.
+- No `make signoff SIGNOFF_RECORD=1` was made in a clone of `8ec8870`
+  itself. The sign-off command takes `--record` and `--release` only in
+  separate runs, and its release bars compare with the record, so the
+  record was written first on the identical layout of `fef1c84`.
 
 The RTL was frozen at commit `0833dbd`. Four changes followed, each with a
 reason from a report or a failing test: the reset synchronizers' test
@@ -40,25 +56,25 @@ stands there (commit `46b4f64`, finding R3-2 in
 [doc/design_review.rst](doc/design_review.rst)). The RTL is frozen at
 `46b4f64`.
 
-| Target | Limit | Measured in run release-04 | Verdict |
+| Target | Limit | Measured in release 1.0 | Verdict |
 |---|---|---|---|
-| Setup, `func` and `shift`, SS, TT and FF, 5% OCV, 30 ps uncertainty, extracted | slack >= 0 | +19.5 ps (func, SS, `post_valid` into `u_post.skid`) | pass |
-| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.1 ps (func, FF) | pass |
+| Setup, `func` and `shift`, SS, TT and FF, 5% OCV, 30 ps uncertainty, extracted | slack >= 0 | +34.2 ps (func, SS, `post_valid` into `u_post.skid[34]`) | pass |
+| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +6.9 ps (func, FF, a scan link in the decision queue) | pass |
 | Clocks | `clk` 1.0 GHz; `hclk` 400 MHz and `sensor_clk` 50 MHz, asynchronous | timed in both modes at each corner; 8 of 8 crossing items | pass |
 | Scan shift | 100 MHz, 8 chains | chains of 1,088 and 2,039 to 2,040 flops shifted at 10 ns in simulation of the final netlist (`make check-scan`); shift mode timed at 10 ns | pass |
 | Port budgets | inputs 450, 400, 500 and 1,250 ps; outputs 500, 400, 500 and 1,250 ps | in `constraints/`, held to the specification by the `sdc` check | pass |
-| Pin edges | receive and receive-post north, placement south, completion and `ft_out` east, `ft_in` and AHB west | every port on its edge (`make check-floorplan` on the placed DEF) | pass |
+| Pin edges | receive and receive-post north, placement south, completion and `ft_out` east, `ft_in` and AHB west | every port on its edge (`make check-floorplan` on the placed DEF, `make check-abstract` on the final DEF) | pass |
 | Outline | 5:2, wide side east-west; die at most 63,251 um2 | 395.712 x 159.840 um, 63,250.6 um2 | pass |
-| Utilization | 48% at the start | 47.4% at the floorplan, 50% routed | pass |
+| Utilization | 48% at the start | 47.4% at the floorplan, 50.4% routed | pass |
 | Routing layers | signals on M1 to M7, M8 and M9 for supply | signal wires on M1 to M7 only; M8 and M9 hold the supply mesh | pass |
-| Static drop, VDD and VSS | 3% (21 mV) | 1.80% VDD (12.6 mV), 2.05% VSS (14.3 mV) | pass |
-| Static drop at the monitor's supply pins | 2% (14 mV) | 1.31 mV VDD, 1.46 mV VSS (own check) | pass |
+| Static drop, VDD and VSS | 3% (21 mV) | 1.41% VDD (9.9 mV), 1.54% VSS (10.8 mV) | pass |
+| Static drop at the monitor's supply pins | 2% (14 mV) | 1.33 mV VDD, 1.49 mV VSS (own check) | pass |
 | Monitor to `u_placement` cell centroid | <= 30 um | 6.1 um (own check) | pass |
 | Monitor keep-out | no routing over it on M1 to M5, 2 um halo | 29 M4 stubs to its own pins, 0.024 um into the box; nothing else; halo clear (`make check-keepout`) | pass |
 | Transmit feedthrough | two stations, exactly two cycles, no logic, own chain | all 544 bits pass two flops on chain 0 with buffers alone (`make check-feedthrough`); `+test=feedthrough` and every run check `ft_out` two cycles after `ft_in` | pass |
-| SLVT share of cells | <= 35% | 6.5%, 4,324 of 66,673 (own check) | pass |
+| SLVT share of cells | <= 35% | 6.5%, 4,305 of 66,323 (own check) | pass |
 | Slew, capacitance, port buffers | Liberty and SDC limits | no pin over, every mode and corner | pass |
-| Clock tree | 60 ps clock slew at TT; port-register skew 50 ps | clock slew 64.9 ps at TT at 18 of 15,368 pins; port-register skew 21.5 ps at SS; `clk` insertion 250.9 ps mean, 59.0 ps spread over 14,950 registers at SS | **fail** (slew) |
+| Clock tree | 60 ps clock slew at TT; port-register skew 50 ps | clock slew 26.3 ps at TT; port-register skew 20.1, 21.2 and 23.0 ps at SS, TT and FF; `clk` insertion 252.3 ps mean, 50.7 ps spread over 14,950 registers at SS (own check) | pass |
 | Router rules, DRC, LVS | none | 0 router markers, DRC and LVS pass | pass |
 | Equivalence, RTL against the final netlist, gate-level simulation |  | pass | pass |
 | Receive beats per cycle, aligned | >= 1.0 | 1.0 (`+test=workload`) | pass |
@@ -68,20 +84,17 @@ stands there (commit `46b4f64`, finding R3-2 in
 | AHB table and context access | 40 and 64 cycles | 15 and 27 cycles at seed 1 | pass |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20, the main testbench alone | pass |
 | Cells after synthesis | about 50,000 | 50,281 at `SLOTS` = 16 | reported |
-| Hold delay cells | about 2,000 planned | 5,554, of which 3,559 on input ports | reported |
-| Power on the workload |  | 171.8 mW | reported |
-| Hand-off views | GDS, netlist, abstract, Liberty, monitor views, note | written by `make handoff` on this layout with the rule of commit `8f43d28`; the views and their checks of commit `eecce36` not yet run on it (on release-03: abstract and FF model pass, SS model 3 arcs over 5 ps, netlist equivalent) | open |
+| Hold delay cells | about 2,000 planned | 5,194, of which 3,296 on input ports | reported |
+| Power on the workload |  | 171.7 mW | reported |
+| Hand-off views | GDS, netlists, abstract, Liberty, SPEF, SDC, monitor views, note | all written by `make handoff`; abstract and netlist equivalence pass; Liberty models against flat timing fail at SS (9 arcs) and FF (2 arcs), all pessimistic | **fail** (own check) |
 
 ## Known weaknesses
 
 These pass the checks but fall short of the plan, or rest on an assumption.
 
-- Setup at SS is +19.5 ps, on `post_valid` into the receive-post skid
-  buffer, just under the 20 ps that the hold work was to leave. Detailed
-  routing took 13 ps off the flow's estimate at global route in this run.
-- The flow adds 5,554 hold delay cells against a plan of about 2,000.
-  3,559 sit on input ports, which have a minimum input delay of 0 at the
-  mean clock arrival, 914 on scan links between flops of the free
+- The flow adds 5,194 hold delay cells against a plan of about 2,000.
+  3,296 sit on input ports, which have a minimum input delay of 0 at the
+  mean clock arrival, 833 on scan links between flops of the free
   branches on different leaves, and 30 on page-list macros 0 and 1, which
   find no tree buffer early enough.
 - The staging register files are routed through a copy of the kit's
@@ -97,6 +110,13 @@ These pass the checks but fall short of the plan, or rest on an assumption.
   2.0 cycles per segment at 8, 16 and 32 slots (see the specification).
 - Three mutants survive the main testbench; the testbench notes give the
   reason that no check the specification allows can see them.
+- The layout tool times the inputs of a gate that carry one signal as
+  switching together, and OpenSTA times each on its own. On AO32 inputs
+  the two differ by up to 15 ps, which may also sway the tool's hold
+  repair. The hand-off models are written with inputs timed one by one.
+- Code repeats itself in places: the port lists of the testbenches, the
+  input and output port-buffer loops of the change stage, and the check
+  loops of the make includes.
 
 ## Using the repository
 
