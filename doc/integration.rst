@@ -325,8 +325,21 @@ each output.
 The cure that lets the check pass and keeps the cells' own limits is to
 drive every output port from a buffer of its own, so that the port's net
 has no other load. The load you put on an output then reaches no path
-inside the block, and no arc of the model depends on it. This has not
-been built or checked on the layout.
+inside the block, and no arc of the model depends on it. It is not in
+release 1.0. Two trials of the change stage on the routed layout of
+release 1.0 went part of the way.
+
+- Trial port-loads-1 moved the block's own loads of the 769 shared
+  output nets behind a buffer of their own. Every setup arc then met
+  flat timing at 5 fF within 0.71 ps at SS, but ``scan_out[0]`` still
+  failed (up to 145.6 ps late at SS), because the net that drives
+  ``ft_out[336]`` is still a stage of its path.
+- Trial port-loads-2 put a buffer of its own at each of those ports. The
+  routed layout had no room for them at the pins: 776 cells moved over
+  as much as 96.7 um, and the router left 12,104 violations.
+
+The buffers must therefore be placed with the rest of the logic, before
+global placement.
 
 These figures come from the views and the final netlist of release 1.0,
 at SS and FF. The flat timing at the model's loads was run by hand on the

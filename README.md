@@ -30,16 +30,19 @@ What is open:
 - `make check-liberty` fails. At SS, five setup arcs of the inputs
   `wr_ready`, `post_valid` and `cpl_ready` ask 6.4 to 8.9 ps more than
   flat timing at the constraints' 5 fF output load. The late
-  clock-to-output arcs of `scan_out[0]` lie 94 to 105 ps late at SS and
-  44 to 47 ps late at FF, and its early arcs up to 8.7 ps early at SS. Every error is
-  pessimistic for the integrator. The model writer times these arcs with
-  the other outputs at an end of their load tables (the largest load for
-  setup and late arcs, the smallest for early ones), and each of these
-  paths meets an output port's own net. With those loads, flat timing
-  agrees with every arc within 1.75 ps (see *Shinyanga-DDP integration
-  notes*, Timing models). A buffer of its own on each output whose net has
-  other loads would let the check pass without limiting your load. It has
-  not been built.
+  clock-to-output arcs of `scan_out[0]` lie 94 to 105 ps late at SS and 44
+  to 47 ps late at FF, and its early arcs up to 8.7 ps early at SS. Every
+  error is pessimistic for the integrator. The model writer times these
+  arcs with the other outputs at an end of their load tables (the largest
+  load for setup and late arcs, the smallest for early ones), and each of
+  these paths meets an output port's own net. With those loads, flat
+  timing agrees with every arc within 1.75 ps (see *Shinyanga-DDP
+  integration notes*, Timing models). A buffer of its own on each output
+  whose net has other loads would let the check pass without limiting your
+  load. Two trials of the change stage went part of the way: moving the
+  block's own loads behind buffers cured every setup arc, and buffers at
+  the pins found no room on the routed layout. The buffers belong before
+  global placement, which takes a new release run.
 - The TT Liberty model and the netlist for LVS are written and not
   checked.
 - No `make signoff SIGNOFF_RECORD=1` was made in a clone of `8ec8870`
