@@ -4,8 +4,8 @@ Release 1.0
 Release 1.0 is the layout of commit ``8ec8870``. Its design inputs equal
 those of ``fef1c84``, which fences the placement unit's clock-tree
 buffers at their loads, and ``8ec8870`` adds only the recorded figures.
-It was made in two runs, each in a fresh clone with ``build/`` empty at
-the start.
+It was made in three runs, each in a fresh clone with ``build/`` empty
+at the start.
 
 .. list-table::
    :header-rows: 1
@@ -24,13 +24,19 @@ the start.
      - ``8ec8870``
      - ``make signoff SIGNOFF_RELEASE=1``, then ``make handoff``
      - 20:38 to 22:23
+   * - Recording again
+     - ``8ec8870``
+     - ``make signoff SIGNOFF_RECORD=1``, then ``make handoff``
+     - 22:24 to 00:01
 
 The sign-off command refuses ``--record`` and ``--release`` in one run,
 and its release bars compare the run's figures with the record, so the
-record came first. The recording run was not a ``make signoff``
-invocation, and no ``make signoff SIGNOFF_RECORD=1`` was made from a
-clone of ``8ec8870``. Both clones built the layout from synthesis, and
-the two final DEF files and netlists are identical (same MD5 sums).
+first record came before the release run, from ``make final`` and the
+command itself. The third run repeated the record as ``make signoff
+SIGNOFF_RECORD=1`` from the release commit and wrote the same figures,
+so ``runs/signoff.csv`` did not change. All three clones built the layout
+from synthesis, and their final DEF files and netlists are identical
+(same MD5 sums).
 
 Verdicts
 --------
@@ -48,7 +54,11 @@ Release run::
     figures: ... synth_cells=50260 die_area_um2=63251 power_mw=171.69 setup_slack_ns=0.034212 hold_slack_ns=0.006851
     SIGNOFF PASS shinyanga_ddp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every check passed in both runs. The release bars counted the main
+Recording again::
+
+    SIGNOFF PASS shinyanga_ddp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check passed in all three runs. The release bars counted the main
 testbench alone: 28 of 30 and 19 of 20 mutants killed, 100% line and
 branch coverage.
 
@@ -60,7 +70,7 @@ their loads, where the legalizer had put them on the fence's edges.
 Own checks
 ----------
 
-From the release run, as in the recording run::
+From the release run, as in both recording runs::
 
     PASS  check-scan (7 s)
     PASS  check-reset-x (3 s)
@@ -78,7 +88,7 @@ Hand-off checks
 ---------------
 
 From the release run, on the views that ``make handoff`` wrote there (the
-five sessions took 130 s)::
+five sessions took 130 s), and with the same result in the third run::
 
     PASS  check-abstract (3 s)
     FAIL  check-liberty (936 s): FAIL cpl_ready setup fall: model 263.93, flat 256.92, difference +7.01 ps, through u_completion.port_record[8]$_DFFE_PP_/D

@@ -36,6 +36,6 @@ cand1,sign-off subset,41.8,0.0,7.1,0,0,31805,make final on 50c1418 with the 0.1 
 trial-slew,sign-off subset,,,,,0,,routing and change stages of cand1 with slew repair on the test controls and a 30% margin; 3 pins 2 ps over the slew limit at SS
 release-04,sign-off,19.5,0.0,7.1,0,0,31850,make signoff SIGNOFF_RECORD=1 in a fresh clone of 8f43d28 from synthesis: SIGNOFF FAIL on clock slew at TT (64.9 ps at 18 pins behind the decision-queue gates); 27 passed; IR 1.80% VDD 2.05% VSS; port skew 21.5 ps; 5554 hold cells; own checks 6 of 6; see release-04.rst
 trial-cfb,route,27.6,0.0,6.5,0,0,31874,from the scan database of release-04 with the placement unit's clock-tree buffers fenced at their loads (231); 1904 hold cells at global route against 2456; flow's own timing after the change stage
-release-1.0,sign-off,34.2,0.0,6.9,0,0,31874,record: make final and signoff --record in a fresh clone of fef1c84 (SIGNOFF PASS; 28 passed); release: make signoff SIGNOFF_RELEASE=1 in a fresh clone of 8ec8870; clock slew 26.3 ps at TT; IR 1.41% VDD 1.54% VSS; 5194 hold cells; own checks 6 of 6; see release-1.0.rst
+release-1.0,sign-off,34.2,0.0,6.9,0,0,31874,record: make final and signoff --record in a fresh clone of fef1c84 (SIGNOFF PASS; 28 passed); release: make signoff SIGNOFF_RELEASE=1 in a fresh clone of 8ec8870 (SIGNOFF PASS; 29 passed); make signoff SIGNOFF_RECORD=1 again in a fresh clone of 8ec8870 (SIGNOFF PASS; same record); clock slew 26.3 ps at TT; IR 1.41% VDD 1.54% VSS; 5194 hold cells; own checks 6 of 6; see release-1.0.rst
 port-loads-1,change stage,29.4,0.0,6.5,0,0,,change stage on the routed layout of release 1.0 with the block's own loads of 769 shared output nets moved behind a buffer; Liberty check: every setup arc within 0.71 ps at SS; scan_out[0] clock-to-output still 145.6 ps over; flow's own timing
 port-loads-2,change stage,,,,,12104,,change stage on the routed layout of release 1.0 with a buffer of its own at each of 769 shared output ports; 776 cells moved up to 96.7 um and the router left 12104 violations; extraction refused the layout

@@ -17,13 +17,17 @@ layout from synthesis and ended SIGNOFF PASS, with 29 checks passed and 5
 not applicable. The release bars held every check to its limit with
 nothing open, counted the main testbench alone for coverage and mutants,
 and found the run's figures within 2% of the record in `runs/signoff.csv`.
-That record comes from the sign-off command run with `--record` on a
-layout built in a fresh clone of commit `fef1c84`, whose design inputs
-equal those of `8ec8870`, and the two final DEF files are identical. The
-project's own checks passed (6 of 6). Of the hand-off checks, the abstract
-and the netlist equivalence passed, and the Liberty models failed on a few
-pessimistic arcs (see below). The figures below come from that layout, and
-[runs/release-1.0.rst](runs/release-1.0.rst) records both runs.
+The record was written first, from `make final` and the sign-off command
+with `--record` in a fresh clone of commit `fef1c84`, whose design inputs
+equal those of `8ec8870`, since the command takes `--record` and
+`--release` only in separate runs. After the release run, `make signoff
+SIGNOFF_RECORD=1` and `make handoff` in another fresh clone of `8ec8870`
+passed again (28 passed, 6 not applicable) and wrote the same record. The
+three final DEF files are identical. The project's own checks passed (6 of
+6) in every run. Of the hand-off checks, the abstract and the netlist
+equivalence passed, and the Liberty models failed on a few pessimistic
+arcs (see below). The figures below come from that layout, and
+[runs/release-1.0.rst](runs/release-1.0.rst) records the three runs.
 
 What is open:
 
@@ -45,10 +49,6 @@ What is open:
   global placement, which takes a new release run.
 - The TT Liberty model and the netlist for LVS are written and not
   checked.
-- No `make signoff SIGNOFF_RECORD=1` was made in a clone of `8ec8870`
-  itself. The sign-off command takes `--record` and `--release` only in
-  separate runs, and its release bars compare with the record, so the
-  record was written first on the identical layout of `fef1c84`.
 
 The RTL was frozen at commit `0833dbd`. Four changes followed, each with a
 reason from a report or a failing test: the reset synchronizers' test
