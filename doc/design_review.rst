@@ -158,7 +158,7 @@ requirements; R3-2 changed the RTL and the flow, R3-3 added a check.
      - Each station gives its output inverted, so the bus runs inverted
        between the stations and no cell is needed. The routing stage
        makes buffers of the inverters that repair puts on these paths,
-       and the change stage buffers each output that a register drives.
+       and every port has a buffer of its own at its pin.
      - ``make check-feedthrough`` on the final netlist (every bit passes
        two station flops on chain 0 with buffers alone); its self-test
        case with one inverter put back fails

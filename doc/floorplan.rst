@@ -149,6 +149,39 @@ The west and east edges carry about 675 pins each, more than M4 holds in
 the band, so M4 is used only within the band and M6 carries the rest over
 the edge macros (finding DR-9 of *Design review*).
 
+Port buffers
+~~~~~~~~~~~~
+
+Every signal port has a buffer of its own (BUFx4, RVT) at its pin, so
+that the port's net carries exactly one cell. An input's loads, with the
+hold delay cells that its minimum input delay needs, sit behind the
+buffer. An output's driver and every other load of the same signal sit
+ahead of it: the AO32 hold multiplexers, the scan links from ``ft_out``,
+the gate on ``post_ready`` and the scan path from ``ft_out[336]`` to
+``scan_out[0]``. The timing of each port in the Liberty models then does
+not depend on what the top hangs on the other ports (*Shinyanga-DDP
+integration notes*, *Output loads in the models*). The clock ports
+``clk``, ``hclk`` and ``sensor_clk`` have no port buffer, since their
+trees start at the pins. Nor have the 21 inputs that the design leaves
+unread (``haddr[31:12]`` and ``htrans[0]``), where a buffer would drive
+nothing; the flow settings list them as the exceptions to the rule. The
+scan outputs keep the single buffer that synthesis gives them.
+
+The global placement stage inserts the buffers before it places any
+logic. Each one stands at its pin and holds that place while the logic is
+spread, so that the logic of a port is drawn toward its pin, and is then
+legalized once and fixed. The buffers and the port nets are marked
+dont-touch, so repair neither resizes nor removes them, nor buffers a
+port net. Buffers of the ``wr_*`` ports join the placement unit's fence,
+and those of ``ft_in`` and ``ft_out`` the fences of the west and east
+stations, which reach the edges where those pins lie. Left outside, in
+build t11, the 544 ``ft_in`` buffers were pushed out of the station's
+fence to its inner edge, and the router left three shorts there.
+Put in on the routed layout instead, in a trial on release 1.0, the
+buffers found no room at the pins: 776 cells moved up to 96.7 um and the
+router left 12,104 violations. ``make check-ports`` checks the rule on
+the final netlist.
+
 Thermal monitor
 ---------------
 

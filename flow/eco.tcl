@@ -1,8 +1,7 @@
-# Engineering change on the routed layout
+# Engineering change on the routed layout: hold repair on extracted routes
 
 source flow/load.tcl
 source flow/reports.tcl
-source flow/fences.tcl
 
 set out $::env(FLOW_OUT)
 read_db $::env(FLOW_IN)/route.odb
@@ -15,76 +14,9 @@ set_dont_use $place_dont_use
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Hold every placed cell, so that only the new ones move
 remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-global_route -start_incremental
-
-# Put a buffer between each switching input and the logic that it meets: sign-off
-# wants one at every input, and repair had buffered only the inputs with long wires
-set touched {}
-set buffered 0
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK} || $name in $unbuffered_ports} continue
-    set net [$bterm getNet]
-    set logic 0
-    foreach iterm [$net getITerms] {
-        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { set logic 1 }
-    }
-    if {!$logic} continue
-    lassign [$bterm getFirstPinLocation] found x y
-    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports $name]] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name port_buffer -net_name port_net
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![string match port_buffer* [$inst getName]]} continue
-        lappend touched [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
-    }
-    incr buffered
-}
-
-# Put a buffer between each output and the register that drives it. The transmit
-# stations' flops drive ft_out from their own output, and sign-off wants a buffer there.
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
-    set net [$bterm getNet]
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
-    }
-    if {$driver eq "" || [regexp {^(BUF|HB|INV|TIE)} [$driver getName]]} continue
-    lassign [$bterm getFirstPinLocation] found x y
-    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports $name]] \
-        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name port_buffer -net_name port_net
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![string match port_buffer* [$inst getName]]} continue
-        lappend touched [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
-    }
-    incr buffered
-}
-puts "Port buffers: $buffered added, [fence_port_cells placement_unit wr_*] of them fenced"
-
-# Legalise the new cells, free the others, and route what changed
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-foreach net [lsort -unique $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-detailed_route -output_drc $out/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-puts "Detailed route after the change: [route_violations $out/eco_drc.rpt] violations left"
 
 # Repair the last hold misses on the extracted routes, with each corner's parasitics
 # read on their own. Read once for both corners, the fast corner's hold came out 7 ps

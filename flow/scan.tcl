@@ -2,6 +2,7 @@
 
 source flow/load.tcl
 source flow/fences.tcl
+source flow/ports.tcl
 
 set out $::env(FLOW_OUT)
 read_db $::env(FLOW_IN)/place.odb
@@ -206,12 +207,7 @@ set table [open $out/scan_chains.tsv w]
 puts $table [join {chain position instance} "\t"]
 set latches 0
 dict for {chain order} $chains {
-    set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    lassign [centre [lindex $order 0]] x y
-    set buffer [new_cell $scan_port_buffer "scan_in_buffer_$chain" 0.5 $y]
-    [$buffer findITerm A] connect $port_net
-    set link [new_net "scan_in_buffered_$chain"]
-    [$buffer findITerm Y] connect $link
+    set link [port_core_net "scan_in\[$chain\]"]
 
     set position 0
     set previous ""
@@ -236,14 +232,12 @@ dict for {chain order} $chains {
     }
 
     # The scan output's port buffer takes the last flop; its tie cell goes
-    set output_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set port_driver ""
-    foreach iterm [$output_net getITerms] {
-        if {[$iterm isOutputSignal]} { set port_driver [$iterm getInst] }
-    }
-    set tie_net [[$port_driver findITerm A] getNet]
+    set tie_net [port_core_net "scan_out\[$chain\]"]
+    set port_driver [[lindex [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] 0] getInst]
+    $port_driver setDoNotTouch 0
     [$port_driver findITerm A] disconnect
     [$port_driver findITerm A] connect $link
+    $port_driver setDoNotTouch 1
     foreach iterm [$tie_net getITerms] {
         set tie [$iterm getInst]
         if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
@@ -258,7 +252,7 @@ close $table
 puts "Scan chains: [dict size $chains], $latches lockup latches"
 
 # Replace the scan enable's repair buffers by a tree of clustered buffers
-set enable [$block findNet $scan_enable_port]
+set enable [port_core_net $scan_enable_port]
 set enable_pins {}
 set old_buffers {}
 set pending [list $enable]

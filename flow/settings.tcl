@@ -42,7 +42,6 @@ set scan_chains 8
 set station_flops 1088
 set scan_strip_height 4.0
 set lockup_master DLLx1_ASAP7_75t_R
-set scan_port_buffer BUFx2_ASAP7_75t_R
 
 # Scan enable tree from the leaves up: cell and most loads of each level
 set scan_enable_levels {BUFx6f_ASAP7_75t_R 32 BUFx8_ASAP7_75t_R 16 BUFx12f_ASAP7_75t_R 8 BUFx12f_ASAP7_75t_R 4}
@@ -85,9 +84,12 @@ set route_slew_margin 30
 set route_time_limit 4800
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
-# Engineering change: the port buffer, and ports that switch in no mode or carry a clock
+# Port buffers, on every port but the clocks and the inputs that the design leaves
+# unread (the AHB slave decodes haddr[11:0] only, and htrans[0] does not change a
+# single-word access). A buffer there would drive nothing.
 set port_buffer_cell BUFx4_ASAP7_75t_R
-set unbuffered_ports {clk hclk sensor_clk test_mode scan_en}
+set clock_ports {clk hclk sensor_clk}
+set port_rule_exceptions {haddr[12] haddr[13] haddr[14] haddr[15] haddr[16] haddr[17] haddr[18] haddr[19] haddr[20] haddr[21] haddr[22] haddr[23] haddr[24] haddr[25] haddr[26] haddr[27] haddr[28] haddr[29] haddr[30] haddr[31] htrans[0]}
 
 # Mesh resistance per micron, from the kit's extraction rules
 set m8_resistance 8.4e-3
