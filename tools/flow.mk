@@ -32,12 +32,12 @@ SYNTH_INPUTS        := tools/synth.tcl $(SDC_FILES) $(VIEWS)
 FLOORPLAN_INPUTS    := flow/settings.tcl flow/load.tcl flow/regfile_abstract.py flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
                        flow/monitor.tcl flow/fences.tcl flow/taps.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_TOOL_SETTINGS) \
                        $(SDC_FILES) $(VIEWS)
-GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/checks.tcl
+GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/ports.tcl flow/checks.tcl
 PLACE_INPUTS        := flow/place.tcl flow/reports.tcl
-SCAN_INPUTS         := flow/scan.tcl
+SCAN_INPUTS         := flow/scan.tcl flow/ports.tcl
 CTS_INPUTS          := flow/cts.tcl flow/reports.tcl
 ROUTE_INPUTS        := flow/route.tcl flow/reports.tcl
-ECO_INPUTS          := flow/eco.tcl flow/fences.tcl flow/reports.tcl
+ECO_INPUTS          := flow/eco.tcl flow/reports.tcl
 FINAL_INPUTS        := flow/merge_gds.py
 
 # Messages by which the timer tells that a constraint matched nothing
@@ -104,7 +104,7 @@ $(FLOW)/global_place.done: $(FLOW)/global_place.key $(FLOW)/floorplan.done
 	FLOW_IN=$(FLOW) FLOW_OUT=$(FLOW) laypnr -exit flow/global_place.tcl > $(FLOW)/global_place.log 2>&1 \
 	  || { grep -E 'CHECK FAILED|ERROR|Error' $(FLOW)/global_place.log | head -40; exit 1; }
 	$(call no_unmatched,$(FLOW)/global_place.log)
-	@grep -E '^Flow checks' $(FLOW)/global_place.log
+	@grep -E '^(Port buffers|Flow checks)' $(FLOW)/global_place.log
 	touch $@
 
 # Repair, legalisation and placed timing at SS
