@@ -9,6 +9,33 @@ SIGNOFF_RELEASE ?=
 
 .PHONY: all ci signoff signoff-function model-test readme-image
 
+# Run each target in its own make with its log in a folder, one verdict line each.
+# A third argument prints that many lines of a failing target's log after its line.
+# Put + before the calling recipe line. Make does not see the $(MAKE) inside a define,
+# so without it the runs lose -n and the job server.
+define run_each
+mkdir -p $2; passed=0; failed=0; \
+for target in $1; do \
+  log=$2/$$target.log; start=$$(date +%s); \
+  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$target > $$log 2>&1; then \
+    passed=$$((passed + 1)); echo "PASS  $$target ($$(( $$(date +%s) - start )) s)"; \
+  else \
+    failed=$$((failed + 1)); \
+    echo "FAIL  $$target ($$(( $$(date +%s) - start )) s): $$(grep -m 1 -E '^FAIL|FAIL:|rror' $$log | cut -c 1-160)"; \
+    $(if $3,tail -n $3 $$log;) \
+  fi; \
+done; \
+echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+endef
+
+# One make run whose verdict must be pass or fail, counted in passed and failed
+define expect_result
+mkdir -p $4; \
+if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $3 > $4/$2.log 2>&1; then result=pass; else result=fail; fi; \
+if [ $$result = $1 ]; then passed=$$((passed + 1)); echo "PASS  $2: $1ed, as it must"; \
+else failed=$$((failed + 1)); echo "FAIL  $2: $${result}ed where it must $1 ($4/$2.log)"; fi
+endef
+
 all: handoff
 
 include tools/flow.mk
@@ -27,19 +54,12 @@ signoff-function: $(REGFILE_LEF)
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py' -v
 
-# Every CI check, each counted once
+# Every CI check, each counted once, with the end of a failing step's log
 CI_STEPS := signoff-function ci-flow equivalence early model-test check-selftest check-handoff-selftest
+CI_LOGS  ?= build/ci
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdict=PASS; \
-	  else failed=$$((failed + 1)); verdict=FAIL; fi; \
-	  echo "$$verdict  $$step ($$(( $$(date +%s) - start )) s)"; \
-	done; \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	+@echo "Step logs in $(CI_LOGS)"; $(call run_each,$(CI_STEPS),$(CI_LOGS),200)
 
 # Whole sign-off: layout to GDS, the sign-off command on every check, then the own checks
 # and the checks of the hand-off views. These run even when the command fails, since

@@ -23,8 +23,8 @@ check-handoff`` checks the views and ends with ``N passed, M failed``, and
 ``make check-handoff-selftest`` shows each of its checks failing on a
 broken input. *Project checks*, section Hand-off checks, describes both.
 
-The checks in the table ran on the views of release 1.0, written by
-``make handoff`` in the release run (*Release 1.0*).
+The table gives the check of each view. The views of release 1.0 were
+written by ``make handoff`` in the release run (*Release 1.0*).
 
 .. list-table::
    :header-rows: 1
@@ -44,23 +44,22 @@ The checks in the table ran on the views of release 1.0, written by
    * - Netlist for LVS
      - ``shinyanga_ddp_physical.v``, every cell, with the supply
        connections
-     - Not checked. The sign-off LVS compares the GDS with the final
-       netlist, which lacks the physical-only cells.
+     - The hand-off netlist, the final DEF and the sign-off command's own
+       netlist, by ``make check-lvs-netlist`` (see Netlist for LVS)
    * - LEF abstract
      - ``shinyanga_ddp.lef``
      - ``final/shinyanga_ddp.def``, by ``make check-abstract``
-   * - Liberty model, SS and FF
-     - ``shinyanga_ddp_SS.lib``, ``shinyanga_ddp_FF.lib``
-     - Flat timing of the final netlist with the SPEF of the same corner,
-       by ``make check-liberty`` (see Timing models)
-   * - Liberty model, TT
-     - ``shinyanga_ddp_TT.lib``
-     - Not checked; it is written as the other two are, on the slow
-       extraction
+   * - Liberty models, SS, TT and FF
+     - ``shinyanga_ddp_SS.lib``, ``shinyanga_ddp_TT.lib``,
+       ``shinyanga_ddp_FF.lib``
+     - Flat timing of the final netlist with the cell views of the same
+       corner and the SPEF that the model was written with, by ``make
+       check-liberty`` (see Timing models)
    * - SPEF, slow and fast
      - ``shinyanga_ddp_SS.spef``, ``shinyanga_ddp_FF.spef``
-     - Read by the flat timing of ``make check-liberty``. Not compared
-       with the sign-off command's own extraction.
+     - Read by the flat timing of ``make check-liberty``, the slow file
+       at SS and TT. Not compared with the sign-off command's own
+       extraction.
    * - SDC, ``func`` and ``shift``
      - ``shinyanga_ddp.func.sdc``, ``shinyanga_ddp.shift.sdc``
      - Not checked; written as the timer reads ``constraints/func.sdc``
@@ -74,7 +73,10 @@ The checks in the table ran on the views of release 1.0, written by
 On the views of release 1.0, ``make check-abstract`` passed, ``make
 check-handoff-equivalence`` proved the netlist equal to the RTL in 25 s,
 and ``make check-liberty`` failed at SS and FF on arcs that the models
-make pessimistic (see Timing models). To check the views of an earlier
+make pessimistic (see Timing models). The release run did not check the
+TT model or the netlist for LVS. Both checks were run later on the same
+views, and ``make check-liberty`` failed at TT on arcs of the same kind,
+while ``make check-lvs-netlist`` passed. To check the views of an earlier
 layout, name its RTL with ``HANDOFF_EQ_RTL``.
 
 The kit has one model in its extraction rules, and the flow takes it for
@@ -95,6 +97,74 @@ and routes six of its pins on M4 to M7 (DRT-0073 on ``clk``). With the
 windows the same top routed all six with no violation. No check repeats
 that test. The obstructions on M1 to M3 and on the implant layers reach
 0.023 um beyond the outline, and the supply pins 0.009 um.
+
+Netlist for LVS
+~~~~~~~~~~~~~~~
+
+The sign-off command's LVS reads no netlist. It traces the metal and vias
+of the GDS to every pin of every cell, supplies included, and holds each
+pin to the net that the final DEF gives it. Your LVS compares the GDS with
+``shinyanga_ddp_physical.v`` instead, so ``make check-lvs-netlist`` holds
+that netlist to the same DEF and to the two other netlists of the layout.
+It fails on any rule in the table, on a statement that it cannot read and
+on a missing file. A physical-only cell is one whose master has no signal
+pin in its LEF (taps, fill and decaps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - The netlist for LVS must have
+   * - Ports
+     - the ports of the hand-off netlist, and ``VDD`` and ``VSS`` as
+       inout, each with the direction of the DEF's ``PINS``
+   * - Instances
+     - every instance of the hand-off netlist with the same master, and
+       besides them only physical-only cells
+   * - Signal pins
+     - each signal pin on the net that the hand-off netlist gives it
+   * - Supply pins
+     - each power pin on ``VDD`` and each ground pin on ``VSS``, in every
+       cell and macro
+   * - Physical-only cells
+     - as many of each master as the DEF's ``COMPONENTS``
+   * - Components
+     - every component of the DEF with its master, and no other instance
+   * - Nets
+     - each signal pin, bit by bit, on the net of the DEF's ``NETS``
+   * - Supply nets
+     - each supply pin on the net that the DEF's ``SPECIALNETS`` give it
+   * - Sign-off netlist
+     - the instances, masters and pins, supplies included, of the netlist
+       that the sign-off command writes from the same DEF
+       (``layout/final.pg.v`` in its output folder), which leaves out the
+       physical-only cells
+
+The last rule reads ``LVS_SIGNOFF_NETLIST``, by default the file of the
+last sign-off run in ``build/signoff/shinyanga_ddp/``. Set it empty when
+no sign-off run of the same layout is at hand, and the check leaves that
+rule out with a note.
+
+On the views of release 1.0, with the final DEF and the sign-off command's
+netlist of the same layout, the check passed in 31 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Release 1.0
+   * - Ports
+     - 2,141 port bits, 2,139 signal and 2 supply
+   * - Instances
+     - the 66,344 of the hand-off netlist and 156,522 physical-only cells
+       of 22 masters, 222,866 in all, as in the DEF
+   * - Signal pins
+     - 273,027 pins as in the hand-off netlist, and 277,518 pin bits on
+       the DEF's 69,465 nets
+   * - Supply pins
+     - 445,732, as the DEF's two special nets give them
+   * - Sign-off netlist
+     - 66,344 instances and 405,715 pins equal
 
 Timing models
 -------------
@@ -132,10 +202,16 @@ test controls have no arcs, because the models are written with
 carry the functional arcs of the first and last flop of each chain.
 
 ``make check-liberty`` times the final netlist flat in OpenSTA, with the
-cell views, the SPEF and the constraints of the same corner, and holds
-every setup, hold and clock-to-output arc of the SS and FF models to the
-flat figure, port by port and for a rising and a falling signal. The
-tolerance is 5 ps either way, for the following reasons.
+cell views and constraints of the same corner and the parasitics that the
+model was written with, and holds every setup, hold and clock-to-output
+arc of the SS, TT and FF models to the flat figure, port by port and for
+a rising and a falling signal. The three corners run side by side, two
+threads each. The SS and TT checks read the slow SPEF, because the TT
+model is written on the slow extraction and no typical file exists, and
+the FF check reads the fast SPEF. The kit gives each SRAM and register
+file one view, at typical conditions, which every corner reads, and the
+monitor has a view of its own at each corner. The tolerance is 5 ps
+either way, for the following reasons.
 
 - A model error counts one for one into your slack at the port. The
   tightest figure that you take from the models is hold, which the
@@ -158,9 +234,11 @@ register sits behind an AO32 cell, so ``make handoff`` writes the models
 with inputs timed one by one.
 
 On the views of release 1.0 the check gave the figures below (difference
-is the model less flat timing). An error is optimistic where the model
-gives you more slack than the block has, and pessimistic where it gives
-you less.
+is the model less flat timing). The SS and FF figures come from the
+release run. TT was checked later on the same views, in a run that also
+repeated SS and FF with the same result. An error is optimistic where the
+model gives you more slack than the block has, and pessimistic where it
+gives you less.
 
 .. list-table::
    :header-rows: 1
@@ -177,6 +255,12 @@ you less.
      - 0.63 ps (``cpl_data[80]``, late fall)
      - 104.64 ps (``scan_out[0]``, late rise)
      - 9 arcs over 5 ps, fail
+   * - TT
+     - 8,310
+     - 8,298
+     - 0.54 ps (``cpl_data[8]``, late fall)
+     - 65.26 ps (``scan_out[0]``, late rise)
+     - 4 arcs over 5 ps, fail
    * - FF
      - 8,310
      - 8,302
@@ -186,7 +270,12 @@ you less.
 
 Every arc over the tolerance is pessimistic. They come from the output
 loads that the model assumes, described below, and the check fails on
-them at both corners for that reason.
+them at all three corners for that reason. At TT the four arcs over 5 ps
+are those of ``scan_out[0]`` (late 65.26 ps rising and 65.09 ps falling,
+early 6.00 ps rising and 5.77 ps falling). The setup arcs of
+``post_valid``, ``wr_ready`` and ``cpl_ready``, which fail at SS, are
+pessimistic at TT too, by at most 4.36, 3.40 and 2.17 ps, within the
+tolerance. The flat timing at the model's loads was not run at TT.
 
 Output loads in the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -548,8 +637,9 @@ above, and the stations share scan chain 0 with nothing else.
 
 The stations carry no logic. The scan flops have only an inverted output,
 so the bus runs inverted between the two stations and comes out true,
-and each bit passes only buffers (repeaters, hold delay cells and the
-output port buffer) between ``ft_in``, its two flops and ``ft_out``.
+and each bit passes only buffers (the input and output port buffers,
+repeaters and hold delay cells) between ``ft_in``, its two flops and
+``ft_out``.
 ``make check-feedthrough`` tests this bit by bit on the final netlist.
 
 SRAM models

@@ -126,7 +126,7 @@ def pin_load(pin, side, transition, load):
     return float(attributes.get(f"{transition}_capacitance", attributes.get("capacitance", 0.0))) + load
 
 
-def model_arcs(path, load, derates):
+def model_arcs(path, load, derates, corner):
     """{(port, side, transition): (clock, value)} of the model at zero slew and the given external load.
     A timer derates the model's clock-to-output delays as it does any cell's, and leaves its checks as
     they are, so the output arcs take the derate of their side."""
@@ -135,6 +135,11 @@ def model_arcs(path, load, derates):
     if len(libraries) != 1:
         raise ValueError(f"{path}: {len(libraries)} libraries")
     library = libraries[0]
+
+    # The hand-off names each model's library after its corner. Stop on another corner's model,
+    # which would otherwise show only as arcs out of tolerance.
+    if not library[1] or not library[1][0].endswith(f"_{corner}"):
+        raise ValueError(f"{path}: library {' '.join(library[1])} is not the model of corner {corner}")
     if library[2].get("time_unit") != "1ps" or library[2].get("capacitive_load_unit") != [["1", "fF"]]:
         raise ValueError(f"{path}: units are not ps and fF")
     templates = {group[1][0]: group for group in library[3] if group[0] == "lu_table_template"}
@@ -220,7 +225,7 @@ def main():
     try:
         load, derates = read_constraints(args.sdc)
         print(f"Reading {args.lib}", flush=True)
-        arcs, unread = model_arcs(args.lib, load, derates)
+        arcs, unread = model_arcs(args.lib, load, derates, args.corner)
         print(f"Reading {args.flat}", flush=True)
         flat = read_flat(args.flat)
     except (OSError, ValueError, KeyError, IndexError, TypeError) as error:

@@ -21,6 +21,8 @@ CLOCK_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
 CLOCK_TABLE    ?= $(CHECK_DIR)/clock_tree.tsv
 FEEDTHROUGH_NETLIST ?= $(FINAL_NETLIST)
 FEEDTHROUGH_WIDTH   ?= 544
+PORTS_NETLIST       ?= $(FINAL_NETLIST)
+PORTS_SETTINGS      ?= flow/settings.tcl
 KEEPOUT_DEF         ?= $(FINAL_DEF)
 KEEPOUT_OPENING     ?= 0.1
 
@@ -34,7 +36,7 @@ $(CHECK_DIR)/cells/asap7_%.v: $(wildcard $(KIT_MODELS)/*.v)
 	@mkdir -p $(dir $@)
 	cat $(filter-out %/dff.v,$(wildcard $(KIT_MODELS)/*.v)) | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
-.PHONY: cell-models own-checks check-selftest check-layout check-clock-tree check-feedthrough check-keepout hold-cells
+.PHONY: cell-models own-checks check-selftest check-layout check-clock-tree check-feedthrough check-ports check-keepout hold-cells
 
 # Threshold mix, utilization, monitor distance and the monitor's supply drop
 LAYOUT_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_LEF) \
@@ -64,6 +66,10 @@ check-clock-tree:
 check-feedthrough:
 	python3 scripts/check_feedthrough.py $(FEEDTHROUGH_NETLIST) --width $(FEEDTHROUGH_WIDTH)
 
+# Every signal port net carries one kit buffer and nothing else
+check-ports:
+	python3 scripts/check_ports.py $(PORTS_NETLIST) --settings $(PORTS_SETTINGS)
+
 # Nothing on M1 to M5 over the monitor but M4 stubs to its pins, and no cell in its halo
 check-keepout:
 	python3 scripts/check_keepout.py $(KEEPOUT_DEF) --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --lef-dir $(PLATFORM_LEF) \
@@ -77,22 +83,53 @@ hold-cells:
 	python3 scripts/hold_cells.py --netlist $(HOLD_NETLIST) --def $(HOLD_DEF) --lef-dir $(PLATFORM_LEF) \
 	  --lef views/thermal_monitor.lef --lef $(REGFILE_LEF)
 
+# Worst path of each class in each mode and corner, a report of the final layout
+CLASS_NETLIST  ?= $(FINAL_NETLIST)
+CLASS_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+CLASS_DIR      ?= $(CHECK_DIR)/classes
+CLASS_TABLE    ?= $(CLASS_DIR)/classes.tsv
+CLASS_CORNERS  ?= SS FF
+CLASS_MODES    ?= func shift
+CLASS_TIMEOUT  ?= 1800
+
+.PHONY: timing-classes
+
+# The corners of one mode run side by side with 2 threads each, then the next mode
+timing-classes:
+	@mkdir -p $(CLASS_DIR)
+	@start=$$(date +%s); failed=0; \
+	for mode in $(CLASS_MODES); do \
+	  echo "Timing mode $$mode at $(CLASS_CORNERS)"; jobs=""; \
+	  for corner in $(CLASS_CORNERS); do \
+	    session=$(CLASS_DIR)/$${mode}_$$corner; rm -f $$session.tsv; \
+	    CLASS_MODE=$$mode CLASS_CORNER=$$corner CLASS_NETLIST=$(CLASS_NETLIST) CLASS_SPEF=$(CLASS_SPEF_DIR)/$$corner.spef \
+	    CLASS_TABLE=$$session.tsv CLASS_WORK=$$session FLOW_HOME=$(FLOW_HOME) \
+	      timeout $(CLASS_TIMEOUT) sta -no_splash -threads 2 -exit scripts/timing_classes.tcl > $$session.log 2>&1 < /dev/null & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	  for job in $$jobs; do wait $$job || failed=1; done; \
+	  for corner in $(CLASS_CORNERS); do \
+	    session=$(CLASS_DIR)/$${mode}_$$corner; \
+	    grep -h -E '^(CLASS |NOTE|FAIL|Error)' $$session.log; \
+	    grep -q '^CLASSES DONE' $$session.log || { echo "FAIL mode $$mode at $$corner ended early; see $$session.log"; failed=1; }; \
+	  done; \
+	done; \
+	echo "Path classes timed in $$(( $$(date +%s) - start )) s"; \
+	if [ $$failed -ne 0 ]; then echo "FAIL path classes not timed; see $(CLASS_DIR)/"; exit 1; fi; \
+	awk 'FNR > 1 || NR == 1' $(foreach mode,$(CLASS_MODES),$(foreach corner,$(CLASS_CORNERS),$(CLASS_DIR)/$(mode)_$(corner).tsv)) > $(CLASS_TABLE); \
+	awk -F '\t' -v corners="$(CLASS_CORNERS)" ' \
+	  NR > 1 { row = $$1 "  " $$3; if (!(row in seen)) { seen[row] = 1; rows[++count] = row } slack[row, $$2, $$4] = $$5 } \
+	  END { columns = split(corners, corner, " "); printf "%-16s", "slack (ps)"; \
+	        for (c = 1; c <= columns; c++) printf "%9s%9s", corner[c] " max", corner[c] " min"; print ""; \
+	        for (r = 1; r <= count; r++) { printf "%-16s", rows[r]; \
+	          for (c = 1; c <= columns; c++) printf "%9s%9s", slack[rows[r], corner[c], "max"], slack[rows[r], corner[c], "min"]; print "" } }' $(CLASS_TABLE); \
+	echo "Path class table: $(CLASS_TABLE)"
+
 # Every check once, each with one line
-OWN_CHECKS := check-scan check-reset-x check-layout check-clock-tree check-feedthrough check-keepout
+OWN_CHECKS := check-scan check-reset-x check-layout check-clock-tree check-feedthrough check-ports check-keepout
 
 own-checks:
-	@mkdir -p $(CHECK_DIR)
-	@passed=0; failed=0; \
-	for check in $(OWN_CHECKS); do \
-	  log=$(CHECK_DIR)/$$check.log; start=$$(date +%s); \
-	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check > $$log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS  $$check ($$(( $$(date +%s) - start )) s)"; \
-	  else \
-	    failed=$$((failed + 1)); \
-	    echo "FAIL  $$check ($$(( $$(date +%s) - start )) s): $$(grep -m 1 -E '^FAIL|FAIL:|rror' $$log | cut -c 1-160)"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	+@$(call run_each,$(OWN_CHECKS),$(CHECK_DIR))
 
 # Each check on test inputs: good ones must pass and broken ones must fail
 SELFTEST := $(CHECK_DIR)/selftest
@@ -100,12 +137,7 @@ CASES    := tests/cases
 LAYOUT_SELFTEST := LAYOUT_DEF=$(CASES)/layout_small.def IR_DIR=$(CASES)/layout_voltage LAYOUT_FLOORPLAN_CHECK=
 SMALL_SCAN := SCAN_NETLIST=$(CASES)/scan_small.v SCAN_COUNT=2
 SMALL_FEEDTHROUGH := FEEDTHROUGH_WIDTH=4
-
-define expect
-if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $3 > $(SELFTEST)/$2.log 2>&1; then result=pass; else result=fail; fi; \
-if [ $$result = $1 ]; then passed=$$((passed + 1)); echo "PASS  $2: $1ed, as it must"; \
-else failed=$$((failed + 1)); echo "FAIL  $2: $${result}ed where it must $1 ($(SELFTEST)/$2.log)"; fi
-endef
+SMALL_PORTS := PORTS_SETTINGS=$(CASES)/ports_settings.tcl
 
 check-selftest: cell-models
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)/voltage_high $(SELFTEST)/voltage_moved $(SELFTEST)/no_spef
@@ -123,25 +155,47 @@ check-selftest: cell-models
 	@sed -e 's/hold4 (.A(logic_out),/hold4 (.A(logic_out) +,/' $(CASES)/hold_small.v > $(SELFTEST)/hold_garbled.v
 	@sed -e 's/u_sensor_if._3_ BUFx2_ASAP7_75t_R + PLACED ( 12000 2700 )/u_sensor_if._3_ BUFx2_ASAP7_75t_R + PLACED ( 33000 2970 )/' \
 	  $(CASES)/keepout_small.def > $(SELFTEST)/keepout_halo.def
+	@sed -e 's/\.A2(\\wr_data_core\[1\] )/.A2(wr_data[1])/' $(CASES)/ports_small.v > $(SELFTEST)/ports_output_load.v
+	@sed -e 's/\.B2(valid_core)/.B2(valid_out)/' $(CASES)/ports_small.v > $(SELFTEST)/ports_assign_load.v
+	@sed -e 's/\.A3(rx_valid_in)/.A3(rx_valid)/' $(CASES)/ports_small.v > $(SELFTEST)/ports_input_load.v
+	@sed -e 's/^  BUFx4_ASAP7_75t_R \\out_buffer\[2\]  /  INVx2_ASAP7_75t_R \\out_buffer[2]  /' $(CASES)/ports_small.v > $(SELFTEST)/ports_inverter.v
+	@sed -e 's/^  BUFx2_ASAP7_75t_R in_buffer_0 (\.A(rx_data\[0\]),/  BUFx2_ASAP7_75t_R in_buffer_0 (.A(rx_data[0]) +,/' $(CASES)/ports_small.v > $(SELFTEST)/ports_garbled.v
+	@grep -v '^set clock_ports ' $(CASES)/ports_settings.tcl > $(SELFTEST)/ports_no_clocks.tcl
+	@sed -e 's/^set port_rule_exceptions {}/set port_rule_exceptions {rx_valid}/' $(CASES)/ports_settings.tcl > $(SELFTEST)/ports_excepted.tcl
+	@for copy in ports_output_load.v ports_assign_load.v ports_input_load.v ports_inverter.v ports_garbled.v; do \
+	  if cmp -s $(SELFTEST)/$$copy $(CASES)/ports_small.v; then echo "FAIL the broken copy $$copy is unchanged"; exit 1; fi; \
+	done
+	@for copy in ports_no_clocks.tcl ports_excepted.tcl; do \
+	  if cmp -s $(SELFTEST)/$$copy $(CASES)/ports_settings.tcl; then echo "FAIL the changed copy $$copy is unchanged"; exit 1; fi; \
+	done
 	@passed=0; failed=0; \
-	$(call expect,pass,scan_small,check-scan SCAN_CHAINS=$(CASES)/scan_small.tsv $(SMALL_SCAN) SCAN_DIR=$(SELFTEST)/scan_small); \
-	$(call expect,fail,scan_swapped,check-scan SCAN_CHAINS=$(CASES)/scan_small_swapped.tsv $(SMALL_SCAN) SCAN_DIR=$(SELFTEST)/scan_swapped); \
-	$(call expect,fail,scan_long,scan-shift SCAN_PLUSARGS=$(CASES)/scan_small_long.f $(SMALL_SCAN) SCAN_DIR=$(SELFTEST)/scan_long); \
-	$(call expect,fail,reset_unreset,reset-x-netlist RESET_NETLIST=$(CASES)/reset_x_unreset.sv RESET_DIR=$(SELFTEST)/reset_unreset); \
-	$(call expect,pass,layout_small,check-layout $(LAYOUT_SELFTEST)); \
-	$(call expect,fail,layout_slvt,check-layout $(LAYOUT_SELFTEST) LAYOUT_DEF=$(SELFTEST)/layout_slvt.def); \
-	$(call expect,fail,layout_drop,check-layout $(LAYOUT_SELFTEST) IR_DIR=$(SELFTEST)/voltage_high); \
-	$(call expect,fail,layout_no_row,check-layout $(LAYOUT_SELFTEST) IR_DIR=$(SELFTEST)/voltage_moved); \
-	$(call expect,fail,clock_no_spef,check-clock-tree CLOCK_DEF=$(CASES)/layout_small.def CLOCK_SPEF_DIR=$(SELFTEST)/no_spef CHECK_DIR=$(SELFTEST)); \
-	$(call expect,pass,feedthrough_small,check-feedthrough $(SMALL_FEEDTHROUGH) FEEDTHROUGH_NETLIST=$(CASES)/feedthrough_small.v); \
-	$(call expect,fail,feedthrough_inverter,check-feedthrough $(SMALL_FEEDTHROUGH) FEEDTHROUGH_NETLIST=$(SELFTEST)/feedthrough_inverter.v); \
-	$(call expect,fail,feedthrough_off_chain,check-feedthrough $(SMALL_FEEDTHROUGH) FEEDTHROUGH_NETLIST=$(SELFTEST)/feedthrough_off_chain.v); \
-	$(call expect,pass,keepout_small,check-keepout KEEPOUT_DEF=$(CASES)/keepout_small.def); \
-	$(call expect,fail,keepout_across,check-keepout KEEPOUT_DEF=$(SELFTEST)/keepout_across.def); \
-	$(call expect,fail,keepout_deep,check-keepout KEEPOUT_DEF=$(SELFTEST)/keepout_deep.def); \
-	$(call expect,pass,keepout_wide_opening,check-keepout KEEPOUT_DEF=$(SELFTEST)/keepout_deep.def KEEPOUT_OPENING=0.4); \
-	$(call expect,fail,keepout_halo,check-keepout KEEPOUT_DEF=$(SELFTEST)/keepout_halo.def); \
-	$(call expect,pass,hold_small,hold-cells HOLD_NETLIST=$(CASES)/hold_small.v HOLD_DEF=$(CASES)/hold_small.def); \
-	$(call expect,fail,hold_missing,hold-cells HOLD_NETLIST=$(CASES)/hold_small.v HOLD_DEF=$(SELFTEST)/hold_missing.def); \
-	$(call expect,fail,hold_garbled,hold-cells HOLD_NETLIST=$(SELFTEST)/hold_garbled.v HOLD_DEF=$(CASES)/hold_small.def); \
+	$(call expect_result,pass,scan_small,check-scan SCAN_CHAINS=$(CASES)/scan_small.tsv $(SMALL_SCAN) SCAN_DIR=$(SELFTEST)/scan_small,$(SELFTEST)); \
+	$(call expect_result,fail,scan_swapped,check-scan SCAN_CHAINS=$(CASES)/scan_small_swapped.tsv $(SMALL_SCAN) SCAN_DIR=$(SELFTEST)/scan_swapped,$(SELFTEST)); \
+	$(call expect_result,fail,scan_long,scan-shift SCAN_PLUSARGS=$(CASES)/scan_small_long.f $(SMALL_SCAN) SCAN_DIR=$(SELFTEST)/scan_long,$(SELFTEST)); \
+	$(call expect_result,fail,reset_unreset,reset-x-netlist RESET_NETLIST=$(CASES)/reset_x_unreset.sv RESET_DIR=$(SELFTEST)/reset_unreset,$(SELFTEST)); \
+	$(call expect_result,pass,layout_small,check-layout $(LAYOUT_SELFTEST),$(SELFTEST)); \
+	$(call expect_result,fail,layout_slvt,check-layout $(LAYOUT_SELFTEST) LAYOUT_DEF=$(SELFTEST)/layout_slvt.def,$(SELFTEST)); \
+	$(call expect_result,fail,layout_drop,check-layout $(LAYOUT_SELFTEST) IR_DIR=$(SELFTEST)/voltage_high,$(SELFTEST)); \
+	$(call expect_result,fail,layout_no_row,check-layout $(LAYOUT_SELFTEST) IR_DIR=$(SELFTEST)/voltage_moved,$(SELFTEST)); \
+	$(call expect_result,fail,clock_no_spef,check-clock-tree CLOCK_DEF=$(CASES)/layout_small.def CLOCK_SPEF_DIR=$(SELFTEST)/no_spef CHECK_DIR=$(SELFTEST),$(SELFTEST)); \
+	$(call expect_result,fail,classes_no_spef,timing-classes CLASS_NETLIST=$(CASES)/feedthrough_small.v CLASS_SPEF_DIR=$(SELFTEST)/no_spef CLASS_DIR=$(SELFTEST)/classes,$(SELFTEST)); \
+	$(call expect_result,pass,feedthrough_small,check-feedthrough $(SMALL_FEEDTHROUGH) FEEDTHROUGH_NETLIST=$(CASES)/feedthrough_small.v,$(SELFTEST)); \
+	$(call expect_result,fail,feedthrough_inverter,check-feedthrough $(SMALL_FEEDTHROUGH) FEEDTHROUGH_NETLIST=$(SELFTEST)/feedthrough_inverter.v,$(SELFTEST)); \
+	$(call expect_result,fail,feedthrough_off_chain,check-feedthrough $(SMALL_FEEDTHROUGH) FEEDTHROUGH_NETLIST=$(SELFTEST)/feedthrough_off_chain.v,$(SELFTEST)); \
+	$(call expect_result,pass,keepout_small,check-keepout KEEPOUT_DEF=$(CASES)/keepout_small.def,$(SELFTEST)); \
+	$(call expect_result,fail,keepout_across,check-keepout KEEPOUT_DEF=$(SELFTEST)/keepout_across.def,$(SELFTEST)); \
+	$(call expect_result,fail,keepout_deep,check-keepout KEEPOUT_DEF=$(SELFTEST)/keepout_deep.def,$(SELFTEST)); \
+	$(call expect_result,pass,keepout_wide_opening,check-keepout KEEPOUT_DEF=$(SELFTEST)/keepout_deep.def KEEPOUT_OPENING=0.4,$(SELFTEST)); \
+	$(call expect_result,fail,keepout_halo,check-keepout KEEPOUT_DEF=$(SELFTEST)/keepout_halo.def,$(SELFTEST)); \
+	$(call expect_result,pass,hold_small,hold-cells HOLD_NETLIST=$(CASES)/hold_small.v HOLD_DEF=$(CASES)/hold_small.def,$(SELFTEST)); \
+	$(call expect_result,fail,hold_missing,hold-cells HOLD_NETLIST=$(CASES)/hold_small.v HOLD_DEF=$(SELFTEST)/hold_missing.def,$(SELFTEST)); \
+	$(call expect_result,fail,hold_garbled,hold-cells HOLD_NETLIST=$(SELFTEST)/hold_garbled.v HOLD_DEF=$(CASES)/hold_small.def,$(SELFTEST)); \
+	$(call expect_result,pass,ports_small,check-ports $(SMALL_PORTS) PORTS_NETLIST=$(CASES)/ports_small.v,$(SELFTEST)); \
+	$(call expect_result,fail,ports_output_load,check-ports $(SMALL_PORTS) PORTS_NETLIST=$(SELFTEST)/ports_output_load.v,$(SELFTEST)); \
+	$(call expect_result,fail,ports_assign_load,check-ports $(SMALL_PORTS) PORTS_NETLIST=$(SELFTEST)/ports_assign_load.v,$(SELFTEST)); \
+	$(call expect_result,fail,ports_input_load,check-ports $(SMALL_PORTS) PORTS_NETLIST=$(SELFTEST)/ports_input_load.v,$(SELFTEST)); \
+	$(call expect_result,fail,ports_inverter,check-ports $(SMALL_PORTS) PORTS_NETLIST=$(SELFTEST)/ports_inverter.v,$(SELFTEST)); \
+	$(call expect_result,fail,ports_garbled,check-ports $(SMALL_PORTS) PORTS_NETLIST=$(SELFTEST)/ports_garbled.v,$(SELFTEST)); \
+	$(call expect_result,fail,ports_no_clocks,check-ports PORTS_SETTINGS=$(SELFTEST)/ports_no_clocks.tcl PORTS_NETLIST=$(CASES)/ports_small.v,$(SELFTEST)); \
+	$(call expect_result,pass,ports_excepted,check-ports PORTS_SETTINGS=$(SELFTEST)/ports_excepted.tcl PORTS_NETLIST=$(SELFTEST)/ports_input_load.v,$(SELFTEST)); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

@@ -6,29 +6,37 @@ set netlist $::env(PORT_NETLIST)
 set spef $::env(PORT_SPEF)
 set table $::env(PORT_TABLE)
 
+# Views of this corner alone, as the hand-off session of the corner reads them. The kit
+# gives each SRAM and register file one view, at typical conditions (tt_1.0_25.0), which
+# is the TT view and stands in at SS and FF.
+set nldm $platform_dir/lib/NLDM
+set views {}
+foreach vt {LVT RVT SLVT} {
+    lappend views $nldm/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend views $nldm/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend views $nldm/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    lappend views $nldm/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    lappend views $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
+    lappend views $nldm/$macro.lib
+}
+lappend views views/thermal_monitor_[string tolower $corner].lib
+
 # Stop at once on a missing input
-foreach path [list $netlist $spef constraints/func.sdc views/thermal_monitor_[string tolower $corner].lib] {
+foreach path [concat [list $netlist $spef constraints/func.sdc] $views] {
     if {![file exists $path]} {
         puts "FAIL $path is missing"
         exit 1
     }
 }
 
-# Read the views of this corner alone
+# Read the views
 suppress_msg 1111
 suppress_msg 1212
-set nldm $platform_dir/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-    read_liberty $nldm/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $nldm/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+foreach view $views {
+    read_liberty $view
 }
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
-    read_liberty $nldm/$macro.lib
-}
-read_liberty views/thermal_monitor_[string tolower $corner].lib
 puts "Liberty read for $corner"
 
 # Netlist, parasitics and the functional constraints without the port driver
