@@ -4,7 +4,7 @@ HANDOFF         := $(FLOW)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_INPUTS  := flow/handoff.tcl flow/load.tcl $(SDC_FILES) $(VIEWS)
 
-.PHONY: handoff check-handoff check-handoff-selftest check-abstract check-liberty check-handoff-equivalence
+.PHONY: handoff check-handoff check-handoff-selftest check-abstract check-liberty check-handoff-equivalence check-lvs-netlist
 
 handoff: $(HANDOFF)/handoff.done
 
@@ -58,12 +58,18 @@ check-abstract:
 
 # Liberty models against flat timing of the final netlist; @ stands for the corner
 LIBERTY_TOLERANCE := 5.0
-LIBERTY_CORNERS ?= SS FF
+LIBERTY_CORNERS ?= SS TT FF
+LIBERTY_THREADS ?= 2
 LIBERTY_MODEL   ?= $(HANDOFF)/$(DESIGN)_@.lib
 LIBERTY_SPEF    ?= $(HANDOFF)/$(DESIGN)_@.spef
 LIBERTY_NETLIST ?= $(FLOW)/final/$(DESIGN).v
 LIBERTY_DIR     ?= $(HANDOFF_CHECKS)/liberty
 LIBERTY_FLAT    ?= $(LIBERTY_DIR)/flat_@.tsv
+
+# The kit's extraction rules hold one model, so no TT SPEF is written and the TT hand-off
+# session reads the SS file. The TT flat timing must read the same file.
+LIBERTY_SPEF_TT ?= $(subst @,SS,$(LIBERTY_SPEF))
+liberty_spef = $(or $(LIBERTY_SPEF_$1),$(subst @,$1,$(LIBERTY_SPEF)))
 
 .PHONY: liberty-flat liberty-compare
 
@@ -71,20 +77,24 @@ check-liberty:
 	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory liberty-flat && \
 	 $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory liberty-compare
 
-# Both corners side by side, two threads each
+# Flat timing of corner $1 in the background
+define liberty_flat_job
+rm -f $(subst @,$1,$(LIBERTY_FLAT)); \
+PORT_CORNER=$1 PORT_NETLIST=$(LIBERTY_NETLIST) PORT_SPEF=$(call liberty_spef,$1) \
+PORT_TABLE=$(subst @,$1,$(LIBERTY_FLAT)) FLOW_HOME=$(FLOW_HOME) \
+  timeout 7200 sta -no_splash -threads $(LIBERTY_THREADS) -exit scripts/port_timing.tcl > $(LIBERTY_DIR)/flat_$1.log 2>&1 < /dev/null & \
+jobs="$$jobs $$!";
+endef
+
+# Every corner side by side
 liberty-flat:
 	@mkdir -p $(LIBERTY_DIR)
-	@start=$$(date +%s); jobs=""; for corner in $(LIBERTY_CORNERS); do \
-	  rm -f $(subst @,$$corner,$(LIBERTY_FLAT)); \
-	  PORT_CORNER=$$corner PORT_NETLIST=$(LIBERTY_NETLIST) PORT_SPEF=$(subst @,$$corner,$(LIBERTY_SPEF)) \
-	  PORT_TABLE=$(subst @,$$corner,$(LIBERTY_FLAT)) FLOW_HOME=$(FLOW_HOME) \
-	    timeout 7200 sta -no_splash -threads 2 -exit scripts/port_timing.tcl > $(LIBERTY_DIR)/flat_$$corner.log 2>&1 < /dev/null & \
-	  jobs="$$jobs $$!"; \
-	done; \
+	@start=$$(date +%s); jobs=""; \
+	$(foreach corner,$(LIBERTY_CORNERS),$(call liberty_flat_job,$(corner))) \
 	failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
 	for corner in $(LIBERTY_CORNERS); do \
-	  grep -h -E '^(PORT TIMING|FAIL|Error)' $(LIBERTY_DIR)/flat_$$corner.log || echo "FAIL flat timing at $$corner ended early"; \
-	  grep -q '^PORT TIMING DONE' $(LIBERTY_DIR)/flat_$$corner.log || failed=1; \
+	  grep -h -E '^(Parasitics read|PORT TIMING|FAIL|Error)' $(LIBERTY_DIR)/flat_$$corner.log; \
+	  grep -q '^PORT TIMING DONE' $(LIBERTY_DIR)/flat_$$corner.log || { echo "FAIL flat timing at $$corner ended early"; failed=1; }; \
 	done; \
 	echo "Flat port timing: $$(( $$(date +%s) - start )) s"; \
 	if [ $$failed -ne 0 ]; then echo "FAIL flat port timing; see $(LIBERTY_DIR)/"; exit 1; fi
@@ -120,34 +130,34 @@ check-handoff-equivalence:
 	  tail -15 eqcheck.log; echo "eqcheck: $$(( $$(date +%s) - start )) s"; \
 	  if [ $$status -ne 0 ]; then echo "FAIL: eqcheck exit $$status"; exit 1; fi; echo "EQUIVALENCE PASS"
 
+# The netlist for LVS against the hand-off netlist, the final DEF and the sign-off command's
+# own netlist with supply pins (written from the same DEF, without physical-only cells)
+LVS_NETLIST         ?= $(HANDOFF)/$(DESIGN)_physical.v
+LVS_HANDOFF_NETLIST ?= $(HANDOFF)/$(DESIGN).v
+LVS_DEF             ?= $(FLOW)/final/$(DESIGN).def
+LVS_SIGNOFF_NETLIST ?= $(SIGNOFF_OUT)/layout/final.pg.v
+LVS_LEF_DIR         := $(FLOW_HOME)/platforms/asap7/lef
+LVS_LEFS            ?= $(foreach vt,R L SL,$(LVS_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                       $(LVS_LEF_DIR)/fakeram_256x128.lef $(LVS_LEF_DIR)/fakeram_256x64.lef $(REGFILE_LEF) views/thermal_monitor.lef
+
+check-lvs-netlist:
+	python3 scripts/check_lvs_netlist.py $(LVS_NETLIST) --netlist $(LVS_HANDOFF_NETLIST) --def $(LVS_DEF) \
+	  $(addprefix --lef ,$(LVS_LEFS)) $(if $(LVS_SIGNOFF_NETLIST),--signoff-netlist $(LVS_SIGNOFF_NETLIST))
+
 # Every check once, each with one line
-HANDOFF_CHECK_TARGETS := check-abstract check-liberty check-handoff-equivalence
+HANDOFF_CHECK_TARGETS := check-abstract check-liberty check-handoff-equivalence check-lvs-netlist
 
 check-handoff: $(HANDOFF)/handoff.done
-	@mkdir -p $(HANDOFF_CHECKS)
-	@passed=0; failed=0; \
-	for check in $(HANDOFF_CHECK_TARGETS); do \
-	  log=$(HANDOFF_CHECKS)/$$check.log; start=$$(date +%s); \
-	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check > $$log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS  $$check ($$(( $$(date +%s) - start )) s)"; \
-	  else \
-	    failed=$$((failed + 1)); \
-	    echo "FAIL  $$check ($$(( $$(date +%s) - start )) s): $$(grep -m 1 -E '^FAIL|FAIL:|rror' $$log | cut -c 1-160)"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	+@$(call run_each,$(HANDOFF_CHECK_TARGETS),$(HANDOFF_CHECKS))
 
 # Each check on good and broken inputs: the good must pass and the broken must fail
 HANDOFF_SELFTEST := $(HANDOFF_CHECKS)/selftest
 SMALL_ABSTRACT   := ABSTRACT_DEF=tests/cases/handoff_abstract.def
 SMALL_LIBERTY    := LIBERTY_CORNERS=SS LIBERTY_DIR=$(HANDOFF_SELFTEST)/liberty
 SMALL_EQUIVALENCE = HANDOFF_EQ_RTL=tests/cases/handoff_eq_small.sv HANDOFF_EQ_HINTS= HANDOFF_EQ_DIR=$(HANDOFF_SELFTEST)/$1
-
-define handoff_expect
-if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $3 > $(HANDOFF_SELFTEST)/$2.log 2>&1; then result=pass; else result=fail; fi; \
-if [ $$result = $1 ]; then passed=$$((passed + 1)); echo "PASS  $2: $1ed, as it must"; \
-else failed=$$((failed + 1)); echo "FAIL  $2: $${result}ed where it must $1 ($(HANDOFF_SELFTEST)/$2.log)"; fi
-endef
+SMALL_LVS         = LVS_NETLIST=$1 LVS_HANDOFF_NETLIST=tests/cases/lvs_small.v LVS_DEF=tests/cases/lvs_small.def \
+                    LVS_LEFS="$(LVS_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef views/thermal_monitor.lef" \
+                    LVS_SIGNOFF_NETLIST=$(HANDOFF_SELFTEST)/lvs_signoff.v
 
 check-handoff-selftest:
 	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
@@ -157,21 +167,42 @@ check-handoff-selftest:
 	@sed -e '/^    LAYER M3 ;/{n;s/RECT  0 0 12 8.64/RECT  0 0 11.5 8.64/}' tests/cases/handoff_abstract.lef > $(HANDOFF_SELFTEST)/abstract_gap.lef
 	@sed -e 's/values("-21.5,/values("-12.5,/' tests/cases/handoff_model_SS.lib > $(HANDOFF_SELFTEST)/model_late_SS.lib
 	@grep -v '^data_out\[0\].*min' tests/cases/handoff_flat_SS.tsv > $(HANDOFF_SELFTEST)/flat_unpaired_SS.tsv
+	@cp tests/cases/handoff_model_SS.lib $(HANDOFF_SELFTEST)/model_other_TT.lib
+	@cp tests/cases/handoff_flat_SS.tsv $(HANDOFF_SELFTEST)/flat_other_TT.tsv
 	@sed -e 's/^ INVx1_ASAP7_75t_R output_inverter / BUFx2_ASAP7_75t_R output_inverter /' tests/cases/handoff_eq_small.v > $(HANDOFF_SELFTEST)/eq_buffer.v
-	@for file in abstract_size.lef abstract_moved.lef abstract_supply.lef abstract_gap.lef model_late_SS.lib eq_buffer.v; do \
-	  if cmp -s $(HANDOFF_SELFTEST)/$$file tests/cases/handoff_abstract.lef || cmp -s $(HANDOFF_SELFTEST)/$$file tests/cases/handoff_model_SS.lib \
-	    || cmp -s $(HANDOFF_SELFTEST)/$$file tests/cases/handoff_eq_small.v; then echo "FAIL the broken copy $$file is unchanged"; exit 1; fi; \
+	@sed -e '/^ \(TAPCELL\|DECAP\|FILLER\)/d' tests/cases/lvs_small_physical.v > $(HANDOFF_SELFTEST)/lvs_signoff.v
+	@sed -e 's/\.B(data_in\[1\])/.B(data_buffered)/' tests/cases/lvs_small_physical.v > $(HANDOFF_SELFTEST)/lvs_pin_moved.v
+	@sed -e '/^ INVx1_ASAP7_75t_R output_inverter /,/;$$/d' tests/cases/lvs_small_physical.v > $(HANDOFF_SELFTEST)/lvs_cell_dropped.v
+	@sed -e '/^ INVx1_ASAP7_75t_R output_inverter /,/;$$/s/\.VDD(VDD)/.VDD(VSS)/' tests/cases/lvs_small_physical.v > $(HANDOFF_SELFTEST)/lvs_power_on_ground.v
+	@sed -e '/^ FILLERxp5_ASAP7_75t_R filler_0 /d' tests/cases/lvs_small_physical.v > $(HANDOFF_SELFTEST)/lvs_filler_dropped.v
+	@sed -e 's/\.D(gated),/.D(gated) +,/' tests/cases/lvs_small_physical.v > $(HANDOFF_SELFTEST)/lvs_garbled.v
+	@sed -e 's/\.A(held_n),/.A(gated),/' $(HANDOFF_SELFTEST)/lvs_signoff.v > $(HANDOFF_SELFTEST)/lvs_signoff_moved.v
+	@for file in abstract_size.lef abstract_moved.lef abstract_supply.lef abstract_gap.lef model_late_SS.lib eq_buffer.v \
+	    lvs_pin_moved.v lvs_cell_dropped.v lvs_power_on_ground.v lvs_filler_dropped.v lvs_garbled.v lvs_signoff_moved.v; do \
+	  for original in tests/cases/handoff_abstract.lef tests/cases/handoff_model_SS.lib tests/cases/handoff_eq_small.v \
+	      tests/cases/lvs_small_physical.v $(HANDOFF_SELFTEST)/lvs_signoff.v; do \
+	    if cmp -s $(HANDOFF_SELFTEST)/$$file $$original; then echo "FAIL the broken copy $$file is unchanged"; exit 1; fi; \
+	  done; \
 	done
-	@passed=0; failed=0; \
-	$(call handoff_expect,pass,abstract_small,check-abstract ABSTRACT_LEF=tests/cases/handoff_abstract.lef $(SMALL_ABSTRACT)); \
-	$(call handoff_expect,fail,abstract_size,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_size.lef $(SMALL_ABSTRACT)); \
-	$(call handoff_expect,fail,abstract_moved,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_moved.lef $(SMALL_ABSTRACT)); \
-	$(call handoff_expect,fail,abstract_supply,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_supply.lef $(SMALL_ABSTRACT)); \
-	$(call handoff_expect,fail,abstract_gap,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_gap.lef $(SMALL_ABSTRACT)); \
-	$(call handoff_expect,pass,liberty_small,liberty-compare $(SMALL_LIBERTY) LIBERTY_MODEL=tests/cases/handoff_model_@.lib LIBERTY_FLAT=tests/cases/handoff_flat_@.tsv); \
-	$(call handoff_expect,fail,liberty_late,liberty-compare $(SMALL_LIBERTY) LIBERTY_MODEL=$(HANDOFF_SELFTEST)/model_late_@.lib LIBERTY_FLAT=tests/cases/handoff_flat_@.tsv); \
-	$(call handoff_expect,fail,liberty_unpaired,liberty-compare $(SMALL_LIBERTY) LIBERTY_MODEL=tests/cases/handoff_model_@.lib LIBERTY_FLAT=$(HANDOFF_SELFTEST)/flat_unpaired_@.tsv); \
-	$(call handoff_expect,fail,liberty_no_spef,liberty-flat $(SMALL_LIBERTY) LIBERTY_NETLIST=tests/cases/handoff_eq_small.v LIBERTY_SPEF=$(HANDOFF_SELFTEST)/missing_@.spef); \
-	$(call handoff_expect,pass,equivalence_small,check-handoff-equivalence HANDOFF_EQ_NETLIST=tests/cases/handoff_eq_small.v $(call SMALL_EQUIVALENCE,eq_small)); \
-	$(call handoff_expect,fail,equivalence_buffer,check-handoff-equivalence HANDOFF_EQ_NETLIST=$(HANDOFF_SELFTEST)/eq_buffer.v $(call SMALL_EQUIVALENCE,eq_buffer)); \
+	+@passed=0; failed=0; \
+	$(call expect_result,pass,abstract_small,check-abstract ABSTRACT_LEF=tests/cases/handoff_abstract.lef $(SMALL_ABSTRACT),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,abstract_size,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_size.lef $(SMALL_ABSTRACT),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,abstract_moved,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_moved.lef $(SMALL_ABSTRACT),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,abstract_supply,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_supply.lef $(SMALL_ABSTRACT),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,abstract_gap,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_gap.lef $(SMALL_ABSTRACT),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,pass,liberty_small,liberty-compare $(SMALL_LIBERTY) LIBERTY_MODEL=tests/cases/handoff_model_@.lib LIBERTY_FLAT=tests/cases/handoff_flat_@.tsv,$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,liberty_late,liberty-compare $(SMALL_LIBERTY) LIBERTY_MODEL=$(HANDOFF_SELFTEST)/model_late_@.lib LIBERTY_FLAT=tests/cases/handoff_flat_@.tsv,$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,liberty_unpaired,liberty-compare $(SMALL_LIBERTY) LIBERTY_MODEL=tests/cases/handoff_model_@.lib LIBERTY_FLAT=$(HANDOFF_SELFTEST)/flat_unpaired_@.tsv,$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,liberty_other_corner,liberty-compare $(SMALL_LIBERTY) LIBERTY_CORNERS=TT LIBERTY_MODEL=$(HANDOFF_SELFTEST)/model_other_@.lib LIBERTY_FLAT=$(HANDOFF_SELFTEST)/flat_other_@.tsv,$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,liberty_no_spef,liberty-flat $(SMALL_LIBERTY) LIBERTY_NETLIST=tests/cases/handoff_eq_small.v LIBERTY_SPEF=$(HANDOFF_SELFTEST)/missing_@.spef,$(HANDOFF_SELFTEST)); \
+	$(call expect_result,pass,equivalence_small,check-handoff-equivalence HANDOFF_EQ_NETLIST=tests/cases/handoff_eq_small.v $(call SMALL_EQUIVALENCE,eq_small),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,equivalence_buffer,check-handoff-equivalence HANDOFF_EQ_NETLIST=$(HANDOFF_SELFTEST)/eq_buffer.v $(call SMALL_EQUIVALENCE,eq_buffer),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,pass,lvs_small,check-lvs-netlist $(call SMALL_LVS,tests/cases/lvs_small_physical.v),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,lvs_pin_moved,check-lvs-netlist $(call SMALL_LVS,$(HANDOFF_SELFTEST)/lvs_pin_moved.v),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,lvs_cell_dropped,check-lvs-netlist $(call SMALL_LVS,$(HANDOFF_SELFTEST)/lvs_cell_dropped.v),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,lvs_power_on_ground,check-lvs-netlist $(call SMALL_LVS,$(HANDOFF_SELFTEST)/lvs_power_on_ground.v),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,lvs_filler_dropped,check-lvs-netlist $(call SMALL_LVS,$(HANDOFF_SELFTEST)/lvs_filler_dropped.v),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,lvs_garbled,check-lvs-netlist $(call SMALL_LVS,$(HANDOFF_SELFTEST)/lvs_garbled.v),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,lvs_signoff_moved,check-lvs-netlist $(call SMALL_LVS,tests/cases/lvs_small_physical.v) LVS_SIGNOFF_NETLIST=$(HANDOFF_SELFTEST)/lvs_signoff_moved.v,$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,lvs_no_def,check-lvs-netlist $(call SMALL_LVS,tests/cases/lvs_small_physical.v) LVS_DEF=$(HANDOFF_SELFTEST)/missing.def,$(HANDOFF_SELFTEST)); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
