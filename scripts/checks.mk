@@ -118,7 +118,7 @@ timing-classes:
 	if [ $$failed -ne 0 ]; then echo "FAIL path classes not timed; see $(CLASS_DIR)/"; exit 1; fi; \
 	awk 'FNR > 1 || NR == 1' $(foreach mode,$(CLASS_MODES),$(foreach corner,$(CLASS_CORNERS),$(CLASS_DIR)/$(mode)_$(corner).tsv)) > $(CLASS_TABLE); \
 	awk -F '\t' -v corners="$(CLASS_CORNERS)" ' \
-	  NR > 1 { row = $$1 "  " $$3; if (!(row in seen)) { seen[row] = 1; rows[++count] = row } slack[row, $$2, $$4] = $$5 } \
+	  NR > 1 { row = sprintf("%-6s%s", $$1, $$3); if (!(row in seen)) { seen[row] = 1; rows[++count] = row } slack[row, $$2, $$4] = $$5 } \
 	  END { columns = split(corners, corner, " "); printf "%-16s", "slack (ps)"; \
 	        for (c = 1; c <= columns; c++) printf "%9s%9s", corner[c] " max", corner[c] " min"; print ""; \
 	        for (r = 1; r <= count; r++) { printf "%-16s", rows[r]; \

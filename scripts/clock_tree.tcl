@@ -26,40 +26,18 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
 }
 read_lef views/thermal_monitor.lef
 
-# Drop the condition on the clock gates' falling GCLK arc. In shift mode SE is held at 1,
-# and the timer then passes no rising edge through the gate, so its registers lose their clock.
-proc clock_gate_view {path} {
-    set stream [open $path]
-    set text [read $stream]
-    close $stream
-    set pattern {(timing_type : combinational_fall;\s*\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";[^\n]*\n}
-    if {![regsub -all $pattern $text {\1} text]} {
-        return $path
-    }
-    set copy $::env(CLOCK_WORK)/[file tail $path]
-    set stream [open $copy w]
-    puts -nonewline $stream $text
-    close $stream
-    return $copy
-}
-
 # Read each corner's timing views, without the kit's known complaints
 suppress_message STA 1111
 suppress_message STA 1212
 define_corners {*}$corners
-set nldm $platform_dir/lib/NLDM
+source scripts/views.tcl
 foreach corner $corners {
-    foreach vt {LVT RVT SLVT} {
-        read_liberty -corner $corner $nldm/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $nldm/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-        read_liberty -corner $corner $nldm/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner $nldm/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-        read_liberty -corner $corner [clock_gate_view $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
+    foreach view [corner_views $platform_dir $corner] {
+        if {[string match *_SEQ_* $view]} {
+            set view [clock_gate_view $view $::env(CLOCK_WORK)]
+        }
+        read_liberty -corner $corner $view
     }
-    foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
-        read_liberty -corner $corner $nldm/$macro.lib
-    }
-    read_liberty -corner $corner views/thermal_monitor_[string tolower $corner].lib
 }
 
 read_def $::env(CLOCK_DEF)

@@ -6,22 +6,9 @@ set netlist $::env(PORT_NETLIST)
 set spef $::env(PORT_SPEF)
 set table $::env(PORT_TABLE)
 
-# Views of this corner alone, as the hand-off session of the corner reads them. The kit
-# gives each SRAM and register file one view, at typical conditions (tt_1.0_25.0), which
-# is the TT view and stands in at SS and FF.
-set nldm $platform_dir/lib/NLDM
-set views {}
-foreach vt {LVT RVT SLVT} {
-    lappend views $nldm/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    lappend views $nldm/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    lappend views $nldm/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    lappend views $nldm/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    lappend views $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
-    lappend views $nldm/$macro.lib
-}
-lappend views views/thermal_monitor_[string tolower $corner].lib
+# Views of this corner alone, as the hand-off session of the corner reads them
+source scripts/views.tcl
+set views [corner_views $platform_dir $corner]
 
 # Stop at once on a missing input
 foreach path [concat [list $netlist $spef constraints/func.sdc] $views] {

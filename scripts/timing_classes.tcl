@@ -13,21 +13,9 @@ proc fail {message} {
     exit 1
 }
 
-# List the views of this corner. The SRAM and register file views are the kit's typical
-# ones, which stand in at every corner.
-set nldm $platform_dir/lib/NLDM
-set views {}
-foreach vt {LVT RVT SLVT} {
-    lappend views $nldm/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    lappend views $nldm/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    lappend views $nldm/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    lappend views $nldm/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    lappend views $nldm/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
-    lappend views $nldm/$macro.lib
-}
-lappend views views/thermal_monitor_[string tolower $corner].lib
+# List the views of this corner
+source scripts/views.tcl
+set views [corner_views $platform_dir $corner]
 
 # Stop at once on a missing input
 foreach path [concat [list $netlist $spef constraints/$mode.sdc] $views] {
@@ -36,30 +24,13 @@ foreach path [concat [list $netlist $spef constraints/$mode.sdc] $views] {
     }
 }
 
-# Drop the condition on the clock gates' falling GCLK arc. In shift mode SE is held at 1,
-# and the timer then passes no rising edge through the gate, so its registers lose their clock.
-proc clock_gate_view {path} {
-    set stream [open $path]
-    set text [read $stream]
-    close $stream
-    set pattern {(timing_type : combinational_fall;\s*\n)\s*when : "\(ENA\) \+ \(!ENA \* SE\)";[^\n]*\n}
-    if {![regsub -all $pattern $text {\1} text]} {
-        return $path
-    }
-    set copy $::env(CLASS_WORK)/[file tail $path]
-    set stream [open $copy w]
-    puts -nonewline $stream $text
-    close $stream
-    return $copy
-}
-
 # Read the views
 file mkdir $work
 suppress_msg 1111
 suppress_msg 1212
 foreach view $views {
     if {[string match *_SEQ_* $view]} {
-        set view [clock_gate_view $view]
+        set view [clock_gate_view $view $work]
     }
     read_liberty $view
 }
