@@ -36,7 +36,7 @@ the macros by about 420 um2.
      - 1,123.6
    * - Thermal monitor (12 x 12 um)
      - 144.0
-   * - Cells, with scan twins, of the synthesis of release 1.0
+   * - Cells, with scan twins, of the synthesis of releases 1.0 and 1.1
        (50,281 cells)
      - 9,070
 
@@ -191,8 +191,8 @@ the staging macros, on the row and track grids. It is then shifted by
 less than one strap pitch to keep the M5 strap gap widest. It must lie
 within 30 um of the cell centroid of ``u_placement``, which
 ``make check-floorplan`` tests on the placed DEF, and ``make
-check-layout`` on the final one. In release 1.0 it sits at (189.216,
-19.440) um.
+check-layout`` on the final one. In releases 1.0 and 1.1 it sits at
+(189.216, 19.440) um.
 
 A placement blockage covers the monitor and a 2 um halo around it, and
 the rows under the halo are cut, so that row ends and taps stay outside.
@@ -245,7 +245,7 @@ The M5 straps drop a via stack to the rails every 0.54 um, and one beside
 an SRAM pin edge fills the M4 tracks on which those pins escape. The
 floorplan stage therefore takes every macro pin edge modulo the strap
 pitch and centres the strap pairs in the widest gap that remains. It
-prints the clearance in its ``M5 straps`` line. In release 1.0 every
+prints the clearance in its ``M5 straps`` line. In release 1.1 every
 pin edge was 0.79 um clear of a strap. The M8
 and M9 offsets are chosen so that one strap pair of each layer crosses
 the monitor.
@@ -294,9 +294,9 @@ power from the sign-off power run.
 
 The sign-off command adds these figures to the power that each macro's
 Liberty view gives, so a macro draws 4.8 to 7.6 mW in its analysis. In
-release 1.0 the worst drop was 1.41% (9.9 mV) on VDD and 1.54% (10.8 mV)
+release 1.1 the worst drop was 1.41% (9.85 mV) on VDD and 1.54% (10.8 mV)
 on VSS, fed over the M9 straps, and 1.33 mV and 1.49 mV at the monitor's
-supply pins.
+supply pins, as in release 1.0.
 
 Clocks
 ------
@@ -314,8 +314,8 @@ every tree buffer that drives only cells of the placement unit is put
 into the unit's group at the centre of its loads, from the leaves up,
 before the first legalization. Left on the fence's edges, one leaf stood
 40 um from its registers, and 18 pins reached 64.9 ps in run release-04;
-in release 1.0, with 231 buffers fenced, the worst clock slew at TT is
-26.3 ps. The trees are built without looking at the data paths, because the timing-driven build
+in release 1.0, with 231 buffers fenced, the worst clock slew at TT was
+26.3 ps, and in release 1.1, with 247, it is 31.3 ps. The trees are built without looking at the data paths, because the timing-driven build
 skewed ``clk`` on purpose and cost hold buffers (route-03). Clock wires
 are routed on M4 to M7 and are priced as M5 while the tree is built and
 repaired. Once the trees stand, the constraints are read again, so that
@@ -342,7 +342,7 @@ than 35 ps from their mean onto the nearest leaf, within 40 um, whose
 arrival brings it within 17.5 ps of that mean. It prints the count in its
 ``Port registers`` line.
 
-The clock figures of release 1.0, from the change stage's timing on
+The clock figures of release 1.1, from the change stage's timing on
 the extracted routes (``final_clocks.rpt``), are below.
 
 .. list-table::
@@ -352,27 +352,27 @@ the extracted routes (``final_clocks.rpt``), are below.
      - Slow
      - Fast
    * - Insertion of ``clk`` at its registers, mean (ps)
-     - 275.3
-     - 141.5
+     - 280.8
+     - 142.6
    * - Spread of ``clk`` over its registers (ps)
-     - 54.7
-     - 51.1
+     - 27.9
+     - 20.3
    * - SRAM clock arrival ahead of the registers (ps)
-     - -2.7 to 76.9
-     - -4.1 to 42.7
+     - 37.6 to 98.6
+     - 18.8 to 47.9
 
-Page-list macros 0 and 1, on the north edge, find no tree buffer early
-enough, so their clocks arrive with the registers, and hold repair puts
-30 delay cells on their address inputs. Every other SRAM input meets its
-hold through the early clock alone.
+Every SRAM input meets its hold through the early clock alone. In
+release 1.0 page-list macros 0 and 1 found no tree buffer early enough,
+and hold repair put 30 delay cells on their address inputs.
 
-The flow adds 5,194 hold delay cells in release 1.0, against a plan of
-about 2,000. The input ports take 3,296 of them, because about 1,500
-input bits with a minimum input delay of 0 at the mean clock arrival need
-50 to 75 ps each; this share stands. Scan links take 902, nearly all
-between flops of the free branches on different leaves. The run record
-*Stations without logic, and the hold cells* gives the classes, and
-``scripts/hold_cells.py`` counts them on any final layout.
+The flow adds 3,932 hold delay cells in release 1.1, against a plan of
+about 2,000 (5,194 in release 1.0). The input ports take 2,800 of them,
+because about 1,500 input bits with a minimum input delay of 0 at the
+mean clock arrival need 50 to 75 ps each, less the delay of the port
+buffer and its wire; this share stands. Scan links take 866, nearly all
+between flops of the free branches on different leaves. The run records
+*Stations without logic, and the hold cells* and *Release 1.1* give the
+classes, and ``scripts/hold_cells.py`` counts them on any final layout.
 
 Scan
 ----
@@ -400,7 +400,7 @@ east and west in turn, so that its chain starts and ends near the scan
 pins on the west edge. The flops of each decision-queue clock gate are
 taken out and stitched as one stretch of their own, inserted where it
 adds the least wire, because links between two gated branches needed
-hold delay cells (2,988 of them in run release-03, 60 in release 1.0). A lockup latch (``DLLx1_ASAP7_75t_R``) on the clock
+hold delay cells (2,988 of them in run release-03, 43 in release 1.1). A lockup latch (``DLLx1_ASAP7_75t_R``) on the clock
 of the flop before it follows every change of clock, and every such
 change is between two clocks whose crossings are already bounded. A
 chain never ends on the first stage of a synchronizer, and no such stage
@@ -413,7 +413,7 @@ The scan enable drives every scan flop, so its repair buffers are
 replaced by a tree of clustered buffers, from the leaves up:
 ``BUFx6f_ASAP7_75t_R`` for at most 32 loads each, then
 ``BUFx8_ASAP7_75t_R`` for 16, ``BUFx12f_ASAP7_75t_R`` for 8 and one
-``BUFx12f_ASAP7_75t_R`` at the root. In release 1.0 the chains held
+``BUFx12f_ASAP7_75t_R`` at the root. In release 1.1 the chains held
 1,088 flops (chain 0) and 2,039 or 2,040 flops (chains 1 to 7) with 4
 lockup latches, and ``make check-scan`` shifted a pattern through all
 eight chains of the final netlist.

@@ -23,8 +23,8 @@ check-handoff`` checks the views and ends with ``N passed, M failed``, and
 ``make check-handoff-selftest`` shows each of its checks failing on a
 broken input. *Project checks*, section Hand-off checks, describes both.
 
-The table gives the check of each view. The views of release 1.0 were
-written by ``make handoff`` in the release run (*Release 1.0*).
+The table gives the check of each view. The views of release 1.1 were
+written by ``make handoff`` in the release run (*Release 1.1*).
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +34,7 @@ written by ``make handoff`` in the release run (*Release 1.0*).
      - Checked against
    * - GDS
      - ``shinyanga_ddp.gds``, copied from ``final/`` (``make final``)
-     - The sign-off command's DRC and LVS of release 1.0, on the same
+     - The sign-off command's DRC and LVS of release 1.1, on the same
        file. The SRAM and monitor cells are left empty, so you must merge
        their own layouts.
    * - Netlist for simulation and equivalence
@@ -67,16 +67,15 @@ written by ``make handoff`` in the release run (*Release 1.0*).
    * - Monitor abstract and timing views
      - ``thermal_monitor.lef``, ``thermal_monitor_ss.lib``, ``_tt.lib``
        and ``_ff.lib``, copied from ``views/``
-     - Read by the sign-off command in release 1.0. They are written
+     - Read by the sign-off command in release 1.1. They are written
        by hand (see Thermal monitor).
 
-On the views of release 1.0, ``make check-abstract`` passed, ``make
-check-handoff-equivalence`` proved the netlist equal to the RTL in 25 s,
-and ``make check-liberty`` failed at SS and FF on arcs that the models
-make pessimistic (see Timing models). The release run did not check the
-TT model or the netlist for LVS. Both checks were run later on the same
-views, and ``make check-liberty`` failed at TT on arcs of the same kind,
-while ``make check-lvs-netlist`` passed. To check the views of an earlier
+On the views of release 1.1 every check passed: ``make check-abstract``,
+``make check-liberty`` at SS, TT and FF, ``make
+check-handoff-equivalence`` and ``make check-lvs-netlist``. The views of
+release 1.0 failed ``make check-liberty`` at all three corners on arcs
+that the output loads made pessimistic (see Output loads in the models).
+To check the views of an earlier
 layout, name its RTL with ``HANDOFF_EQ_RTL``.
 
 The kit has one model in its extraction rules, and the flow takes it for
@@ -145,25 +144,32 @@ last sign-off run in ``build/signoff/shinyanga_ddp/``. Set it empty when
 no sign-off run of the same layout is at hand, and the check leaves that
 rule out with a note.
 
-On the views of release 1.0, with the final DEF and the sign-off command's
-netlist of the same layout, the check passed in 31 s.
+On the views of release 1.1, with the final DEF and the sign-off
+command's netlist of the same layout, the check passed in 26 s in the
+recording run. It passed on the views of release 1.0 as well.
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
+     - Release 1.1
      - Release 1.0
    * - Ports
      - 2,141 port bits, 2,139 signal and 2 supply
+     - the same
    * - Instances
-     - the 66,344 of the hand-off netlist and 156,522 physical-only cells
-       of 22 masters, 222,866 in all, as in the DEF
+     - the 66,775 of the hand-off netlist and 157,296 physical-only cells
+       of 22 masters, 224,071 in all, as in the DEF
+     - 66,344 and 156,522 of 22 masters, 222,866 in all
    * - Signal pins
-     - 273,027 pins as in the hand-off netlist, and 277,518 pin bits on
-       the DEF's 69,465 nets
+     - 273,878 pins as in the hand-off netlist, and 278,369 pin bits on
+       the DEF's 69,896 nets
+     - 273,027, and 277,518 on 69,465 nets
    * - Supply pins
-     - 445,732, as the DEF's two special nets give them
+     - 448,142, as the DEF's two special nets give them
+     - 445,732
    * - Sign-off netlist
+     - 66,775 instances and 407,428 pins equal
      - 66,344 instances and 405,715 pins equal
 
 Timing models
@@ -233,12 +239,11 @@ release-03 missed flat timing by up to 19.5 ps at SS, on ports whose first
 register sits behind an AO32 cell, so ``make handoff`` writes the models
 with inputs timed one by one.
 
-On the views of release 1.0 the check gave the figures below (difference
-is the model less flat timing). The SS and FF figures come from the
-release run. TT was checked later on the same views, in a run that also
-repeated SS and FF with the same result. An error is optimistic where the
-model gives you more slack than the block has, and pessimistic where it
-gives you less.
+The check gave the figures below (difference is the model less flat
+timing). The release 1.1 figures come from its release run. The release
+1.0 figures at SS and FF come from that release's run, and TT was checked
+later on the same views. An error is optimistic where the model gives you
+more slack than the block has, and pessimistic where it gives you less.
 
 .. list-table::
    :header-rows: 1
@@ -249,31 +254,49 @@ gives you less.
      - Largest optimistic error
      - Largest pessimistic error
      - Verdict
-   * - SS
+   * - Release 1.1, SS
+     - 8,310
+     - 8,310
+     - 0.25 ps (``hwdata[14]``, setup rise)
+     - 0.86 ps (``scan_out[0]``, late rise)
+     - pass
+   * - Release 1.1, TT
+     - 8,310
+     - 8,310
+     - 0.18 ps (``rst_n``, setup fall)
+     - 0.64 ps (``scan_out[0]``, late fall)
+     - pass
+   * - Release 1.1, FF
+     - 8,310
+     - 8,310
+     - 0.16 ps (``hwdata[30]``, setup rise)
+     - 0.51 ps (``wr_data[218]``, late rise)
+     - pass
+   * - Release 1.0, SS
      - 8,310
      - 8,236
      - 0.63 ps (``cpl_data[80]``, late fall)
      - 104.64 ps (``scan_out[0]``, late rise)
      - 9 arcs over 5 ps, fail
-   * - TT
+   * - Release 1.0, TT
      - 8,310
      - 8,298
      - 0.54 ps (``cpl_data[8]``, late fall)
      - 65.26 ps (``scan_out[0]``, late rise)
      - 4 arcs over 5 ps, fail
-   * - FF
+   * - Release 1.0, FF
      - 8,310
      - 8,302
      - 0.44 ps (``cpl_data[8]``, late fall)
      - 46.57 ps (``scan_out[0]``, late fall)
      - 2 arcs over 5 ps, fail
 
-Every arc over the tolerance is pessimistic. They come from the output
-loads that the model assumes, described below, and the check fails on
-them at all three corners for that reason. At TT the four arcs over 5 ps
-are those of ``scan_out[0]`` (late 65.26 ps rising and 65.09 ps falling,
+In release 1.0 every arc over the tolerance was pessimistic. They came
+from the output loads that the model assumes, described below, and the
+check failed on them at all three corners for that reason. At TT the four
+arcs over 5 ps were those of ``scan_out[0]`` (late 65.26 ps rising and 65.09 ps falling,
 early 6.00 ps rising and 5.77 ps falling). The setup arcs of
-``post_valid``, ``wr_ready`` and ``cpl_ready``, which fail at SS, are
+``post_valid``, ``wr_ready`` and ``cpl_ready``, which failed at SS, were
 pessimistic at TT too, by at most 4.36, 3.40 and 2.17 ps, within the
 tolerance. The flat timing at the model's loads was not run at TT.
 
@@ -291,7 +314,8 @@ another pin, so this is a property of the model and not of the hand-off
 session.
 
 An output's load reaches another port's arc only where the output's net
-also feeds logic inside the block. Of the 1,070 outputs, 769 do: 543
+also feeds logic inside the block. In release 1.0, 769 of the 1,070
+outputs did: 543
 ``ft_out`` nets feed the scan input of a register, 224 outputs feed an
 AO32 hold multiplexer, ``post_ready`` feeds an AND2, and ``ft_out[336]``
 feeds the buffer chain to ``scan_out[0]``. A timer keeps the worst slew
@@ -302,8 +326,8 @@ gate's output, and the stages after the gate get slower. On the path to
 that the model assumes there sets that stage's delay in the late and the
 early arc alike.
 
-The table gives every arc that the check failed, with the gate where the
-output's net meets the path.
+The table gives every arc that the check failed on release 1.0, with the
+gate where the output's net met the path.
 
 .. list-table::
    :header-rows: 1
@@ -411,28 +435,34 @@ session would shrink the error as well, but it would also lower the
 limit written on every output, and with it the load that you may put on
 each output.
 
-The cure that lets the check pass and keeps the cells' own limits is to
-drive every output port from a buffer of its own, so that the port's net
-has no other load. The load you put on an output then reaches no path
-inside the block, and no arc of the model depends on it. It is not in
-release 1.0. Two trials of the change stage on the routed layout of
-release 1.0 went part of the way.
+These figures come from the views and the final netlist of release 1.0,
+at SS and FF. The flat timing at the model's loads was run by hand on the
+identical layout of a trial build, and no make target repeats it.
+
+Release 1.1 drives every output from a buffer of its own at its pin and
+takes every input into one (*Shinyanga-DDP floorplan and clocking*, Port
+buffers), so that no port net has another load. The load you put on an
+output then reaches no path inside the block, no arc of the model
+depends on it, and the check passes at all three corners while each
+output keeps the limit of its buffer (BUFx4). On release 1.1 the arcs of
+the table above differ from flat timing at 5 fF by 0.18 ps at most
+(``cpl_ready``, ``post_valid`` and ``wr_ready`` setup) and by 0.86 ps
+(``scan_out[0]``, late rise at SS). The chain that ends at ``scan_out[0]``
+now ends on ``u_tx_station_east.held[525]``, whose net feeds the buffers
+of ``ft_out[525]`` and of ``scan_out[0]``.
+
+Two trials of the change stage on the routed layout of release 1.0 had
+gone part of the way, which is why the buffers are placed before global
+placement.
 
 - Trial port-loads-1 moved the block's own loads of the 769 shared
   output nets behind a buffer of their own. Every setup arc then met
   flat timing at 5 fF within 0.71 ps at SS, but ``scan_out[0]`` still
   failed (up to 145.6 ps late at SS), because the net that drives
-  ``ft_out[336]`` is still a stage of its path.
+  ``ft_out[336]`` was still a stage of its path.
 - Trial port-loads-2 put a buffer of its own at each of those ports. The
   routed layout had no room for them at the pins: 776 cells moved over
   as much as 96.7 um, and the router left 12,104 violations.
-
-The buffers must therefore be placed with the rest of the logic, before
-global placement.
-
-These figures come from the views and the final netlist of release 1.0,
-at SS and FF. The flat timing at the model's loads was run by hand on the
-identical layout of a trial build, and no make target repeats it.
 
 Thermal monitor
 ---------------
@@ -484,8 +514,8 @@ monitor's pin shapes.
 Monitor hand-off note
 ~~~~~~~~~~~~~~~~~~~~~
 
-These figures come from release 1.0 (commit ``8ec8870``, *Release
-1.0*), whose layout the sign-off command passed with the release bars.
+These figures come from release 1.1 (commit ``592c605``, *Release
+1.1*), whose layout the sign-off command passed with the release bars.
 
 .. list-table::
    :header-rows: 1
@@ -495,7 +525,7 @@ These figures come from release 1.0 (commit ``8ec8870``, *Release
    * - Place and orientation
      - lower left corner at (189.216, 19.440) um, R0
    * - Distance from the cell centroid of ``u_placement``
-     - 6.1 um (centroid at (201.1, 27.1) um over 16,676 cells), limit 30 um
+     - 6.2 um (centroid at (201.2, 27.1) um over 16,694 cells), limit 30 um
    * - Placement keep-out
      - a 2 um halo all round the 12 x 12 um box with no cell in it; rows
        under the halo are cut

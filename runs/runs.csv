@@ -39,3 +39,6 @@ trial-cfb,route,27.6,0.0,6.5,0,0,31874,from the scan database of release-04 with
 release-1.0,sign-off,34.2,0.0,6.9,0,0,31874,record: make final and signoff --record in a fresh clone of fef1c84 (SIGNOFF PASS; 28 passed); release: make signoff SIGNOFF_RELEASE=1 in a fresh clone of 8ec8870 (SIGNOFF PASS; 29 passed); make signoff SIGNOFF_RECORD=1 again in a fresh clone of 8ec8870 (SIGNOFF PASS; same record); clock slew 26.3 ps at TT; IR 1.41% VDD 1.54% VSS; 5194 hold cells; own checks 6 of 6; see release-1.0.rst
 port-loads-1,change stage,29.4,0.0,6.5,0,0,,change stage on the routed layout of release 1.0 with the block's own loads of 769 shared output nets moved behind a buffer; Liberty check: every setup arc within 0.71 ps at SS; scan_out[0] clock-to-output still 145.6 ps over; flow's own timing
 port-loads-2,change stage,,,,,12104,,change stage on the routed layout of release 1.0 with a buffer of its own at each of 769 shared output ports; 776 cells moved up to 96.7 um and the router left 12104 violations; extraction refused the layout
+t11,change stage,39.8,0.0,8.1,0,3,31839,port buffers at every pin before global placement (2136 with the 21 unread AHB inputs); the ft_in and ft_out buffers outside the stations' fences were pushed to the west fence's inner edge and the router left 3 shorts there; extraction refused the layout; flow's own timing on placement estimates
+t13,change stage,68.3,0.0,7.7,0,0,31862,as t11 with the ft_in and ft_out buffers in the stations' fences and no buffer on the 21 unread inputs (2115 port buffers); 3932 hold cells; check-ports and check-lvs-netlist pass; check-liberty passes at SS TT and FF (8310 arcs each; none over 5 ps); flow's own timing after the change stage
+release-1.1,sign-off,73.3,0.0,7.6,0,0,31862,record: make signoff SIGNOFF_RECORD=1 in a fresh clone of 873736f (SIGNOFF PASS; 28 passed); release: make signoff SIGNOFF_RELEASE=1 in a fresh clone of 592c605 (SIGNOFF PASS; 29 passed); both make signoff exit 0; own checks 7 of 7; hand-off checks 4 of 4; every port buffered at its pin before global placement; 3932 hold cells; clock slew 31.3 ps at TT; see release-1.1.rst

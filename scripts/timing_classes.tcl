@@ -60,7 +60,7 @@ set_propagated_clock [all_clocks]
 puts "Constraints read from constraints/$mode.sdc"
 
 # Name the register each port budget counts from. Without a layout database the budget
-# helper can't leave the macros out of the mean arrival, so it may pick another register
+# procedure cannot leave the macros out of the mean arrival, so it may pick another register
 # than the sign-off timing does, and the port slacks then move by its arrival difference.
 foreach key [lsort [array names ::clock_arrival::chosen]] {
     lassign [split $key ,] clock pin

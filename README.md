@@ -7,48 +7,50 @@ stream, region and page tables, and writes the payload to host memory at its
 final address. The block is flat in ASAP7 at 1.0 GHz, with 20 SRAM macros, a
 544-bit transmit feedthrough and the thermal monitor as a black box.
 
-![Macros (green), the thermal monitor (yellow), the placement unit's fence (cyan) and the feedthrough band with its stations (magenta), final layout of release 1.0](doc/layout_readme.png)
+![Macros (green), the thermal monitor (yellow), the placement unit's fence (cyan) and the feedthrough band with its stations (magenta), final layout of release 1.1](doc/layout_readme.png)
 
 ## Status
 
-**Release 1.0** is the layout of commit `8ec8870`, and it is signed off:
-`make signoff SIGNOFF_RELEASE=1` in a fresh clone of that commit built the
-layout from synthesis and ended SIGNOFF PASS, with 29 checks passed and 5
-not applicable. The release bars held every check to its limit with
-nothing open, counted the main testbench alone for coverage and mutants,
-and found the run's figures within 2% of the record in `runs/signoff.csv`.
-The record was written first, from `make final` and the sign-off command
-with `--record` in a fresh clone of commit `fef1c84`, whose design inputs
-equal those of `8ec8870`, since the command takes `--record` and
-`--release` only in separate runs. After the release run, `make signoff
-SIGNOFF_RECORD=1` and `make handoff` in another fresh clone of `8ec8870`
-passed again (28 passed, 6 not applicable) and wrote the same record. The
-three final DEF files are identical. The project's own checks passed (6 of
-6) in every run. Of the hand-off checks, the abstract and the netlist
-equivalence passed, and the Liberty models failed on a few pessimistic
-arcs (see below). The figures below come from that layout, and
-[runs/release-1.0.rst](runs/release-1.0.rst) records the three runs.
+**Release 1.1** is the layout of commit `592c605`, and it is signed off.
+It keeps the RTL of release 1.0 and buffers every signal port at its pin
+before global placement, so that each port net carries exactly one cell
+and the hand-off models no longer depend on the loads on other ports.
+`make signoff SIGNOFF_RECORD=1` and `make handoff` in a fresh clone of
+`873736f` (the same design inputs, without the record) wrote the record
+in `runs/signoff.csv`: SIGNOFF PASS, 28 passed, 6 not applicable. `make
+signoff SIGNOFF_RELEASE=1` and `make handoff` in a fresh clone of
+`592c605` then passed with the release bars: SIGNOFF PASS, 29 checks
+passed (the record check included) and 5 not applicable, with nothing open
+and the main testbench alone counted for coverage and mutants. Both `make signoff` runs ended with exit
+status 0: the project's own checks passed 7 of 7, and the hand-off checks
+4 of 4 (the abstract, the Liberty models at SS, TT and FF against flat
+timing, the netlist against the RTL, and the netlist for LVS). Both runs
+built the layout from synthesis and wrote the same final DEF. The
+figures below come from that layout, and
+[runs/release-1.1.rst](runs/release-1.1.rst) records both runs and the
+comparison with release 1.0. `make ci` passed on a clean clone of
+`592c605` with an empty HOME (7 passed, 0 failed). Later commits change
+documents and one script that the flat timing, the clock figures and the
+path-class report share for reading the timing views (`bc55086`); on the
+release layout those three gave the same tables as before.
 
-What is open:
+**Release 1.0**, the previous release, is the layout of commit `8ec8870`
+([runs/release-1.0.rst](runs/release-1.0.rst)). It passed sign-off, but
+its Liberty models failed `make check-liberty` on a few pessimistic arcs
+at each corner, because 769 output nets also fed logic inside the block.
 
-- `make check-liberty` fails. At SS, five setup arcs of the inputs
-  `wr_ready`, `post_valid` and `cpl_ready` ask 6.4 to 8.9 ps more than
-  flat timing at the constraints' 5 fF output load. The late
-  clock-to-output arcs of `scan_out[0]` lie 94 to 105 ps late at SS and 44
-  to 47 ps late at FF, and its early arcs up to 8.7 ps early at SS. Every
-  error is pessimistic for the integrator. The model writer times these
-  arcs with the other outputs at an end of their load tables (the largest
-  load for setup and late arcs, the smallest for early ones), and each of
-  these paths meets an output port's own net. With those loads, flat
-  timing agrees with every arc within 1.75 ps (see *Shinyanga-DDP
-  integration notes*, Timing models). A buffer of its own on each output
-  whose net has other loads would let the check pass without limiting your
-  load. Two trials of the change stage went part of the way: moving the
-  block's own loads behind buffers cured every setup arc, and buffers at
-  the pins found no room on the routed layout. The buffers belong before
-  global placement, which takes a new release run.
-- The TT Liberty model and the netlist for LVS are written and not
-  checked.
+What is closed in release 1.1:
+
+- `make check-liberty` passes at SS, TT and FF: 8,310 arcs at each
+  corner, none more than 0.86 ps from flat timing (release 1.0: up to
+  104.6 ps at SS).
+- The TT model and the netlist for LVS are checked (`make
+  check-liberty`, `make check-lvs-netlist`).
+- Every signal port has one buffer alone on its net (`make check-ports`).
+- The change stage no longer buffers ports, and the make includes share
+  one check loop.
+
+What is open: nothing that a check reports. The weaknesses below remain.
 
 The RTL was frozen at commit `0833dbd`. Four changes followed, each with a
 reason from a report or a failing test: the reset synchronizers' test
@@ -59,10 +61,10 @@ stands there (commit `46b4f64`, finding R3-2 in
 [doc/design_review.rst](doc/design_review.rst)). The RTL is frozen at
 `46b4f64`.
 
-| Target | Limit | Measured in release 1.0 | Verdict |
+| Target | Limit | Measured in release 1.1 | Verdict |
 |---|---|---|---|
-| Setup, `func` and `shift`, SS, TT and FF, 5% OCV, 30 ps uncertainty, extracted | slack >= 0 | +34.2 ps (func, SS, `post_valid` into `u_post.skid[34]`) | pass |
-| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +6.9 ps (func, FF, a scan link in the decision queue) | pass |
+| Setup, `func` and `shift`, SS, TT and FF, 5% OCV, 30 ps uncertainty, extracted | slack >= 0 | +73.3 ps (func, SS, `post_valid` into `u_post.skid[14]`) | pass |
+| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.6 ps (func, FF, a scan link in the descriptor addresses of `u_untagged`) | pass |
 | Clocks | `clk` 1.0 GHz; `hclk` 400 MHz and `sensor_clk` 50 MHz, asynchronous | timed in both modes at each corner; 8 of 8 crossing items | pass |
 | Scan shift | 100 MHz, 8 chains | chains of 1,088 and 2,039 to 2,040 flops shifted at 10 ns in simulation of the final netlist (`make check-scan`); shift mode timed at 10 ns | pass |
 | Port budgets | inputs 450, 400, 500 and 1,250 ps; outputs 500, 400, 500 and 1,250 ps | in `constraints/`, held to the specification by the `sdc` check | pass |
@@ -70,14 +72,14 @@ stands there (commit `46b4f64`, finding R3-2 in
 | Outline | 5:2, wide side east-west; die at most 63,251 um2 | 395.712 x 159.840 um, 63,250.6 um2 | pass |
 | Utilization | 48% at the start | 47.4% at the floorplan, 50.4% routed | pass |
 | Routing layers | signals on M1 to M7, M8 and M9 for supply | signal wires on M1 to M7 only; M8 and M9 hold the supply mesh | pass |
-| Static drop, VDD and VSS | 3% (21 mV) | 1.41% VDD (9.9 mV), 1.54% VSS (10.8 mV) | pass |
+| Static drop, VDD and VSS | 3% (21 mV) | 1.41% VDD (9.85 mV), 1.54% VSS (10.8 mV) | pass |
 | Static drop at the monitor's supply pins | 2% (14 mV) | 1.33 mV VDD, 1.49 mV VSS (own check) | pass |
-| Monitor to `u_placement` cell centroid | <= 30 um | 6.1 um (own check) | pass |
+| Monitor to `u_placement` cell centroid | <= 30 um | 6.2 um (own check) | pass |
 | Monitor keep-out | no routing over it on M1 to M5, 2 um halo | 29 M4 stubs to its own pins, 0.024 um into the box; nothing else; halo clear (`make check-keepout`) | pass |
 | Transmit feedthrough | two stations, exactly two cycles, no logic, own chain | all 544 bits pass two flops on chain 0 with buffers alone (`make check-feedthrough`); `+test=feedthrough` and every run check `ft_out` two cycles after `ft_in` | pass |
-| SLVT share of cells | <= 35% | 6.5%, 4,305 of 66,323 (own check) | pass |
-| Slew, capacitance, port buffers | Liberty and SDC limits | no pin over, every mode and corner | pass |
-| Clock tree | 60 ps clock slew at TT; port-register skew 50 ps | clock slew 26.3 ps at TT; port-register skew 20.1, 21.2 and 23.0 ps at SS, TT and FF; `clk` insertion 252.3 ps mean, 50.7 ps spread over 14,950 registers at SS (own check) | pass |
+| SLVT share of cells | <= 35% | 6.5%, 4,349 of 66,754 (own check) | pass |
+| Slew, capacitance, port buffers | Liberty and SDC limits | no pin over, every mode and corner; one buffer alone on every signal port's net (`make check-ports`) | pass |
+| Clock tree | 60 ps clock slew at TT; port-register skew 50 ps | clock slew 31.3 ps at TT; port-register skew 11.7, 12.4 and 12.9 ps at SS, TT and FF; `clk` insertion 261.8 ps mean, 26.3 ps spread over 14,950 registers at SS (own check) | pass |
 | Router rules, DRC, LVS | none | 0 router markers, DRC and LVS pass | pass |
 | Equivalence, RTL against the final netlist, gate-level simulation |  | pass | pass |
 | Receive beats per cycle, aligned | >= 1.0 | 1.0 (`+test=workload`) | pass |
@@ -87,19 +89,19 @@ stands there (commit `46b4f64`, finding R3-2 in
 | AHB table and context access | 40 and 64 cycles | 15 and 27 cycles at seed 1 | pass |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20, the main testbench alone | pass |
 | Cells after synthesis | about 50,000 | 50,281 at `SLOTS` = 16 | reported |
-| Hold delay cells | about 2,000 planned | 5,194, of which 3,296 on input ports | reported |
-| Power on the workload |  | 171.7 mW | reported |
-| Hand-off views | GDS, netlists, abstract, Liberty, SPEF, SDC, monitor views, note | all written by `make handoff`; abstract and netlist equivalence pass; Liberty models against flat timing fail at SS (9 arcs) and FF (2 arcs), all pessimistic | **fail** (own check) |
+| Hold delay cells | about 2,000 planned | 3,932, of which 2,800 on input ports (5,194 in release 1.0) | reported |
+| Power on the workload |  | 172.2 mW | reported |
+| Hand-off views | GDS, netlists, abstract, Liberty, SPEF, SDC, monitor views, note | all written by `make handoff`; the abstract, the netlist's equivalence with the RTL, the netlist for LVS and the Liberty models at SS, TT and FF against flat timing (8,310 arcs each, within 0.86 ps) pass | pass (own checks) |
 
 ## Known weaknesses
 
 These pass the checks but fall short of the plan, or rest on an assumption.
 
-- The flow adds 5,194 hold delay cells against a plan of about 2,000.
-  3,296 sit on input ports, which have a minimum input delay of 0 at the
-  mean clock arrival, 833 on scan links between flops of the free
-  branches on different leaves, and 30 on page-list macros 0 and 1, which
-  find no tree buffer early enough.
+- The flow adds 3,932 hold delay cells against a plan of about 2,000.
+  2,800 sit on input ports, which have a minimum input delay of 0 at the
+  mean clock arrival (1,668 of them on `ft_in`, whose buffers stand close
+  to the west station's flops), and 866 on scan links, nearly all between
+  flops of the free branches on different leaves.
 - The staging register files are routed through a copy of the kit's
   abstract with the supply rails kept 0.1 um back from the pins, the least
   that the M4 spacing rule allows (see *Shinyanga-DDP integration notes*,
@@ -117,9 +119,11 @@ These pass the checks but fall short of the plan, or rest on an assumption.
   switching together, and OpenSTA times each on its own. On AO32 inputs
   the two differ by up to 15 ps, which may also sway the tool's hold
   repair. The hand-off models are written with inputs timed one by one.
-- Code repeats itself in places: the port lists of the testbenches, the
-  input and output port-buffer loops of the change stage, and the check
-  loops of the make includes.
+- The testbenches repeat their port lists; they are left as they are.
+- The path-class report (`make timing-classes`) reads the netlist in
+  OpenSTA, where the macros' clock pins enter the mean arrival that the
+  port budgets count from, so its port paths at SS lie about 1 ps from
+  the sign-off command's.
 
 ## Using the repository
 
@@ -128,8 +132,9 @@ command's lock, design, bench, coverage and mutant checks, the flow through glob
 with its own checks, equivalence of the placed netlist with the RTL, the
 sign-off command's early checks on the placed DEF, the floorplan check, the
 reference model's tests and the self-tests of the project's own checks and
-of the hand-off checks (each must fail on a broken input), and ends with a line `N passed, M failed`. It
-takes about 13 minutes.
+of the hand-off checks (each must fail on a broken input), and ends with a line `N passed, M failed`. Each
+step's log goes to `build/ci/`, and a failing step's last 200 lines are printed under its line. It
+takes about 15 minutes.
 
 | Target | What it does |
 |---|---|
@@ -138,10 +143,11 @@ takes about 13 minutes.
 | `make bench-cases` | The protocol models' counterexamples as directed cases |
 | `make final` | Scan stitching, clock tree, routing, change stage and the GDS |
 | `make handoff` | GDS, LEF abstract, netlist with and without physical-only cells, SPEF per corner, SDC per mode, a Liberty model per corner and the monitor's views |
-| `make check-handoff` | The abstract against the final DEF, each Liberty model against flat timing at SS and FF, the hand-off netlist against the RTL |
+| `make check-handoff` | The abstract against the final DEF, each Liberty model against flat timing at SS, TT and FF, the hand-off netlist against the RTL, the netlist for LVS against the hand-off netlist, the final DEF and the sign-off command's netlist |
 | `make signoff` | `make final`, every check of the sign-off command, then `make own-checks` and `make check-handoff`; with `SIGNOFF_RECORD=1` the run's figures go to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars (the command takes only one of the two in a run) |
-| `make own-checks` | Scan shift, unknowns after reset, SLVT share, utilization, the monitor's distance and drop, clock skew, the feedthrough's stations, the monitor keep-out on the routed layout |
+| `make own-checks` | Scan shift, unknowns after reset, SLVT share, utilization, the monitor's distance and drop, clock skew, the feedthrough's stations, one buffer alone on each signal port's net, the monitor keep-out on the routed layout |
 | `make hold-cells` | Hold delay cells of the final layout by endpoint class |
+| `make timing-classes` | The worst setup and hold path of each class (internal, input, output, the feedthrough's three segments) at SS and FF, on the sign-off parasitics |
 | `make readme-image` | The README picture from the final layout |
 | `make model` | The protocol models (outside CI; needs Debian's `rumur` package) |
 | `make ci` | The CI checks listed above |
