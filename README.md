@@ -120,6 +120,9 @@ These pass the checks but fall short of the plan, or rest on an assumption.
   the two differ by up to 15 ps, which may also sway the tool's hold
   repair. The hand-off models are written with inputs timed one by one.
 - The testbenches repeat their port lists; they are left as they are.
+  The LEF readers of `scripts/check_lvs_netlist.py` and
+  `scripts/hold_cells.py` share their parsing loop, each keeping other
+  facts of a pin.
 - The path-class report (`make timing-classes`) reads the netlist in
   OpenSTA, where the macros' clock pins enter the mean arrival that the
   port budgets count from, so its port paths at SS lie about 1 ps from
