@@ -11,6 +11,8 @@ protocol models' counterexamples (``+case=NAME``), the protocol models
 testbench, after the RTL freeze, and changed the RTL. R3-2 and R3-3 were
 found by reading the signed-off layout of run release-03 against the
 requirements; R3-2 changed the RTL and the flow, R3-3 added a check.
+E1-1 and E1-2 were found in the same way in the plan of ECO 1 (release
+1.2), before its patches were written.
 
 .. list-table::
    :header-rows: 1
@@ -173,3 +175,27 @@ requirements; R3-2 changed the RTL and the flow, R3-3 added a check.
      - ``make check-keepout`` on the final DEF; its self-test cases with
        a wire across the box, a stub reaching too far and a cell in the
        halo fail
+   * - E1-1
+     - The register tables were to change only through a patch applied
+       under ``build/``. The delivered netlist would then read ``ID`` as
+       0x44445002 while the interface description still gave
+       0x44445001 and no ``threshold`` or ``over_temperature``, so a
+       test written from the documents fails on the netlist, and
+       nothing in the repository says how to program the new fields.
+     - medium
+     - Only RTL, testbench and model changes are patches. The interface
+       description and the specification are edited in place to describe
+       release 1.2, and say what release 1.1 lacks.
+     - ``+test=threshold`` of the patched testbench, written from the
+       edited interface description (``ID``, a threshold of 0, of 0xFFF
+       and equal to the reading, each reset alone)
+   * - E1-2
+     - The plan named the equivalence checker by its product name.
+       Carried into ``doc/`` or the ECO scripts, a file outside
+       ``tools/`` would name a tool of the flow.
+     - low
+     - The documents and scripts say "the equivalence checker", and its
+       command stays in the make include under ``tools/``.
+     - ``make check-tool-names``, which fails on any file outside
+       ``tools/`` that names a flow tool; its self-test case with a
+       named tool fails

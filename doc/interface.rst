@@ -222,18 +222,18 @@ inserts wait states.
    * - 0x000
      - ``ID``
      - RO
-     - 0x44445001
+     - 0x44445002
      - Block identifier
    * - 0x004
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 monitor enable; bits 2:1 monitor averaging
+     - bit 0 monitor enable; bits 2:1 monitor averaging; bits 15:4 ``threshold``, temperature threshold
    * - 0x008
      - ``STATUS``
      - RO
      - 
-     - bit 0 core in reset; bit 1 placement fence pending
+     - bit 0 core in reset; bit 1 placement fence pending; bit 2 ``over_temperature``
    * - 0x010
      - ``TABLE_INDEX``
      - RW
@@ -254,6 +254,20 @@ inserts wait states.
      - RO
      - 0
      - bits 11:0 temperature; bits 27:16 voltage; bit 31 a reading has arrived
+
+Bits that the table does not name read 0 and ignore writes.
+
+``STATUS`` bit 2 is 1 while ``SENSOR`` bit 31 is 1, ``threshold`` is not 0,
+and ``SENSOR`` bits 11:0 are at or above ``threshold``, compared as
+unsigned numbers. A threshold of 0 turns the bit off. The bit has no
+register of its own: a read returns the comparison of the ``threshold``
+and ``SENSOR`` values that the same read would return from ``CONTROL`` and
+``SENSOR``.
+
+Release 1.1 of the block reads ``ID`` as 0x44445001 and has neither
+``threshold`` nor ``over_temperature``. There ``CONTROL`` bits 15:4 and
+``STATUS`` bit 2 read 0 and ignore writes. Release 1.2 adds both fields
+and changes nothing else at the ports or in the registers.
 
 A table entry is read or written whole, in one core cycle, through the
 holding register. To write an entry, write ``TABLE_DATA0`` to
@@ -281,6 +295,23 @@ its placement writes accepted or dropped. The first read of ``STATUS``
 after the ``TABLE_COMMAND`` write ends already shows the bit armed. Before you
 reuse the pages of a region that you have invalidated, wait for the bit
 to read 0.
+
+Requests that meet in one cycle
+-------------------------------
+
+A register read returns the values after every write whose data phase
+comes in the same cycle as the read's address phase, and after a sensor
+reading that arrives in that cycle.
+
+.. list-table:: Register requests in one cycle
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ``CONTROL`` write in its data phase, read of ``CONTROL`` or ``STATUS`` in its address phase
+     - The read returns the written ``threshold`` and control bits, and ``STATUS`` bit 2 compares ``SENSOR`` with the written ``threshold``.
+   * - A sensor reading arrives, read of ``SENSOR`` or ``STATUS`` in its address phase
+     - The read returns the new reading, and ``STATUS`` bit 2 compares it with ``threshold``.
 
 Same entry, same cycle
 ----------------------
@@ -317,12 +348,12 @@ behind it is in reset.
      - Effect alone
    * - ``rst_n``
      - 10 ns
-     - Clears the pipeline, tracker, placement and completion queues. Segments in flight are lost, and ``wr_valid`` and ``cpl_valid`` fall. The tables keep their contents. ``rx_ready`` and ``post_ready`` are 0. A ``TABLE_COMMAND`` write in progress or started during it ends with ERROR.
+     - Clears the pipeline, tracker, placement and completion queues. Segments in flight are lost, and ``wr_valid`` and ``cpl_valid`` fall. The tables, ``CONTROL`` and ``SENSOR`` keep their contents, so ``STATUS`` bit 2 does not change. ``rx_ready`` and ``post_ready`` are 0. A ``TABLE_COMMAND`` write in progress or started during it ends with ERROR.
    * - ``hresetn``
      - 80 ns
-     - Clears the AHB registers, so the monitor is disabled. A table access in progress is either performed once or not at all, and its AHB transfer is abandoned. A transfer whose address phase comes in the two ``hclk`` cycles after ``hresetn`` rises, while the slave is still held in reset, is recorded and served once the reset ends.
+     - Clears the AHB registers, so the monitor is disabled, ``threshold`` is 0 and ``STATUS`` bit 2 reads 0 until ``threshold`` is written. A table access in progress is either performed once or not at all, and its AHB transfer is abandoned. A transfer whose address phase comes in the two ``hclk`` cycles after ``hresetn`` rises, while the slave is still held in reset, is recorded and served once the reset ends.
    * - ``sensor_rst_n``
      - 80 ns
-     - Clears the monitor interface. ``SENSOR`` keeps its last reading, and the first reading after the reset is ignored. Where ``hresetn`` was low at any time during the sensor reset, as at power-up, ``SENSOR`` was cleared too and that first reading is kept, whichever reset ends first, so that it is not held back by a whole averaging period.
+     - Clears the monitor interface. ``SENSOR`` keeps its last reading, so ``STATUS`` bit 2 keeps its value, and the first reading after the reset is ignored. Where ``hresetn`` was low at any time during the sensor reset, as at power-up, ``SENSOR`` was cleared too and that first reading is kept, whichever reset ends first, so that it is not held back by a whole averaging period.
 
 In ``shift`` mode every reset synchronizer is bypassed by its port.

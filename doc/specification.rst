@@ -13,6 +13,13 @@ What you see at the ports and registers is given in the interface
 description (*Shinyanga-DDP interface*). This document gives the data
 formats, the checks, the pipeline and the sizes behind it.
 
+This is release 1.2 of the block. It adds a temperature threshold in
+``CONTROL`` and an over-temperature bit in ``STATUS`` to release 1.1, whose
+``ID`` reads 0x44445001, and it changes nothing else. Release 1.2 is made
+as a functional ECO on the routed layout of release 1.1, so the two
+layouts differ only in the cells that the change adds and the wires that
+join them.
+
 Segments
 --------
 
@@ -484,6 +491,8 @@ synchronized toggle, in both directions. Sensor readings are captured in
 ``sensor_clk`` on ``valid``, held, and cross to ``hclk`` the same way. The
 monitor's inputs come from ``hclk`` registers through two-flop
 synchronizers.
+The threshold register and its comparison with the last reading are in
+``hclk`` beside the other AHB registers, so they add no crossing.
 
 Each reset is synchronized into the other domain of every crossing that
 it touches, and while either side is in reset both ends of the handshake
