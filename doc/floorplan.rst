@@ -417,3 +417,85 @@ replaced by a tree of clustered buffers, from the leaves up:
 1,088 flops (chain 0) and 2,039 or 2,040 flops (chains 1 to 7) with 4
 lockup latches, and ``make check-scan`` shifted a pattern through all
 eight chains of the final netlist.
+
+ECO 1 (release 1.2)
+-------------------
+
+Release 1.2 is release 1.1's routed layout with the temperature threshold
+added as a functional ECO. ``make eco1`` runs the ECO stage
+(``eco/eco1/eco_stage.tcl``) on the routed database of release 1.1, which
+``make`` rebuilds from the same scripts as before, and writes the ECO
+layout to ``build/flow/shinyanga_ddp_eco1``. The stage only adds cells.
+No cell of release 1.1 is moved, resized or removed, and the outline,
+pins and clock tree stay as they are.
+
+The stage finds every signal that it taps by query from registers and
+ports of the RTL, and stops with an error when a structure is not as
+expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Found as
+   * - ``CONTROL`` write decode and its inverse
+     - the select of the next-state mux at the D gate of ``u_ahb.control[0]``
+   * - AHB reset
+     - the other input of that D gate
+   * - ``SENSOR`` load and hold selects
+     - the selects of the D gate of ``u_ahb.sensor[0]``
+   * - ``hrdata`` load condition
+     - the one net that reaches the D gate of all 32 ``hrdata`` flops,
+       through its inverter, taken with the AHB reset
+   * - served word
+     - ``record_history``, ``phase_word`` and the core side of the
+       ``haddr[11:2]`` port buffers
+
+The read multiplexer's own word decode is spread through synthesized
+gates, so the ID, ``CONTROL`` and ``STATUS`` selects are decoded again
+(20 cells). The other new cells are the 12 ``threshold`` flops with an
+inverter, a load mux and a reset gate each, the inverted next ``SENSOR``
+value (12 muxes and one gate for bit 31), the comparator (a borrow
+rippled through 11 ``MAJx2`` cells after one AND gate, and 6 cells for
+``threshold`` not 0 and the result), 4 gates that join each select with
+the ``hrdata`` load condition, and 15 gates at the ``hrdata`` D pins: an
+AO21 on bits 15:4 and 2, an OR on bit 1 and an AND on bit 0.
+
+Each new cell is first put at the mean position of the cells that it
+connects to. Fill is cleared from the rectangle that these positions
+cover, with 10 um of margin, and the new cells are legalized into its
+free sites while every cell of release 1.1 is locked. The 12 flops hang
+on the nearest leaf of the ``hclk`` tree among the leaves that drive the
+AHB registers, and are stitched as one stretch into the chain that holds
+``u_ahb.control[0]``, between the two consecutive ``hclk`` flops where
+they add the least wire. The stage writes the new chain order to
+``scan_chains.tsv``.
+
+Only the nets of the new cells, tapped nets included, lose their wires
+and are routed again, and the router is free to move neighbouring wires
+to clear its own violations. Hold is checked on the new paths alone
+(the new flops' data and scan inputs, the scan input of the flop after
+the stretch and the 16 gated ``hrdata`` D pins), and delay cells are put
+ahead of a pin that has less than 10 ps at FF. Slew, capacitance and
+fanout are reported for the whole layout afterwards.
+
+.. list-table:: ECO stage, trial run eco1-01 on the routed database of release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells added
+     - 118 (no hold cells were needed)
+   * - Nets routed again by the stage
+     - 202, of which the sign-off command counts 274 as rerouted
+   * - Slack of the new paths, extracted
+     - setup +353.2 ps at SS, hold +23.2 ps at FF
+   * - Whole layout, extracted, in the layout tool
+     - setup +68.3 ps at SS, hold +7.7 ps at FF, as in release 1.1
+   * - Scan chain 6
+     - 2,055 entries (2,043 in release 1.1)
+
+.. figure:: eco1_cells.png
+
+   The 118 cells of ECO 1 (green) among release 1.1's cells, trial run
+   eco1-01.

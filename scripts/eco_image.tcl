@@ -1,0 +1,52 @@
+# ECO cells in the layout
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram_256x64} {
+    read_lef $platform_dir/lef/$macro.lef
+}
+read_lef $::env(FLOW_VIEWS)/fakeregfile_128x64.lef
+read_lef views/thermal_monitor.lef
+puts "Reading $::env(IMAGE_DEF)"
+read_def $::env(IMAGE_DEF)
+
+# Highlight the cells whose names the change gave them, in the GUI only
+if {![gui::enabled]} { error "the picture needs openroad -gui (with QT_QPA_PLATFORM=offscreen)" }
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pattern $::env(IMAGE_CELLS)
+set count 0
+set box {}
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp $pattern $name]} continue
+    gui::highlight_inst [$inst getName] 0
+    incr count
+    set bbox [$inst getBBox]
+    if {$box eq ""} {
+        set box [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+    } else {
+        set box [list [expr {min([lindex $box 0], [$bbox xMin])}] [expr {min([lindex $box 1], [$bbox yMin])}] \
+                      [expr {max([lindex $box 2], [$bbox xMax])}] [expr {max([lindex $box 3], [$bbox yMax])}]]
+    }
+}
+if {$count == 0} { error "no cell matches $pattern" }
+puts "Highlighted $count cells"
+
+# Frame them with a margin and draw the cells alone, without wires
+set margin [expr {5.0 * $dbu}]
+set area [lmap value $box offset [list -$margin -$margin $margin $margin] { expr {($value + $offset) / double($dbu)} }]
+set options {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} { lappend options -display_option [list Layers/[$layer getName] false] }
+}
+foreach option [list {Nets/Power false} {Nets/Ground false} {Tracks/Pref false} {{Tracks/Non Pref} false} \
+        {{Misc/Detailed view} true} {Misc/Instances/Names false} {Misc/Instances/Pins false} {{Misc/Scale bar} true}] {
+    lappend options -display_option $option
+}
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+save_image -area $area -width $width {*}$options $::env(IMAGE_PNG)
+puts "Wrote $::env(IMAGE_PNG), [join [lmap value $area { format %.1f $value }] { }] um"
