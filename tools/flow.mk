@@ -167,11 +167,16 @@ $(FLOW)/eco.done: $(FLOW)/eco.key $(FLOW)/route.done
 $(FLOW)/final.key: $(FLOW)/eco.key FORCE
 	$(call refresh_key,$@,cat $< $(FINAL_INPUTS); $(LAYOUT_PYTHON) -c 'import klayout; print(klayout.__version__)')
 
+# The merge of the flow folder $1, shared with the ECO layouts
+define merge_gds
+	$(LAYOUT_PYTHON) flow/merge_gds.py --def $1/final/$(DESIGN).def --top $(DESIGN) --platform $(FLOW_HOME)/platforms/asap7 \
+	  --lef views/thermal_monitor.lef --lef $1/views/fakeregfile_128x64.lef --allow-empty 'fake.*|thermal_monitor' --out $1/final/$(DESIGN).gds \
+	  > $1/final.log 2>&1 || { tail -20 $1/final.log; exit 1; }
+	@tail -4 $1/final.log
+endef
+
 $(FLOW)/final.done: $(FLOW)/final.key $(FLOW)/eco.done
-	$(LAYOUT_PYTHON) flow/merge_gds.py --def $(FLOW)/final/$(DESIGN).def --top $(DESIGN) --platform $(FLOW_HOME)/platforms/asap7 \
-	  --lef views/thermal_monitor.lef --lef $(REGFILE_LEF) --allow-empty 'fake.*|thermal_monitor' --out $(FLOW)/final/$(DESIGN).gds \
-	  > $(FLOW)/final.log 2>&1 || { tail -20 $(FLOW)/final.log; exit 1; }
-	@tail -4 $(FLOW)/final.log
+	$(call merge_gds,$(FLOW))
 	touch $@
 
 # A trial route of the placed design, stricter than the global route's overflow

@@ -1,10 +1,28 @@
 # Hand-off views from the routed layout, and the checks on them
 
-HANDOFF         := $(FLOW)/handoff
+# The ECO layout of release 1.2 by default, or release 1.1's own with HANDOFF_RELEASE=1.1
+HANDOFF_RELEASE ?= 1.2
+ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_FLOW    := $(FLOW)
+HANDOFF_RTL     := $(RTL_FILES)
+HANDOFF_HINTS   := $(FLOW)/synth/stages
+HANDOFF_SIGNOFF := build/signoff/$(DESIGN)
+else ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_FLOW    := $(ECO1_FLOW)
+HANDOFF_RTL     := $(ECO1_RTL)
+# No hints: the patched synthesis names other gates than the ECO netlist has (see eco1-equivalence)
+HANDOFF_HINTS   :=
+HANDOFF_SIGNOFF := $(ECO1_SIGNOFF)
+else
+$(error HANDOFF_RELEASE must be 1.1 or 1.2, not $(HANDOFF_RELEASE))
+endif
+
+HANDOFF         := $(HANDOFF_FLOW)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_INPUTS  := flow/handoff.tcl flow/load.tcl $(SDC_FILES) $(VIEWS)
 
-.PHONY: handoff check-handoff check-handoff-selftest check-abstract check-liberty check-handoff-equivalence check-lvs-netlist
+.PHONY: handoff check-handoff check-handoff-selftest check-abstract check-abstract-release check-liberty check-handoff-equivalence \
+        check-lvs-netlist
 
 handoff: $(HANDOFF)/handoff.done
 
@@ -12,25 +30,28 @@ handoff: $(HANDOFF)/handoff.done
 # sign-off timer times each on its own. On the layout of run release-03 that put the models'
 # setup and hold arcs up to 19.5 ps (SS) away from flat timing behind AO32 cells, so the
 # hand-off sessions time them one by one.
-HANDOFF_TOOL_SETTINGS := $(HANDOFF)/laypnr_settings.tcl
+define handoff_settings
+{ $(if $(FLOW_TOOL_SETTINGS),echo 'source $(FLOW_TOOL_SETTINGS)';) echo 'set_joint_inputs 0'; } > $1/laypnr_settings.tcl
+endef
 
-# One laypnr session for each part, so that each model carries its own corner's delays alone
+# One laypnr session for each part, so that each model carries its own corner's delays alone.
+# $4 is the flow folder and $5 the hand-off folder.
 define handoff_part
-FLOW_TOOL_SETTINGS=$(HANDOFF_TOOL_SETTINGS) FLOW_CORNER=$2 HANDOFF_PART=$1 HANDOFF_THREADS=$3 \
-  FLOW_IN=$(FLOW) FLOW_OUT=$(HANDOFF) laypnr -exit flow/handoff.tcl > $(HANDOFF)/$1.log 2>&1
+FLOW_TOOL_SETTINGS=$5/laypnr_settings.tcl FLOW_CORNER=$2 HANDOFF_PART=$1 HANDOFF_THREADS=$3 \
+  FLOW_IN=$4 FLOW_VIEWS=$4/views FLOW_OUT=$5 laypnr -exit flow/handoff.tcl > $5/$1.log 2>&1
 endef
 
 # The slow session writes the slow SPEF that the others read, so it runs first, and the
 # other four run side by side on one thread each.
-$(HANDOFF)/handoff.done: $(FLOW)/final.done $(HANDOFF_INPUTS) tools/handoff.mk
+$(HANDOFF)/handoff.done: $(HANDOFF_FLOW)/final.done $(HANDOFF_INPUTS) tools/handoff.mk
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	{ $(if $(FLOW_TOOL_SETTINGS),echo 'source $(FLOW_TOOL_SETTINGS)';) echo 'set_joint_inputs 0'; } > $(HANDOFF_TOOL_SETTINGS)
+	$(call handoff_settings,$(HANDOFF))
 	@start=$$(date +%s); \
-	$(call handoff_part,SS,SS,$(HANDOFF_THREADS)) || { tail -20 $(HANDOFF)/SS.log; exit 1; }; \
+	$(call handoff_part,SS,SS,$(HANDOFF_THREADS),$(HANDOFF_FLOW),$(HANDOFF)) || { tail -20 $(HANDOFF)/SS.log; exit 1; }; \
 	echo "SS session: $$(( $$(date +%s) - start )) s"; \
 	jobs=""; for part in FF TT func shift; do \
 	  corner=$$part; case $$part in func|shift) corner=SS;; esac; \
-	  { $(call handoff_part,$$part,$$corner,1); } & jobs="$$jobs $$!"; \
+	  { $(call handoff_part,$$part,$$corner,1,$(HANDOFF_FLOW),$(HANDOFF)); } & jobs="$$jobs $$!"; \
 	done; \
 	failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
 	for part in SS FF TT func shift; do grep -E '^(Supply pin|Pin windows|Physical-only|SPEF|Constraints|Timing model)' $(HANDOFF)/$$part.log; done; \
@@ -39,9 +60,20 @@ $(HANDOFF)/handoff.done: $(FLOW)/final.done $(HANDOFF_INPUTS) tools/handoff.mk
 	@for part in SS FF TT func shift; do \
 	  if grep -E '$(UNMATCHED)' $(HANDOFF)/$$part.log; then echo "FAIL: a constraint matches nothing ($(HANDOFF)/$$part.log)"; exit 1; fi; \
 	done
-	cp $(FLOW)/final/$(DESIGN).gds $(HANDOFF)/
+	cp $(HANDOFF_FLOW)/final/$(DESIGN).gds $(HANDOFF)/
 	cp $(VIEWS) $(HANDOFF)/
 	ls -l $(HANDOFF)
+	touch $@
+
+# The abstract of release 1.1, which the ECO must keep, from the slow session alone
+RELEASE_ABSTRACT := $(FLOW)/abstract
+
+$(RELEASE_ABSTRACT)/abstract.done: $(FLOW)/eco.done $(HANDOFF_INPUTS) tools/handoff.mk
+	rm -rf $(RELEASE_ABSTRACT) && mkdir -p $(RELEASE_ABSTRACT)
+	$(call handoff_settings,$(RELEASE_ABSTRACT))
+	$(call handoff_part,SS,SS,$(HANDOFF_THREADS),$(FLOW),$(RELEASE_ABSTRACT)) || { tail -20 $(RELEASE_ABSTRACT)/SS.log; exit 1; }
+	$(call no_unmatched,$(RELEASE_ABSTRACT)/SS.log)
+	@grep -E '^(Supply pin|Pin windows)' $(RELEASE_ABSTRACT)/SS.log
 	touch $@
 
 # Checks on the views
@@ -50,11 +82,18 @@ TECH_LEF       := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # Abstract against the final DEF
 ABSTRACT_LEF ?= $(HANDOFF)/$(DESIGN).lef
-ABSTRACT_DEF ?= $(FLOW)/final/$(DESIGN).def
+ABSTRACT_DEF ?= $(HANDOFF_FLOW)/final/$(DESIGN).def
 
 check-abstract:
 	@for file in $(ABSTRACT_LEF) $(ABSTRACT_DEF); do test -f $$file || { echo "FAIL $$file is missing"; exit 1; }; done
 	python3 scripts/check_abstract.py $(ABSTRACT_LEF) --def $(ABSTRACT_DEF) --tech $(TECH_LEF) --macro $(DESIGN)
+
+# Outline and pins of the abstract exactly as in release 1.1's
+ABSTRACT_RELEASE_LEF ?= $(RELEASE_ABSTRACT)/$(DESIGN).lef
+
+check-abstract-release:
+	@for file in $(ABSTRACT_LEF) $(ABSTRACT_RELEASE_LEF); do test -f $$file || { echo "FAIL $$file is missing"; exit 1; }; done
+	python3 scripts/compare_abstracts.py $(ABSTRACT_LEF) $(ABSTRACT_RELEASE_LEF) --macro $(DESIGN)
 
 # Liberty models against flat timing of the final netlist; @ stands for the corner
 LIBERTY_TOLERANCE := 5.0
@@ -62,7 +101,7 @@ LIBERTY_CORNERS ?= SS TT FF
 LIBERTY_THREADS ?= 2
 LIBERTY_MODEL   ?= $(HANDOFF)/$(DESIGN)_@.lib
 LIBERTY_SPEF    ?= $(HANDOFF)/$(DESIGN)_@.spef
-LIBERTY_NETLIST ?= $(FLOW)/final/$(DESIGN).v
+LIBERTY_NETLIST ?= $(HANDOFF_FLOW)/final/$(DESIGN).v
 LIBERTY_DIR     ?= $(HANDOFF_CHECKS)/liberty
 LIBERTY_FLAT    ?= $(LIBERTY_DIR)/flat_@.tsv
 
@@ -109,8 +148,8 @@ liberty-compare:
 
 # The hand-off netlist against the RTL, test controls held off and scan outputs taken off both sides
 HANDOFF_EQ_NETLIST ?= $(HANDOFF)/$(DESIGN).v
-HANDOFF_EQ_RTL     ?= $(RTL_FILES)
-HANDOFF_EQ_HINTS   ?= $(FLOW)/synth/stages
+HANDOFF_EQ_RTL     ?= $(HANDOFF_RTL)
+HANDOFF_EQ_HINTS   ?= $(HANDOFF_HINTS)
 HANDOFF_EQ_DIR     ?= $(HANDOFF_CHECKS)/equivalence
 
 check-handoff-equivalence:
@@ -134,26 +173,28 @@ check-handoff-equivalence:
 # own netlist with supply pins (written from the same DEF, without physical-only cells)
 LVS_NETLIST         ?= $(HANDOFF)/$(DESIGN)_physical.v
 LVS_HANDOFF_NETLIST ?= $(HANDOFF)/$(DESIGN).v
-LVS_DEF             ?= $(FLOW)/final/$(DESIGN).def
-LVS_SIGNOFF_NETLIST ?= $(SIGNOFF_OUT)/layout/final.pg.v
+LVS_DEF             ?= $(HANDOFF_FLOW)/final/$(DESIGN).def
+LVS_SIGNOFF_NETLIST ?= $(HANDOFF_SIGNOFF)/layout/final.pg.v
 LVS_LEF_DIR         := $(FLOW_HOME)/platforms/asap7/lef
 LVS_LEFS            ?= $(foreach vt,R L SL,$(LVS_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-                       $(LVS_LEF_DIR)/fakeram_256x128.lef $(LVS_LEF_DIR)/fakeram_256x64.lef $(REGFILE_LEF) views/thermal_monitor.lef
+                       $(LVS_LEF_DIR)/fakeram_256x128.lef $(LVS_LEF_DIR)/fakeram_256x64.lef $(HANDOFF_FLOW)/views/fakeregfile_128x64.lef views/thermal_monitor.lef
 
 check-lvs-netlist:
 	python3 scripts/check_lvs_netlist.py $(LVS_NETLIST) --netlist $(LVS_HANDOFF_NETLIST) --def $(LVS_DEF) \
 	  $(addprefix --lef ,$(LVS_LEFS)) $(if $(LVS_SIGNOFF_NETLIST),--signoff-netlist $(LVS_SIGNOFF_NETLIST))
 
-# Every check once, each with one line
-HANDOFF_CHECK_TARGETS := check-abstract check-liberty check-handoff-equivalence check-lvs-netlist
+# Every check once, each with one line. The ECO's abstract must also match release 1.1's.
+HANDOFF_CHECK_TARGETS := check-abstract $(if $(filter 1.2,$(HANDOFF_RELEASE)),check-abstract-release) check-liberty \
+                         check-handoff-equivalence check-lvs-netlist
 
-check-handoff: $(HANDOFF)/handoff.done
+check-handoff: $(HANDOFF)/handoff.done $(if $(filter 1.2,$(HANDOFF_RELEASE)),$(RELEASE_ABSTRACT)/abstract.done)
 	+@$(call run_each,$(HANDOFF_CHECK_TARGETS),$(HANDOFF_CHECKS))
 
 # Each check on good and broken inputs: the good must pass and the broken must fail
-HANDOFF_SELFTEST := $(HANDOFF_CHECKS)/selftest
+HANDOFF_SELFTEST  = $(HANDOFF_CHECKS)/selftest
 SMALL_ABSTRACT   := ABSTRACT_DEF=tests/cases/handoff_abstract.def
-SMALL_LIBERTY    := LIBERTY_CORNERS=SS LIBERTY_DIR=$(HANDOFF_SELFTEST)/liberty
+SMALL_RELEASE    := ABSTRACT_RELEASE_LEF=tests/cases/handoff_abstract.lef
+SMALL_LIBERTY     = LIBERTY_CORNERS=SS LIBERTY_DIR=$(HANDOFF_SELFTEST)/liberty
 SMALL_EQUIVALENCE = HANDOFF_EQ_RTL=tests/cases/handoff_eq_small.sv HANDOFF_EQ_HINTS= HANDOFF_EQ_DIR=$(HANDOFF_SELFTEST)/$1
 SMALL_LVS         = LVS_NETLIST=$1 LVS_HANDOFF_NETLIST=tests/cases/lvs_small.v LVS_DEF=tests/cases/lvs_small.def \
                     LVS_LEFS="$(LVS_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef views/thermal_monitor.lef" \
@@ -165,6 +206,7 @@ check-handoff-selftest:
 	@sed -e 's/RECT  0 4 0.24 4.032 ;/RECT  0 4.2 0.24 4.232 ;/' tests/cases/handoff_abstract.lef > $(HANDOFF_SELFTEST)/abstract_moved.lef
 	@sed -e '/PIN VDD/,/END VDD/s/LAYER M8 ;/LAYER M7 ;/' tests/cases/handoff_abstract.lef > $(HANDOFF_SELFTEST)/abstract_supply.lef
 	@sed -e '/^    LAYER M3 ;/{n;s/RECT  0 0 12 8.64/RECT  0 0 11.5 8.64/}' tests/cases/handoff_abstract.lef > $(HANDOFF_SELFTEST)/abstract_gap.lef
+	@sed -e '/PIN data_out\[0\]/,/END data_out/s/DIRECTION OUTPUT/DIRECTION INOUT/' tests/cases/handoff_abstract.lef > $(HANDOFF_SELFTEST)/abstract_direction.lef
 	@sed -e 's/values("-21.5,/values("-12.5,/' tests/cases/handoff_model_SS.lib > $(HANDOFF_SELFTEST)/model_late_SS.lib
 	@grep -v '^data_out\[0\].*min' tests/cases/handoff_flat_SS.tsv > $(HANDOFF_SELFTEST)/flat_unpaired_SS.tsv
 	@cp tests/cases/handoff_model_SS.lib $(HANDOFF_SELFTEST)/model_other_TT.lib
@@ -177,7 +219,7 @@ check-handoff-selftest:
 	@sed -e '/^ FILLERxp5_ASAP7_75t_R filler_0 /d' tests/cases/lvs_small_physical.v > $(HANDOFF_SELFTEST)/lvs_filler_dropped.v
 	@sed -e 's/\.D(gated),/.D(gated) +,/' tests/cases/lvs_small_physical.v > $(HANDOFF_SELFTEST)/lvs_garbled.v
 	@sed -e 's/\.A(held_n),/.A(gated),/' $(HANDOFF_SELFTEST)/lvs_signoff.v > $(HANDOFF_SELFTEST)/lvs_signoff_moved.v
-	@for file in abstract_size.lef abstract_moved.lef abstract_supply.lef abstract_gap.lef model_late_SS.lib eq_buffer.v \
+	@for file in abstract_size.lef abstract_moved.lef abstract_supply.lef abstract_gap.lef abstract_direction.lef model_late_SS.lib eq_buffer.v \
 	    lvs_pin_moved.v lvs_cell_dropped.v lvs_power_on_ground.v lvs_filler_dropped.v lvs_garbled.v lvs_signoff_moved.v; do \
 	  for original in tests/cases/handoff_abstract.lef tests/cases/handoff_model_SS.lib tests/cases/handoff_eq_small.v \
 	      tests/cases/lvs_small_physical.v $(HANDOFF_SELFTEST)/lvs_signoff.v; do \
@@ -190,6 +232,10 @@ check-handoff-selftest:
 	$(call expect_result,fail,abstract_moved,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_moved.lef $(SMALL_ABSTRACT),$(HANDOFF_SELFTEST)); \
 	$(call expect_result,fail,abstract_supply,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_supply.lef $(SMALL_ABSTRACT),$(HANDOFF_SELFTEST)); \
 	$(call expect_result,fail,abstract_gap,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_gap.lef $(SMALL_ABSTRACT),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,pass,release_equal,check-abstract-release ABSTRACT_LEF=tests/cases/handoff_abstract.lef $(SMALL_RELEASE),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,release_moved,check-abstract-release ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_moved.lef $(SMALL_RELEASE),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,release_size,check-abstract-release ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_size.lef $(SMALL_RELEASE),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,release_direction,check-abstract-release ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_direction.lef $(SMALL_RELEASE),$(HANDOFF_SELFTEST)); \
 	$(call expect_result,pass,liberty_small,liberty-compare $(SMALL_LIBERTY) LIBERTY_MODEL=tests/cases/handoff_model_@.lib LIBERTY_FLAT=tests/cases/handoff_flat_@.tsv,$(HANDOFF_SELFTEST)); \
 	$(call expect_result,fail,liberty_late,liberty-compare $(SMALL_LIBERTY) LIBERTY_MODEL=$(HANDOFF_SELFTEST)/model_late_@.lib LIBERTY_FLAT=tests/cases/handoff_flat_@.tsv,$(HANDOFF_SELFTEST)); \
 	$(call expect_result,fail,liberty_unpaired,liberty-compare $(SMALL_LIBERTY) LIBERTY_MODEL=tests/cases/handoff_model_@.lib LIBERTY_FLAT=$(HANDOFF_SELFTEST)/flat_unpaired_@.tsv,$(HANDOFF_SELFTEST)); \
