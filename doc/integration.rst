@@ -13,10 +13,14 @@ Hand-off views
 --------------
 
 The views are written from the routed layout by ``make handoff`` (the
-default target of ``make``), which builds the layout first if needed,
-into ``build/flow/shinyanga_ddp/handoff/``. The make targets are those of
-``tools/flow.mk`` and ``tools/handoff.mk``, which *Flow tools* (in
-``tools/``) describes with the tool that runs each step. Each timing model
+default target of ``make``), which builds the layout first if needed.
+It writes the views of release 1.2, the ECO layout, into
+``build/flow/shinyanga_ddp_eco1/handoff/``. With ``HANDOFF_RELEASE=1.1``,
+``make handoff`` and ``make check-handoff`` write and check the views of
+release 1.1 in ``build/flow/shinyanga_ddp/handoff/`` instead. The make
+targets are those of ``tools/flow.mk``, ``tools/eco1.mk`` and
+``tools/handoff.mk``, which *Flow tools* (in ``tools/``) describes with
+the tool that runs each step. Each timing model
 and each mode's constraints are written in a layout tool session of their
 own, so that no view carries another corner's delays. ``make
 check-handoff`` checks the views and ends with ``N passed, M failed``, and
@@ -77,6 +81,20 @@ release 1.0 failed ``make check-liberty`` at all three corners on arcs
 that the output loads made pessimistic (see Output loads in the models).
 To check the views of an earlier
 layout, name its RTL with ``HANDOFF_EQ_RTL``.
+
+Release 1.2 adds the temperature threshold (*Shinyanga-DDP interface*,
+AHB registers) as a change on the routed layout of release 1.1, and keeps
+the block's outline and pins. On its views ``make check-handoff`` also
+runs ``make check-abstract-release``, which fails unless the SIZE, the
+ORIGIN and every pin, with its direction, use and shapes, are exactly
+those of release 1.1's abstract. A top built on release 1.1 can therefore
+take the abstract of release 1.2 without a change to its floorplan or its
+routes to the block. The equivalence check of the hand-off netlist reads
+the RTL of release 1.2. The sign-off configuration of release 1.2 holds
+the ports, the pins and their order, the outline, the placement of every
+cell and the clock tree to release 1.1's final DEF, and allows only the
+twelve flops of the threshold as new clock sinks. It bounds the change to
+200 added cells and 300 rerouted nets, with no cell moved or removed.
 
 The kit has one model in its extraction rules, and the flow takes it for
 both its slow and its fast corner, so the two SPEF files describe the same

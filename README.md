@@ -131,13 +131,15 @@ These pass the checks but fall short of the plan, or rest on an assumption.
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks, the flow through global placement
+command's lock, design, bench, coverage and mutant checks, its lock, design, bench and
+coverage checks on the patched sources of release 1.2, the flow through global placement
 with its own checks, equivalence of the placed netlist with the RTL, the
 sign-off command's early checks on the placed DEF, the floorplan check, the
 reference model's tests and the self-tests of the project's own checks and
-of the hand-off checks (each must fail on a broken input), and ends with a line `N passed, M failed`. Each
+of the hand-off checks (each must fail on a broken input) and the check that only `tools/`
+names the flow tools, and ends with a line `N passed, M failed`. Each
 step's log goes to `build/ci/`, and a failing step's last 200 lines are printed under its line. It
-takes about 15 minutes.
+takes about 15 minutes, and the sign-off command's checks of the sources of release 1.2 add about 3.
 
 | Target | What it does |
 |---|---|
@@ -145,9 +147,10 @@ takes about 15 minutes.
 | `make bench` | Every testbench run in the simulator |
 | `make bench-cases` | The protocol models' counterexamples as directed cases |
 | `make final` | Scan stitching, clock tree, routing, change stage and the GDS |
-| `make handoff` | GDS, LEF abstract, netlist with and without physical-only cells, SPEF per corner, SDC per mode, a Liberty model per corner and the monitor's views |
-| `make check-handoff` | The abstract against the final DEF, each Liberty model against flat timing at SS, TT and FF, the hand-off netlist against the RTL, the netlist for LVS against the hand-off netlist, the final DEF and the sign-off command's netlist |
-| `make signoff` | `make final`, every check of the sign-off command, then `make own-checks` and `make check-handoff`; with `SIGNOFF_RECORD=1` the run's figures go to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars (the command takes only one of the two in a run) |
+| `make eco1` | Release 1.2: the patches of `eco/eco1/` applied to a copy of the sources, and the ECO stage on the routed database of release 1.1, to GDS |
+| `make handoff` | GDS, LEF abstract, netlist with and without physical-only cells, SPEF per corner, SDC per mode, a Liberty model per corner and the monitor's views, of release 1.2 (`HANDOFF_RELEASE=1.1` for release 1.1's) |
+| `make check-handoff` | The abstract against the final DEF and against release 1.1's, each Liberty model against flat timing at SS, TT and FF, the hand-off netlist against the RTL, the netlist for LVS against the hand-off netlist, the final DEF and the sign-off command's netlist |
+| `make signoff` | For release 1.1 and then its ECO, release 1.2: the layout to GDS, every check of the sign-off command and `make own-checks`; then `make check-handoff` on release 1.2. With `SIGNOFF_RECORD=1` the runs' figures go to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars (the command takes only one of the two in a run). `make signoff-release-1.1` does the same for release 1.1 alone |
 | `make own-checks` | Scan shift, unknowns after reset, SLVT share, utilization, the monitor's distance and drop, clock skew, the feedthrough's stations, one buffer alone on each signal port's net, the monitor keep-out on the routed layout |
 | `make hold-cells` | Hold delay cells of the final layout by endpoint class |
 | `make timing-classes` | The worst setup and hold path of each class (internal, input, output, the feedthrough's three segments) at SS and FF, on the sign-off parasitics |
