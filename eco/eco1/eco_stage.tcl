@@ -163,13 +163,14 @@ foreach word {id control status} recorded_bits [list [list [lindex $word_n 0] [l
     dict set select $word [gate AO22x1_ASAP7_75t_R u_ahb.eco1_serve_$word [list A1 $recorded A2 $from_record B1 $fresh B2 $from_bus]]
 }
 
-# Add the threshold register, on the control register's scan enable
+# Add the threshold register, on the control register's scan enable. Its names keep
+# the database's escapes of the brackets, as synthesis's registers have them.
 set flop_master [master_of $control0]
 set scan_enable [pin_net $control0 SE]
 set threshold_next {}
 set flops {}
 for {set bit 0} {$bit < 12} {incr bit} {
-    set name "u_ahb.threshold\[$bit\]\$_DFF_P_"
+    set name "u_ahb.threshold\\\[$bit\\\]\$_DFF_P_"
     set flop [odb::dbInst_create $block [$db findMaster $flop_master] $name]
     lappend added $flop
     lappend flops $flop
