@@ -1,0 +1,13 @@
+Deliberate test mutant of release 1.2: STATUS returns over_temperature in bit 3.
+
+--- a/rtl/ddp_ahb.sv
++++ b/rtl/ddp_ahb.sv
+@@ -203,7 +203,7 @@
+     case (serve_word)
+       ID_WORD: read_value = BLOCK_ID;
+       CONTROL_WORD: read_value = {16'b0, threshold_next, 1'b0, control_next};
+-      STATUS_WORD: read_value = {29'b0, over_temperature, fence_seen, ~core_active};
++      STATUS_WORD: read_value = {28'b0, over_temperature, 1'b0, fence_seen, ~core_active};
+       INDEX_WORD: read_value = {14'b0, index_next[11:10], 6'b0, index_next[9:0]};
+       DATA0_WORD: read_value = holding_next[31:0];
+       DATA1_WORD: read_value = holding_next[63:32];
