@@ -12,7 +12,7 @@ ECO1_SIGNOFF   ?= build/signoff/$(DESIGN)_eco1
 
 # The sources of release 1.1 that the patches apply to, and the patched RTL
 ECO1_PATCHES := $(sort $(wildcard $(ECO1_PATCH_DIR)/*.patch))
-ECO1_COPIED  := $(shell find rtl tb model -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | LC_ALL=C sort)
+ECO1_COPIED  := $(shell find rtl tb model -type f ! -path '*/__pycache__/*' ! -name '*.pyc' | LC_ALL=C sort) designs/$(DESIGN).json
 ECO1_RTL     := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_JSON))
 
 .PHONY: eco1-sources eco1-synth eco1 eco1-equivalence eco1-equivalence-selftest eco1-function eco1-mutants
@@ -27,7 +27,7 @@ $(ECO1_DIR)/sources.key: FORCE
 $(ECO1_DIR)/sources.done: $(ECO1_DIR)/sources.key
 	@test -n "$(ECO1_PATCHES)" || { echo "FAIL: no patch in $(ECO1_PATCH_DIR)"; exit 1; }
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	@cp --parents $(ECO1_COPIED) $(ECO1_SRC)/ && echo "Copied $(words $(ECO1_COPIED)) files of rtl/, tb/ and model/"
+	@cp --parents $(ECO1_COPIED) $(ECO1_SRC)/ && echo "Copied $(words $(ECO1_COPIED)) files of rtl/, tb/, model/ and the design description"
 	@for patch in $(ECO1_PATCHES); do \
 	  echo "Applying $$patch"; \
 	  patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- -d $(ECO1_SRC) < $$patch > $(ECO1_DIR)/patch.log 2>&1; \
@@ -106,9 +106,11 @@ eco1-equivalence-selftest: eco1-sources $(FLOW)/eco.done
 eco1-function: eco1-sources
 	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out build/signoff/eco1_function
 
-# Mutants of the new logic against the patched testbench: the command line of
-# scripts/eco_mutants.py on $(ECO1_SRC) and $(ECO1_PATCH_DIR)/mutants
-ECO1_MUTANTS ?=
+# Mutants of the new logic, each planted in a copy of the patched sources and run through
+# every run of the ECO's bench. Each copy builds its bench anew (about 6 minutes at 4
+# threads), so make signoff leaves this out.
+ECO1_MUTANTS ?= python3 scripts/eco_mutants.py $(ECO1_SRC) $(ECO1_PATCH_DIR)/mutants --runs-from $(ECO1_JSON) \
+                --scratch $(ECO1_DIR)/mutants
 
 eco1-mutants: eco1-sources
 	@test -n "$(ECO1_MUTANTS)" || { echo "FAIL: ECO1_MUTANTS names no command"; exit 1; }
