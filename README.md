@@ -11,6 +11,40 @@ final address. The block is flat in ASAP7 at 1.0 GHz, with 20 SRAM macros, a
 
 ## Status
 
+**Release 1.2** adds a temperature threshold to the AHB registers
+(`CONTROL` bits 15:4, `STATUS` bit 2, `ID` 0x44445002; see
+[doc/interface.rst](doc/interface.rst)) as a functional ECO on the routed
+layout of release 1.1. Release 1.1's RTL, testbench and flow scripts are
+unchanged, and `make` still builds its layout. The change is a set of
+patches in `eco/eco1/`, which make applies to a copy under `build/`, and
+one ECO stage, `eco/eco1/eco_stage.tcl`, which adds 118 cells to release
+1.1's routed database and routes only the nets that they touch (see
+[doc/floorplan.rst](doc/floorplan.rst), ECO 1). Its sign-off
+configuration is `signoff/shinyanga_ddp_eco1.toml`.
+
+Release 1.2 is not yet signed off. At commit `590f77a` the ECO was
+built and checked as follows, on release 1.1's routed database from the
+release run (trial run eco1-01):
+
+- The sign-off command on `shinyanga_ddp_eco1`, groups logic, timing,
+  layout and decks: 22 checks passed and none failed, among them `frozen`
+  (0 cells moved, removed or resized, 118 added, 274 nets rerouted,
+  against 0, 0, 200 and 300), `equiv` against the synthesis of the
+  patched RTL, `rtl`, `slack` (+72.9 ps setup at SS, +7.6 ps hold at FF,
+  against +73.3 and +7.6 ps in release 1.1), `ir`, `drc` and `lvs`. Its
+  lock, design, bench and coverage checks passed on the patched sources
+  (17 runs, 100% of lines and branches). See
+  [runs/eco1-01.rst](runs/eco1-01.rst).
+- The equivalence checker proved the ECO netlist equal to the patched
+  RTL (`make eco1-equivalence`), and all 12 mutants of the new logic fail
+  a run of the patched testbench (`make eco1-mutants`).
+- The scan, reset, feedthrough, port and keep-out checks passed on the
+  ECO layout, with chain 6 at 2,051 flops.
+
+The recording run of `make signoff SIGNOFF_RECORD=1`, which signs off both
+levels from a clean checkout, and the release run after it have not
+ended yet, so the table below still gives release 1.1's figures.
+
 **Release 1.1** is the layout of commit `592c605`, and it is signed off.
 It keeps the RTL of release 1.0 and buffers every signal port at its pin
 before global placement, so that each port net carries exactly one cell
@@ -23,18 +57,10 @@ signoff SIGNOFF_RELEASE=1` and `make handoff` in a fresh clone of
 passed (the record check included) and 5 not applicable, with nothing open
 and the main testbench alone counted for coverage and mutants. Both `make signoff` runs ended with exit
 status 0: the project's own checks passed 7 of 7, and the hand-off checks
-4 of 4 (the abstract, the Liberty models at SS, TT and FF against flat
-timing, the netlist against the RTL, and the netlist for LVS). Both runs
-built the layout from synthesis and wrote the same final DEF. The
-figures below come from that layout, and
-[runs/release-1.1.rst](runs/release-1.1.rst) records both runs and the
-comparison with release 1.0. `make ci` passed on a clean clone of
-`592c605` with an empty HOME (7 passed, 0 failed). Later commits change
-documents and one script that the flat timing, the clock figures and the
-path-class report share for reading the timing views (`bc55086`); on the
-release layout those three gave the same tables as before.
+4 of 4. [runs/release-1.1.rst](runs/release-1.1.rst) records both runs
+and the comparison with release 1.0.
 
-**Release 1.0**, the previous release, is the layout of commit `8ec8870`
+**Release 1.0** is the layout of commit `8ec8870`
 ([runs/release-1.0.rst](runs/release-1.0.rst)). It passed sign-off, but
 its Liberty models failed `make check-liberty` on a few pessimistic arcs
 at each corner, because 769 output nets also fed logic inside the block.
