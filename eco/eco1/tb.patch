@@ -97,7 +97,7 @@
      repeat (4) @(posedge sensor_clk);
      count = thermal_monitor_stimulus::readings;
      repeat (40) @(posedge sensor_clk);
-@@ -1977,3 +1977,259 @@
+@@ -1977,3 +1977,263 @@
      register_write(ADDRESS_CONTROL, 32'h0);
      note("resets: sensor reset over a reading");
    endtask
@@ -139,6 +139,7 @@
 +  task automatic control_then_read(bit [31:0] value, bit status_first, string what);
 +    int ids[3];
 +    bit [11:0] offsets[3];
++    string order;
 +    offsets = '{ADDRESS_CONTROL, status_first ? ADDRESS_STATUS : ADDRESS_CONTROL,
 +                 status_first ? ADDRESS_CONTROL : ADDRESS_STATUS};
 +    ids[0] = ahb_enqueue(1'b1, ADDRESS_CONTROL, value, 3'd2);
@@ -147,9 +148,12 @@
 +    foreach (ids[i]) ahb_expect_okay(ids[i], i == 0, offsets[i]);
 +    check_back_to_back(ids[0], ids[1], what);
 +    control_now = value & CONTROL_FIELDS;
-+    for (int i = 1; i < 3; i++)
++    for (int i = 1; i < 3; i++) begin
++      if (i == 1) order = "read in the write's data phase";
++      else order = "read after the write";
 +      check_read(ids[i], offsets[i], offsets[i] == ADDRESS_STATUS ? status_now() : control_now, '1,
-+                 $sformatf("%s, %s", what, i == 1 ? "read in the write's data phase" : "read after the write"));
++                 $sformatf("%s, %s", what, order));
++    end
 +  endtask
 +
 +  // Set the codes and wait until SENSOR shows them
@@ -189,8 +193,8 @@
 +                       first_new < 0 ? old_value : new_value));
 +      threshold_checks++;
 +    end
-+    if (first_new <= 0)
-+      fail($sformatf("bench: %s: the reading %s the stream of 40 reads", what, first_new < 0 ? "came after" : "came before"));
++    if (first_new < 0) fail($sformatf("bench: %s: the reading came after the stream of 40 reads", what));
++    if (first_new == 0) fail($sformatf("bench: %s: the reading came before the stream of 40 reads", what));
 +  endtask
 +
 +  // Pulse one reset with reads of STATUS, CONTROL and SENSOR addressed in
@@ -405,7 +409,80 @@
  
  .. list-table:: Design review findings
     :header-rows: 1
-@@ -404,7 +425,8 @@
+@@ -389,6 +410,72 @@
+        before the reset, which this change would repeat, needs a core reset
+        shorter than 10 ns.
+ 
++Release 1.2 has mutants of its own in ``eco/eco1/mutants``, each one
++change in the threshold logic of ``ddp_ahb.sv``. The script
++``scripts/eco_mutants.py`` plants each in a copy of the patched sources,
++builds the bench with the rule of ``make bench`` and runs the runs you give
++it, and a mutant is caught when a run does not end with ``BENCH PASS``.
++``make eco1-mutants`` runs it on the patched copy with every run of the
++ECO's bench:
++
++.. code-block:: sh
++
++   python3 scripts/eco_mutants.py build/eco1/src eco/eco1/mutants --runs-from designs/shinyanga_ddp_eco1.json
++
++It exits 1 when a mutant survives or the unmutated copy fails. With
++``--expect-survivors`` and a run list that leaves out ``threshold`` it
++checks itself, and must then find survivors.
++
++.. list-table:: ECO mutants, every run (``build/h_eco_tb/scratch``)
++   :header-rows: 1
++   :widths: 24 40 36
++
++   * - Mutant
++     - Change
++     - First run and check that fail
++   * - ``m01_compare_above``
++     - Bit 2 needs a reading above the threshold
++     - ``threshold``: threshold 0x800, reading 0x800
++   * - ``m02_compare_eleven_bits``
++     - The comparison drops bit 11
++     - ``threshold``: threshold 0x001, reading 0x800
++   * - ``m03_threshold_reset``
++     - The fabric reset keeps the threshold
++     - ``threshold``: ``CONTROL`` read in the first cycle after ``hresetn``
++   * - ``m04_zero_test``
++     - A threshold of 0 no longer turns the bit off
++     - ``threshold``: threshold 0, reading 0x800
++   * - ``m05_load_any_write``
++     - Any register write loads the threshold
++     - ``threshold``: ``CONTROL`` after writes to other registers
++   * - ``m06_load_bits``
++     - The threshold is loaded from ``hwdata[14:3]``
++     - ``ahb``: ``CONTROL`` after refused writes
++   * - ``m07_reading_bit``
++     - The reading-arrived term is taken from voltage bit 11
++     - ``threshold``: threshold 0x001, reading 0xFFF
++   * - ``m08_block_id``
++     - ``ID`` keeps the release 1.1 value
++     - ``ahb``: ``ID`` after reset
++   * - ``m09_control_read_bits``
++     - ``CONTROL`` returns the threshold in bits 14:3
++     - ``ahb``: ``CONTROL`` keeps only its fields
++   * - ``m10_status_read_bit``
++     - ``STATUS`` returns the bit in bit 3
++     - ``threshold``: threshold 0x001, reading 0x800
++   * - ``m11_registered_reading``
++     - Bit 2 compares the registered ``SENSOR``
++     - ``threshold``: bit 2 changes one read after ``SENSOR`` in the streams
++   * - ``m12_registered_threshold``
++     - Bit 2 compares the registered threshold
++     - ``threshold``: ``STATUS`` read in the data phase of a write of 0
++
++The ``threshold`` run alone catches all 12, and ``workload`` alone catches
++none. One change is left out because no test can see it: dropping the
++``SENSOR`` bit 31 term from the comparison. Every reset clears ``SENSOR``
++whole, so bit 31 is 0 only while bits 11:0 are 0, and a reading of 0 is
++below every threshold but 0, which turns the bit off anyway.
++
+ Limits of the checks
+ --------------------
+ 
+@@ -404,7 +491,8 @@
  - an entry written by a table command that a reset cut short, which must
    read as the old or the new value,
  - the order of a post and an AHB descriptor write that meet in one cycle,
