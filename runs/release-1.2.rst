@@ -1,0 +1,192 @@
+Release 1.2
+===========
+
+Release 1.2 adds a temperature threshold to the AHB registers
+(*Shinyanga-DDP interface*, AHB registers) as a functional ECO on the
+routed layout of release 1.1. Release 1.1's RTL, testbench and flow
+scripts are unchanged. The change is three patches in ``eco/eco1/``,
+which make applies to a copy under ``build/eco1/src``, and the ECO stage
+``eco/eco1/eco_stage.tcl`` (*Shinyanga-DDP floorplan and clocking*,
+ECO 1). ``make signoff`` builds release 1.1 from synthesis, signs it
+off, runs the ECO stage on its routed database, proves the ECO netlist
+equal to the patched RTL, signs the ECO layout off as the level
+``shinyanga_ddp_eco1``, runs the own checks on both layouts and checks
+the ECO's hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clone of
+     - Commands
+     - Time
+   * - Recording
+     - ``590f77a``
+     - ``make final``, then ``make signoff SIGNOFF_RECORD=1``, then
+       ``make handoff``
+     - 09:35 to 13:00 for both sign-off runs and the own checks of release 1.1; the ECO's own checks and hand-off checks after
+   * - Release
+     - not run yet
+     - ``make signoff SIGNOFF_RELEASE=1``, then ``make handoff``
+     -
+
+The recording run started in a fresh clone with ``build/`` empty, and
+its ECO layout is the file of the last trial of run eco1-01 (MD5
+``7195e67c...``). Its
+``make final`` ran first, while the trial sign-off of run eco1-01 was
+still in its last single-threaded check. The final DEF of release 1.1
+that it built is the file of release 1.1's own runs (MD5
+``55e6e474...``), so make rebuilds release 1.1's routed database
+exactly.
+
+Verdicts
+--------
+
+Recording run, release 1.1 and then the ECO layout::
+
+    PASS  clocks       16 of 16 items passed
+    SIGNOFF PASS shinyanga_ddp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS  frozen       7 of 7 items passed, 474 s
+    PASS  goals        8 of 8 items passed, 0 s
+    figures: ... synth_cells=49595 die_area_um2=63251 power_mw=172.26 setup_slack_ns=0.072913 hold_slack_ns=0.007623
+    SIGNOFF PASS shinyanga_ddp_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every check passed at both levels, among them at ``shinyanga_ddp_eco1``
+``equiv`` against the synthesis of the patched RTL, ``gatesim`` (24
+runs), ``mutants``, ``frozen`` and ``goals``. Between them, ``make
+signoff`` proved the ECO netlist equal to the patched RTL with the
+equivalence checker (``EQUIVALENCE PASS``), and release 1.1's netlist
+failed that proof, as it must (``not equivalent to the patched RTL, as it
+must be``). The record holds both levels' figures in ``runs/signoff.csv``.
+
+The [frozen] figures of ``shinyanga_ddp_eco1`` against release 1.1's
+final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Recording run
+   * - ``cells_added``
+     - at most 200
+     - 118
+   * - ``cells_removed``
+     - 0
+     - 0
+   * - ``cells_resized``
+     -
+     - 0
+   * - ``cells_moved``
+     - 0
+     - 0
+   * - ``nets_rerouted``
+     - at most 300
+     - 274
+
+The stage adds 118 cells: 12 scan flops, 36 load, reset and inverter
+cells for them, 13 for the next ``SENSOR`` value, 18 for the comparison,
+20 that decode the served word again, and 19 at the ``hrdata`` D pins.
+No hold cell was needed: the new paths had +23.2 ps of hold at FF in the
+layout tool. The router was given 202 nets (the new ones and the tapped
+ones), and moved 72 neighbours of them to clear its own first-pass
+violations, which makes the 274 that the sign-off command counts.
+
+Own checks and hand-off checks
+------------------------------
+
+Own checks of release 1.1's layout in the recording run: 7 passed, 0
+failed, as in release 1.1's runs. On the ECO layout, ``check-scan``
+shifted all eight chains with chain 6 at 2,051 flops, and
+``check-reset-x`` (on the patched RTL and the ECO netlist) and
+``check-layout`` passed. The clock-tree, feedthrough, port and keep-out checks and the hand-off checks were still running when this record was committed.
+
+Figures
+-------
+
+.. list-table:: Release 1.1 against release 1.2 (sign-off figures unless named)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - Setup at SS, sign-off (ps)
+     - +73.3 (``post_valid`` to ``u_post.skid[14]``)
+     - +72.9 (the same path)
+   * - Setup at SS, worst internal path, ``clk`` (ps)
+     - +78.8 (``u_placement.decision_count[3]`` to ``mismatch_count[3]``)
+     - +78.8 (the same path)
+   * - Setup at SS, worst path between ``hclk`` registers (ps)
+     - +1,120.5 (``u_ahb.launch_data[81]`` to ``scan_lockup_6_1``)
+     - +1,023.6 (``u_rst_sync_ahb.synced`` to ``u_ahb.hrdata[2]``)
+   * - Setup at SS, worst path into ``hclk`` registers (ps)
+     - +472.9 (``u_rst_sync_core.synced`` to
+       ``u_ahb.u_sync_core_reset.capture``)
+     - +474.9 (the same path)
+   * - ``hrdata`` outputs, setup at SS and hold at FF (ps)
+     - +830.7 (``hrdata[30]``) and +112.1 (``hrdata[24]``)
+     - +827.5 (``hrdata[30]``) and +112.9 (``hrdata[9]``)
+   * - Hold at FF, sign-off (ps)
+     - +7.6 (scan link ``u_untagged.descriptor_address[7]`` to ``[43]``)
+     - +7.6 (the same path)
+   * - Hold delay cells (``make hold-cells``)
+     - 3,932
+     - 3,932 (none added)
+   * - Clock skew, ``clk`` registers at SS (ps)
+     - 26.3
+     - 26.3
+   * - Port-register skew at SS, TT and FF (ps)
+     - 11.7, 12.4, 12.9
+     - 11.7, 12.4, 12.9
+   * - Clock slew at TT (ps)
+     - 31.3
+     - 31.3
+   * - Static drop, VDD and VSS
+     - 1.41% (9.85 mV), 1.54% (10.8 mV)
+     - 1.41% (9.85 mV), 1.54% (10.8 mV)
+   * - Drop at the monitor's pins, VDD and VSS (own check)
+     - 1.33 mV, 1.49 mV
+     - 1.33 mV, 1.49 mV
+   * - Power on the workload, TT
+     - 172.2 mW
+     - 172.3 mW
+   * - Liberty models, worst error against flat timing at SS, TT and FF
+     - 0.86, 0.64, 0.51 ps (8,310 arcs each)
+     - not yet read: the hand-off checks were still running when this record was committed
+
+The ``clk``, ``hclk`` and ``hrdata`` path figures come from
+``scripts/clock_paths.tcl`` in OpenSTA on each layout's final netlist and
+the sign-off command's SPEF of the corner, with the functional
+constraints (5% OCV included):
+
+.. code-block:: sh
+
+   PATHS_CORNER=SS PATHS_NETLIST=build/flow/shinyanga_ddp_eco1/final/shinyanga_ddp.v \
+   PATHS_SPEF=build/signoff/shinyanga_ddp_eco1/parasitics/SS.spef FLOW_HOME=$FLOW_HOME \
+   sta -no_splash -threads 2 -exit scripts/clock_paths.tcl
+
+The worst path between ``hclk`` registers is now one into ``hrdata[2]``,
+whose D pin takes the new comparison. It keeps over a nanosecond of its
+2.5 ns period.
+
+.. figure:: ../doc/eco1_cells.png
+
+   The 118 cells of ECO 1 (green) among release 1.1's cells.
+
+Not run
+-------
+
+- The release run, ``make signoff SIGNOFF_RELEASE=1`` and ``make
+  handoff`` in a fresh clone of the commit that holds this record, has
+  not been run, so release 1.2 has not met the release bars yet. That
+  commit also carries a later testbench patch, whose checks are those
+  of the recording run's, with two reworded messages and its notes.
+- ``make eco1-mutants`` was not part of the recording run, which leaves it
+  out for its 80 minutes. Its 12 of 12 killed come from run eco1-01 on
+  the same patches.
+- No top was routed against the ECO abstract. ``check-abstract-release``
+  stands in for that: the abstract's outline and pins equal release
+  1.1's.
+- The hand-off SPEF was not compared with the sign-off command's
+  extraction, and no path-class table (``make timing-classes``) was taken
+  of the ECO layout.

@@ -22,30 +22,25 @@ one ECO stage, `eco/eco1/eco_stage.tcl`, which adds 118 cells to release
 [doc/floorplan.rst](doc/floorplan.rst), ECO 1). Its sign-off
 configuration is `signoff/shinyanga_ddp_eco1.toml`.
 
-Release 1.2 is not yet signed off. At commit `590f77a` the ECO was
-built and checked as follows, on release 1.1's routed database from the
-release run (trial run eco1-01):
+Both levels passed sign-off in the recording run: `make final`, then
+`make signoff SIGNOFF_RECORD=1`, in a fresh clone of `590f77a`, gave
+SIGNOFF PASS for `shinyanga_ddp` (release 1.1, 28 passed) and SIGNOFF
+PASS for `shinyanga_ddp_eco1` (release 1.2, 29 passed, among them
+`frozen` and `goals`: 118 cells added, 0 removed, resized or moved, 274
+nets rerouted, against at most 200 and 300). Between them, the
+equivalence checker proved the ECO netlist equal to the patched RTL.
+Release 1.1's final DEF rebuilt there is the file of its own release
+runs. The record is in `runs/signoff.csv`, and
+[runs/release-1.2.rst](runs/release-1.2.rst) gives both verdicts and
+the comparison with release 1.1; the trial that led to it is
+[runs/eco1-01.rst](runs/eco1-01.rst). The figures below come from the
+ECO layout of that run. The release run (`SIGNOFF_RELEASE=1` from a
+fresh clone of the record's commit) has not been run, so release 1.2 is
+not yet released; release 1.1 stays the current release until it is.
+`make ci` passed on a clean clone of `ae8e57e` with an empty HOME: 9
+passed, 0 failed, about 17 minutes.
 
-- The sign-off command on `shinyanga_ddp_eco1`, groups logic, timing,
-  layout and decks: 22 checks passed and none failed, among them `frozen`
-  (0 cells moved, removed or resized, 118 added, 274 nets rerouted,
-  against 0, 0, 200 and 300), `equiv` against the synthesis of the
-  patched RTL, `rtl`, `slack` (+72.9 ps setup at SS, +7.6 ps hold at FF,
-  against +73.3 and +7.6 ps in release 1.1), `ir`, `drc` and `lvs`. Its
-  lock, design, bench and coverage checks passed on the patched sources
-  (17 runs, 100% of lines and branches). See
-  [runs/eco1-01.rst](runs/eco1-01.rst).
-- The equivalence checker proved the ECO netlist equal to the patched
-  RTL (`make eco1-equivalence`), and all 12 mutants of the new logic fail
-  a run of the patched testbench (`make eco1-mutants`).
-- The scan, reset, feedthrough, port and keep-out checks passed on the
-  ECO layout, with chain 6 at 2,051 flops.
-
-The recording run of `make signoff SIGNOFF_RECORD=1`, which signs off both
-levels from a clean checkout, and the release run after it have not
-ended yet, so the table below still gives release 1.1's figures.
-
-**Release 1.1** is the layout of commit `592c605`, and it is signed off.
+**Release 1.1**, the previous release, is the layout of commit `592c605`, and it is signed off.
 It keeps the RTL of release 1.0 and buffers every signal port at its pin
 before global placement, so that each port net carries exactly one cell
 and the hand-off models no longer depend on the loads on other ports.
@@ -60,7 +55,7 @@ status 0: the project's own checks passed 7 of 7, and the hand-off checks
 4 of 4. [runs/release-1.1.rst](runs/release-1.1.rst) records both runs
 and the comparison with release 1.0.
 
-**Release 1.0** is the layout of commit `8ec8870`
+Release 1.0 is the layout of commit `8ec8870`
 ([runs/release-1.0.rst](runs/release-1.0.rst)). It passed sign-off, but
 its Liberty models failed `make check-liberty` on a few pessimistic arcs
 at each corner, because 769 output nets also fed logic inside the block.
@@ -76,7 +71,11 @@ What is closed in release 1.1:
 - The change stage no longer buffers ports, and the make includes share
   one check loop.
 
-What is open: nothing that a check reports. The weaknesses below remain.
+What is open in release 1.2: the release run, and (at the time of this
+commit) the own checks and hand-off checks of the ECO layout that the
+recording run ran after its two sign-off runs (see
+[runs/release-1.2.rst](runs/release-1.2.rst)). The weaknesses below
+remain.
 
 The RTL was frozen at commit `0833dbd`. Four changes followed, each with a
 reason from a report or a failing test: the reset synchronizers' test
@@ -87,12 +86,12 @@ stands there (commit `46b4f64`, finding R3-2 in
 [doc/design_review.rst](doc/design_review.rst)). The RTL is frozen at
 `46b4f64`.
 
-| Target | Limit | Measured in release 1.1 | Verdict |
+| Target | Limit | Measured in release 1.2 (recording run) | Verdict |
 |---|---|---|---|
-| Setup, `func` and `shift`, SS, TT and FF, 5% OCV, 30 ps uncertainty, extracted | slack >= 0 | +73.3 ps (func, SS, `post_valid` into `u_post.skid[14]`) | pass |
+| Setup, `func` and `shift`, SS, TT and FF, 5% OCV, 30 ps uncertainty, extracted | slack >= 0 | +72.9 ps (func, SS, `post_valid` into `u_post.skid[14]`; +73.3 ps in release 1.1) | pass |
 | Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.6 ps (func, FF, a scan link in the descriptor addresses of `u_untagged`) | pass |
 | Clocks | `clk` 1.0 GHz; `hclk` 400 MHz and `sensor_clk` 50 MHz, asynchronous | timed in both modes at each corner; 8 of 8 crossing items | pass |
-| Scan shift | 100 MHz, 8 chains | chains of 1,088 and 2,039 to 2,040 flops shifted at 10 ns in simulation of the final netlist (`make check-scan`); shift mode timed at 10 ns | pass |
+| Scan shift | 100 MHz, 8 chains | chains of 1,088 and 2,039 to 2,051 flops (chain 6 with the 12 threshold flops) shifted at 10 ns in simulation of the final netlist (`make check-scan`); shift mode timed at 10 ns | pass |
 | Port budgets | inputs 450, 400, 500 and 1,250 ps; outputs 500, 400, 500 and 1,250 ps | in `constraints/`, held to the specification by the `sdc` check | pass |
 | Pin edges | receive and receive-post north, placement south, completion and `ft_out` east, `ft_in` and AHB west | every port on its edge (`make check-floorplan` on the placed DEF, `make check-abstract` on the final DEF) | pass |
 | Outline | 5:2, wide side east-west; die at most 63,251 um2 | 395.712 x 159.840 um, 63,250.6 um2 | pass |
@@ -103,21 +102,21 @@ stands there (commit `46b4f64`, finding R3-2 in
 | Monitor to `u_placement` cell centroid | <= 30 um | 6.2 um (own check) | pass |
 | Monitor keep-out | no routing over it on M1 to M5, 2 um halo | 29 M4 stubs to its own pins, 0.024 um into the box; nothing else; halo clear (`make check-keepout`) | pass |
 | Transmit feedthrough | two stations, exactly two cycles, no logic, own chain | all 544 bits pass two flops on chain 0 with buffers alone (`make check-feedthrough`); `+test=feedthrough` and every run check `ft_out` two cycles after `ft_in` | pass |
-| SLVT share of cells | <= 35% | 6.5%, 4,349 of 66,754 (own check) | pass |
+| SLVT share of cells | <= 35% | 6.5%, 4,349 of 66,872 (own check) | pass |
 | Slew, capacitance, port buffers | Liberty and SDC limits | no pin over, every mode and corner; one buffer alone on every signal port's net (`make check-ports`) | pass |
 | Clock tree | 60 ps clock slew at TT; port-register skew 50 ps | clock slew 31.3 ps at TT; port-register skew 11.7, 12.4 and 12.9 ps at SS, TT and FF; `clk` insertion 261.8 ps mean, 26.3 ps spread over 14,950 registers at SS (own check) | pass |
 | Router rules, DRC, LVS | none | 0 router markers, DRC and LVS pass | pass |
-| Equivalence, RTL against the final netlist, gate-level simulation |  | pass | pass |
+| Equivalence, RTL against the final netlist, gate-level simulation |  | pass at both levels; the ECO netlist against the patched RTL also by the equivalence checker | pass |
 | Receive beats per cycle, aligned | >= 1.0 | 1.0 (`+test=workload`) | pass |
 | Cycles per one-beat segment | <= 2.0 | 2.0 (`+test=short`) | pass |
 | First input beat to first write | <= 14 cycles | 12, and 13 unaligned | pass |
 | Stream match across the in-flight slots | all 16 slots in one cycle | match at cycle 1 over every slot; `+test=untagged` sends one-beat segments of one stream back to back, each matching the slot that the one before opened in the cycle before its first beat, and `+test=short` repeats streams at 2.0 cycles a segment | pass |
 | AHB table and context access | 40 and 64 cycles | 15 and 27 cycles at seed 1 | pass |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20, the main testbench alone | pass |
-| Cells after synthesis | about 50,000 | 50,281 at `SLOTS` = 16 | reported |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 at each level; the 12 mutants of the new logic all killed (run eco1-01) | pass |
+| Cells after synthesis | about 50,000 | 49,595 for the patched RTL at `SLOTS` = 16; the ECO adds 118 to release 1.1's layout | reported |
 | Hold delay cells | about 2,000 planned | 3,932, of which 2,800 on input ports (5,194 in release 1.0) | reported |
-| Power on the workload |  | 172.2 mW | reported |
-| Hand-off views | GDS, netlists, abstract, Liberty, SPEF, SDC, monitor views, note | all written by `make handoff`; the abstract, the netlist's equivalence with the RTL, the netlist for LVS and the Liberty models at SS, TT and FF against flat timing (8,310 arcs each, within 0.86 ps) pass | pass (own checks) |
+| Power on the workload |  | 172.3 mW (172.2 mW in release 1.1) | reported |
+| Hand-off views | GDS, netlists, abstract, Liberty, SPEF, SDC, monitor views, note | written by `make handoff` from the ECO layout; their checks, with the abstract's outline and pins against release 1.1's, are given in runs/release-1.2.rst (release 1.1: all pass, Liberty within 0.86 ps over 8,310 arcs) | see the record |
 
 ## Known weaknesses
 
@@ -174,6 +173,9 @@ takes about 15 minutes, and the sign-off command's checks of the sources of rele
 | `make bench-cases` | The protocol models' counterexamples as directed cases |
 | `make final` | Scan stitching, clock tree, routing, change stage and the GDS |
 | `make eco1` | Release 1.2: the patches of `eco/eco1/` applied to a copy of the sources, and the ECO stage on the routed database of release 1.1, to GDS |
+| `make eco1-equivalence` | The equivalence checker on the ECO netlist against the patched RTL; `make eco1-equivalence-selftest` shows that release 1.1's netlist fails it |
+| `make eco1-mutants` | The 12 mutants of the new logic, each planted in a copy of the patched sources and run through the ECO's 12 testbench runs (about 80 minutes) |
+| `make check-tool-names` | Fails on any file outside `tools/` that names a flow tool |
 | `make handoff` | GDS, LEF abstract, netlist with and without physical-only cells, SPEF per corner, SDC per mode, a Liberty model per corner and the monitor's views, of release 1.2 (`HANDOFF_RELEASE=1.1` for release 1.1's) |
 | `make check-handoff` | The abstract against the final DEF and against release 1.1's, each Liberty model against flat timing at SS, TT and FF, the hand-off netlist against the RTL, the netlist for LVS against the hand-off netlist, the final DEF and the sign-off command's netlist |
 | `make signoff` | For release 1.1 and then its ECO, release 1.2: the layout to GDS, every check of the sign-off command and `make own-checks`; then `make check-handoff` on release 1.2. With `SIGNOFF_RECORD=1` the runs' figures go to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars (the command takes only one of the two in a run). `make signoff-release-1.1` does the same for release 1.1 alone |
