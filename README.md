@@ -148,6 +148,14 @@ These pass the checks but fall short of the plan, or rest on an assumption.
   The LEF readers of `scripts/check_lvs_netlist.py` and
   `scripts/hold_cells.py` share their parsing loop, each keeping other
   facts of a pin.
+- `scripts/layout_views.tcl` repeats the LEF reading of `flow/load.tcl`,
+  which also sources the layout tool's own settings that OpenROAD does
+  not take; release 1.1's flow scripts stay as they are.
+- The ECO stage's summary line "chain 6 grows to 2055 flops" counts the
+  chain's 4 lockup latches with its 2,051 flops.
+- The ECO's word decode repeats 20 cells of logic that the read
+  multiplexer already holds in synthesized form, where no net carries
+  the decode alone.
 - The path-class report (`make timing-classes`) reads the netlist in
   OpenSTA, where the macros' clock pins enter the mean arrival that the
   port budgets count from, so its port paths at SS lie about 1 ps from
