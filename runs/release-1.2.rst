@@ -99,7 +99,13 @@ Own checks of release 1.1's layout in the recording run: 7 passed, 0
 failed, as in release 1.1's runs. On the ECO layout, ``check-scan``
 shifted all eight chains with chain 6 at 2,051 flops, and
 ``check-reset-x`` (on the patched RTL and the ECO netlist) and
-``check-layout`` passed. The clock-tree, feedthrough, port and keep-out checks and the hand-off checks were still running when this record was committed.
+``check-layout`` passed. The clock-tree, feedthrough, port and keep-out checks passed too (7
+passed, 0 failed). Of the hand-off checks on the ECO's views,
+``check-abstract`` and ``check-abstract-release`` passed: the ECO
+abstract has exactly the outline and pins of release 1.1's.
+``check-liberty``, ``check-handoff-equivalence`` and
+``check-lvs-netlist`` were still running when this record was committed,
+so the exit status of ``make signoff`` is not recorded here.
 
 Figures
 -------

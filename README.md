@@ -71,11 +71,13 @@ What is closed in release 1.1:
 - The change stage no longer buffers ports, and the make includes share
   one check loop.
 
-What is open in release 1.2: the release run, and (at the time of this
-commit) the own checks and hand-off checks of the ECO layout that the
-recording run ran after its two sign-off runs (see
-[runs/release-1.2.rst](runs/release-1.2.rst)). The weaknesses below
-remain.
+What is open in release 1.2: the release run, and three of the hand-off
+checks on the ECO's views (the Liberty models against flat timing, the
+hand-off netlist's equivalence and the netlist for LVS), which were still
+running in the recording run at the time of this commit. The own checks
+passed 7 of 7 on both layouts, and the ECO abstract equals release 1.1's
+in outline and pins (see [runs/release-1.2.rst](runs/release-1.2.rst)).
+The weaknesses below remain.
 
 The RTL was frozen at commit `0833dbd`. Four changes followed, each with a
 reason from a report or a failing test: the reset synchronizers' test
