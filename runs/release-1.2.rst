@@ -24,7 +24,9 @@ the ECO's hand-off views.
      - ``590f77a``
      - ``make final``, then ``make signoff SIGNOFF_RECORD=1``, then
        ``make handoff``
-     - 09:35 to 13:00 for both sign-off runs and the own checks of release 1.1; the ECO's own checks and hand-off checks after
+     - 09:35 to 13:08 for ``make final`` and ``make signoff`` up to the
+       abstract checks; the last three hand-off checks and ``make
+       handoff`` 13:23 to 13:37 in the same clone (see below)
    * - Release
      - not run yet
      - ``make signoff SIGNOFF_RELEASE=1``, then ``make handoff``
@@ -103,9 +105,29 @@ shifted all eight chains with chain 6 at 2,051 flops, and
 passed, 0 failed). Of the hand-off checks on the ECO's views,
 ``check-abstract`` and ``check-abstract-release`` passed: the ECO
 abstract has exactly the outline and pins of release 1.1's.
-``check-liberty``, ``check-handoff-equivalence`` and
-``check-lvs-netlist`` were still running when this record was committed,
-so the exit status of ``make signoff`` is not recorded here.
+
+The session that ran ``make signoff`` ended while its last three
+hand-off checks ran, which stopped them, so that ``make signoff`` has no
+exit status. In the same clone, with the same ``build/`` and an empty
+HOME, ``make check-handoff CHECK_DIR=build/checks/shinyanga_ddp_eco1``
+then ran every hand-off check on the views that ``make signoff`` had
+written, and ``make handoff`` found them up to date; both exited 0::
+
+    PASS  check-abstract (3 s)
+    PASS  check-abstract-release (1 s)
+    PASS  check-liberty (748 s)
+    PASS  check-handoff-equivalence (58 s)
+    PASS  check-lvs-netlist (34 s)
+    5 passed, 0 failed
+
+``check-liberty`` compared 8,310 arcs at each of SS, TT and FF, none
+outside 5.0 ps and none without a counterpart. The hand-off netlist is
+equal to the ECO's patched RTL (``EQUIVALENCE PASS``), and the netlist
+for LVS matches the final DEF in nets (278,837 pins on 70,014 nets) and
+supply pins, and the sign-off netlist in its 66,893 instances.
+So every step of ``make signoff`` passed in the recording run, but that
+run has no single exit status of ``make signoff``; the release run's
+stands for the whole command.
 
 Figures
 -------
@@ -158,7 +180,7 @@ Figures
      - 172.3 mW
    * - Liberty models, worst error against flat timing at SS, TT and FF
      - 0.86, 0.64, 0.51 ps (8,310 arcs each)
-     - not yet read: the hand-off checks were still running when this record was committed
+     - 0.89 (``hrdata[30]``), 0.64, 0.51 ps (8,310 arcs each)
 
 The ``clk``, ``hclk`` and ``hrdata`` path figures come from
 ``scripts/clock_paths.tcl`` in OpenSTA on each layout's final netlist and

@@ -71,13 +71,15 @@ What is closed in release 1.1:
 - The change stage no longer buffers ports, and the make includes share
   one check loop.
 
-What is open in release 1.2: the release run, and three of the hand-off
-checks on the ECO's views (the Liberty models against flat timing, the
-hand-off netlist's equivalence and the netlist for LVS), which were still
-running in the recording run at the time of this commit. The own checks
-passed 7 of 7 on both layouts, and the ECO abstract equals release 1.1's
-in outline and pins (see [runs/release-1.2.rst](runs/release-1.2.rst)).
-The weaknesses below remain.
+What is open in release 1.2: the release run. In the recording run the
+own checks passed 7 of 7 on both layouts, and the hand-off checks on the
+ECO's views 5 of 5: the ECO abstract equals release 1.1's in outline and
+pins, and the Liberty models lie within 0.89 ps of flat timing over 8,310
+arcs at each corner. The session that ran it ended during the last three
+hand-off checks, so they ran again in the same clone, and that run has no
+single exit status of `make signoff` (see
+[runs/release-1.2.rst](runs/release-1.2.rst)). The weaknesses below
+remain.
 
 The RTL was frozen at commit `0833dbd`. Four changes followed, each with a
 reason from a report or a failing test: the reset synchronizers' test
@@ -118,7 +120,7 @@ stands there (commit `46b4f64`, finding R3-2 in
 | Cells after synthesis | about 50,000 | 49,595 for the patched RTL at `SLOTS` = 16; the ECO adds 118 to release 1.1's layout | reported |
 | Hold delay cells | about 2,000 planned | 3,932, of which 2,800 on input ports (5,194 in release 1.0) | reported |
 | Power on the workload |  | 172.3 mW (172.2 mW in release 1.1) | reported |
-| Hand-off views | GDS, netlists, abstract, Liberty, SPEF, SDC, monitor views, note | written by `make handoff` from the ECO layout; their checks, with the abstract's outline and pins against release 1.1's, are given in runs/release-1.2.rst (release 1.1: all pass, Liberty within 0.86 ps over 8,310 arcs) | see the record |
+| Hand-off views | GDS, netlists, abstract, Liberty, SPEF, SDC, monitor views, note | written by `make handoff` from the ECO layout; `make check-handoff` 5 of 5: abstract equal to release 1.1's in outline and pins, Liberty within 0.89 ps of flat timing over 8,310 arcs at each corner, hand-off netlist equal to the patched RTL, netlist for LVS equal to the DEF | pass |
 
 ## Known weaknesses
 
