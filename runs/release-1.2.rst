@@ -209,9 +209,12 @@ Not run
   not been run, so release 1.2 has not met the release bars yet. That
   commit also carries a later testbench patch, whose checks are those
   of the recording run's, with two reworded messages and its notes.
-- ``make eco1-mutants`` was not part of the recording run, which leaves it
-  out for its 80 minutes. Its 12 of 12 killed come from run eco1-01 on
-  the same patches.
+- ``make eco1-mutants`` is not part of ``make signoff``, which leaves it
+  out for its 80 minutes. It ran on its own in a working copy of
+  ``be50b51``, whose patches equal the release commit's, from 13:44 to
+  15:00 and exited 0: ``12 mutants: 12 killed, 0 survived``. The first run to
+  fail each was ``+test=threshold`` for nine, and ``+test=ahb`` for the
+  writable-bits, ID and CONTROL read-back mutants (m06, m08, m09).
 - No top was routed against the ECO abstract. ``check-abstract-release``
   stands in for that: the abstract's outline and pins equal release
   1.1's.

@@ -116,7 +116,7 @@ stands there (commit `46b4f64`, finding R3-2 in
 | First input beat to first write | <= 14 cycles | 12, and 13 unaligned | pass |
 | Stream match across the in-flight slots | all 16 slots in one cycle | match at cycle 1 over every slot; `+test=untagged` sends one-beat segments of one stream back to back, each matching the slot that the one before opened in the cycle before its first beat, and `+test=short` repeats streams at 2.0 cycles a segment | pass |
 | AHB table and context access | 40 and 64 cycles | 15 and 27 cycles at seed 1 | pass |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 at each level; the 12 mutants of the new logic all killed (run eco1-01) | pass |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 at each level; the 12 mutants of the new logic all killed (`make eco1-mutants` at `be50b51`) | pass |
 | Cells after synthesis | about 50,000 | 49,595 for the patched RTL at `SLOTS` = 16; the ECO adds 118 to release 1.1's layout | reported |
 | Hold delay cells | about 2,000 planned | 3,932, of which 2,800 on input ports (5,194 in release 1.0) | reported |
 | Power on the workload |  | 172.3 mW (172.2 mW in release 1.1) | reported |
