@@ -28,9 +28,9 @@ the ECO's hand-off views.
        abstract checks; the last three hand-off checks and ``make
        handoff`` 13:23 to 13:37 in the same clone (see below)
    * - Release
-     - not run yet
+     - ``ff4caea``
      - ``make signoff SIGNOFF_RELEASE=1``, then ``make handoff``
-     -
+     - 13:23 to 15:52 on 25 December 2026; both exited 0
 
 The recording run started in a fresh clone with ``build/`` empty, and
 its ECO layout is the file of the last trial of run eco1-01 (MD5
@@ -41,8 +41,48 @@ that it built is the file of release 1.1's own runs (MD5
 ``55e6e474...``), so make rebuilds release 1.1's routed database
 exactly.
 
+The release run started in a fresh clone of ``ff4caea`` with
+``build/`` empty and an empty HOME, and built everything again from
+synthesis, reusing no stage. That commit holds the record of the
+recording run (committed as ``6f24f1f``). Against ``590f77a`` it changes
+only documents and records, the notes and two messages of the testbench
+patch (its checks are the same), and the scripts that draw the layout
+pictures and list the clock paths, none of which ``make signoff`` runs.
+Both final DEFs of the release run are the recording run's files: MD5
+``55e6e474...`` for release 1.1 and ``7195e67c...`` for the ECO layout.
+
 Verdicts
 --------
+
+Release run, release 1.1 and then the ECO layout, with the release bars
+(``make signoff SIGNOFF_RELEASE=1`` exited 0, and ``make handoff`` then
+exited 0 with the views up to date)::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS shinyanga_ddp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    7 passed, 0 failed                      (own checks, release 1.1's layout)
+    EQUIVALENCE PASS                        (ECO netlist against the patched RTL)
+    PASS  release_1.1: not equivalent to the patched RTL, as it must be
+    PASS  frozen       7 of 7 items passed, 396 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS shinyanga_ddp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    7 passed, 0 failed                      (own checks, ECO layout)
+    PASS  check-abstract (2 s)
+    PASS  check-abstract-release (1 s)
+    PASS  check-liberty (569 s)
+    PASS  check-handoff-equivalence (44 s)
+    PASS  check-lvs-netlist (22 s)
+    5 passed, 0 failed
+
+The ``record`` check compared each level's figures with the record
+(22 of 22 at each). The release run's ``[frozen]`` figures are those of
+the recording run below (118, 0, 0, 0, 274), its Liberty models lie
+within 0.89, 0.64 and 0.51 ps of flat timing at SS, TT and FF over 8,310
+arcs each, and its figures line for ``shinyanga_ddp_eco1`` gives setup
++72.9 ps, hold +7.6 ps and 172.26 mW, as recorded.
+
 
 Recording run, release 1.1 and then the ECO layout::
 
@@ -204,11 +244,6 @@ whose D pin takes the new comparison. It keeps over a nanosecond of its
 Not run
 -------
 
-- The release run, ``make signoff SIGNOFF_RELEASE=1`` and ``make
-  handoff`` in a fresh clone of the commit that holds this record, has
-  not been run, so release 1.2 has not met the release bars yet. That
-  commit also carries a later testbench patch, whose checks are those
-  of the recording run's, with two reworded messages and its notes.
 - ``make eco1-mutants`` is not part of ``make signoff``, which leaves it
   out for its 80 minutes. It ran on its own in a working copy of
   ``be50b51``, whose patches equal the release commit's, from 13:44 to

@@ -22,23 +22,26 @@ one ECO stage, `eco/eco1/eco_stage.tcl`, which adds 118 cells to release
 [doc/floorplan.rst](doc/floorplan.rst), ECO 1). Its sign-off
 configuration is `signoff/shinyanga_ddp_eco1.toml`.
 
-Both levels passed sign-off in the recording run: `make final`, then
-`make signoff SIGNOFF_RECORD=1`, in a fresh clone of `590f77a`, gave
-SIGNOFF PASS for `shinyanga_ddp` (release 1.1, 28 passed) and SIGNOFF
-PASS for `shinyanga_ddp_eco1` (release 1.2, 29 passed, among them
-`frozen` and `goals`: 118 cells added, 0 removed, resized or moved, 274
-nets rerouted, against at most 200 and 300). Between them, the
-equivalence checker proved the ECO netlist equal to the patched RTL.
-Release 1.1's final DEF rebuilt there is the file of its own release
-runs. The record is in `runs/signoff.csv`, and
-[runs/release-1.2.rst](runs/release-1.2.rst) gives both verdicts and
-the comparison with release 1.1; the trial that led to it is
+Release 1.2 is the layout of commit `ff4caea`, and it is signed off.
+`make signoff SIGNOFF_RELEASE=1` in a fresh clone of that commit, with an
+empty HOME, built both layouts from synthesis and exited 0: SIGNOFF PASS
+for `shinyanga_ddp` (release 1.1, 29 passed, the record check included)
+and SIGNOFF PASS for `shinyanga_ddp_eco1` (release 1.2, 30 passed, among
+them `frozen` and `goals`: 118 cells added, 0 removed, resized or moved,
+274 nets rerouted, against at most 200 and 300). Between them, the
+equivalence checker proved the ECO netlist equal to the patched RTL. The
+own checks passed 7 of 7 on each layout and the hand-off checks 5 of 5 on
+the ECO's views; `make handoff` then exited 0. The recording run before
+it (`make final` and `make signoff SIGNOFF_RECORD=1` in a fresh clone of
+`590f77a`) wrote the record in `runs/signoff.csv`. Both runs built the
+same files: release 1.1's final DEF equals its own release runs', and the
+ECO layout is the same file in both.
+[runs/release-1.2.rst](runs/release-1.2.rst) gives both runs' verdicts
+and the comparison with release 1.1; the trial that led to it is
 [runs/eco1-01.rst](runs/eco1-01.rst). The figures below come from the
-ECO layout of that run. The release run (`SIGNOFF_RELEASE=1` from a
-fresh clone of the record's commit) has not been run, so release 1.2 is
-not yet released; release 1.1 stays the current release until it is.
-`make ci` passed on a clean clone of `ae8e57e` with an empty HOME: 9
-passed, 0 failed, about 17 minutes.
+ECO layout of the recording run, which the release run's `record` check
+matched. `make ci` passed on a clean clone of `be50b51` with an empty
+HOME: 9 passed, 0 failed, 846 s.
 
 **Release 1.1**, the previous release, is the layout of commit `592c605`, and it is signed off.
 It keeps the RTL of release 1.0 and buffers every signal port at its pin
@@ -71,14 +74,12 @@ What is closed in release 1.1:
 - The change stage no longer buffers ports, and the make includes share
   one check loop.
 
-What is open in release 1.2: the release run. In the recording run the
-own checks passed 7 of 7 on both layouts, and the hand-off checks on the
-ECO's views 5 of 5: the ECO abstract equals release 1.1's in outline and
-pins, and the Liberty models lie within 0.89 ps of flat timing over 8,310
-arcs at each corner. The session that ran it ended during the last three
-hand-off checks, so they ran again in the same clone, and that run has no
-single exit status of `make signoff` (see
-[runs/release-1.2.rst](runs/release-1.2.rst)). The weaknesses below
+What is open in release 1.2: nothing of the sign-off. The recording
+run's session ended during its last three hand-off checks, which then
+ran again in the same clone, so that run has no single exit status of
+`make signoff`; the release run's exit status 0 covers the whole command.
+No top was routed against the ECO abstract (`check-abstract-release`
+shows its outline and pins equal to release 1.1's). The weaknesses below
 remain.
 
 The RTL was frozen at commit `0833dbd`. Four changes followed, each with a
@@ -90,7 +91,7 @@ stands there (commit `46b4f64`, finding R3-2 in
 [doc/design_review.rst](doc/design_review.rst)). The RTL is frozen at
 `46b4f64`.
 
-| Target | Limit | Measured in release 1.2 (recording run) | Verdict |
+| Target | Limit | Measured in release 1.2 (recording run; the release run matched its record) | Verdict |
 |---|---|---|---|
 | Setup, `func` and `shift`, SS, TT and FF, 5% OCV, 30 ps uncertainty, extracted | slack >= 0 | +72.9 ps (func, SS, `post_valid` into `u_post.skid[14]`; +73.3 ps in release 1.1) | pass |
 | Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.6 ps (func, FF, a scan link in the descriptor addresses of `u_untagged`) | pass |
@@ -115,7 +116,7 @@ stands there (commit `46b4f64`, finding R3-2 in
 | Cycles per one-beat segment | <= 2.0 | 2.0 (`+test=short`) | pass |
 | First input beat to first write | <= 14 cycles | 12, and 13 unaligned | pass |
 | Stream match across the in-flight slots | all 16 slots in one cycle | match at cycle 1 over every slot; `+test=untagged` sends one-beat segments of one stream back to back, each matching the slot that the one before opened in the cycle before its first beat, and `+test=short` repeats streams at 2.0 cycles a segment | pass |
-| AHB table and context access | 40 and 64 cycles | 15 and 27 cycles at seed 1 | pass |
+| AHB table and context access | 40 and 64 cycles | 15 and 26 cycles at seed 1 (15 and 27 in release 1.1's bench) | pass |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 at each level; the 12 mutants of the new logic all killed (`make eco1-mutants` at `be50b51`) | pass |
 | Cells after synthesis | about 50,000 | 49,595 for the patched RTL at `SLOTS` = 16; the ECO adds 118 to release 1.1's layout | reported |
 | Hold delay cells | about 2,000 planned | 3,932, of which 2,800 on input ports (5,194 in release 1.0) | reported |
