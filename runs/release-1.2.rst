@@ -20,7 +20,7 @@ the ECO's hand-off views.
      - Clone of
      - Commands
      - Time
-   * - Recording
+   * - First recording
      - ``590f77a``
      - ``make final``, then ``make signoff SIGNOFF_RECORD=1``, then
        ``make handoff``
@@ -31,6 +31,11 @@ the ECO's hand-off views.
      - ``ff4caea``
      - ``make signoff SIGNOFF_RELEASE=1``, then ``make handoff``
      - 13:23 to 15:52 on 25 December 2026; both exited 0
+   * - Second recording
+     - ``e73929d``
+     - ``make signoff SIGNOFF_RECORD=1``, then ``make handoff``
+     - 15:54 to 18:26 on 25 December 2026, after the release run; both
+       exited 0, and the record came out unchanged
 
 The recording run started in a fresh clone with ``build/`` empty, and
 its ECO layout is the file of the last trial of run eco1-01 (MD5
@@ -50,6 +55,18 @@ patch (its checks are the same), and the scripts that draw the layout
 pictures and list the clock paths, none of which ``make signoff`` runs.
 Both final DEFs of the release run are the recording run's files: MD5
 ``55e6e474...`` for release 1.1 and ``7195e67c...`` for the ECO layout.
+
+The first recording run's session ended before its ``make signoff``
+could exit, and that run came from ``590f77a`` rather than the final
+commit. So once the release run had passed, ``make signoff
+SIGNOFF_RECORD=1`` and ``make handoff`` ran once more in a fresh clone
+of ``e73929d``, whose code equals the release commit's (it adds only
+records and documents), with ``build/`` empty and an empty HOME,
+reusing no stage. Both exited 0, and the record they wrote equals the
+committed ``runs/signoff.csv`` byte for byte (``git status`` in that
+clone was clean afterwards), so the release run was judged against the
+record of a complete run of the final code. Its final DEFs are again
+``55e6e474...`` and ``7195e67c...``.
 
 Verdicts
 --------
@@ -84,7 +101,26 @@ arcs each, and its figures line for ``shinyanga_ddp_eco1`` gives setup
 +72.9 ps, hold +7.6 ps and 172.26 mW, as recorded.
 
 
-Recording run, release 1.1 and then the ECO layout::
+Second recording run, from ``e73929d`` (``make signoff
+SIGNOFF_RECORD=1`` exited 0, then ``make handoff`` exited 0)::
+
+    SIGNOFF PASS shinyanga_ddp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    7 passed, 0 failed                      (own checks, release 1.1's layout)
+    EQUIVALENCE PASS                        (ECO netlist against the patched RTL)
+    PASS  release_1.1: not equivalent to the patched RTL, as it must be
+    PASS  frozen       7 of 7 items passed, 403 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS shinyanga_ddp_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    7 passed, 0 failed                      (own checks, ECO layout)
+    PASS  check-liberty (473 s)
+    PASS  check-handoff-equivalence (38 s)
+    PASS  check-lvs-netlist (21 s)
+    5 passed, 0 failed                      (hand-off checks, ECO views)
+
+Its Liberty models lie within 0.89, 0.64 and 0.51 ps of flat timing at
+SS, TT and FF, as in the other two runs.
+
+First recording run, release 1.1 and then the ECO layout::
 
     PASS  clocks       16 of 16 items passed
     SIGNOFF PASS shinyanga_ddp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

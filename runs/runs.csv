@@ -45,3 +45,4 @@ release-1.1,sign-off,73.3,0.0,7.6,0,0,31862,record: make signoff SIGNOFF_RECORD=
 eco1-01,ECO stage,72.9,0.0,7.6,0,0,31876,ECO 1 on release 1.1's routed database: 118 cells added and 274 nets rerouted (sign-off frozen check) with 0 moved or removed; new paths +353.2 ps setup at SS and +23.2 ps hold at FF with no hold cell; sign-off groups logic timing layout decks: 22 passed; ECO netlist proved equal to the patched RTL; see eco1-01.rst
 release-1.2-record,sign-off,72.9,0.0,7.6,0,0,31876,record: make final then make signoff SIGNOFF_RECORD=1 in a fresh clone of 590f77a; SIGNOFF PASS shinyanga_ddp (28 passed) and SIGNOFF PASS shinyanga_ddp_eco1 (29 passed); frozen: 118 cells added 0 removed 0 resized 0 moved 274 nets rerouted; ECO netlist equal to the patched RTL; release 1.1 final DEF identical to its release runs; ECO hand-off checks 5 of 5 (the last three rerun in the same clone after the session ended); see release-1.2.rst
 release-1.2,sign-off,72.9,0.0,7.6,0,0,31876,release: make signoff SIGNOFF_RELEASE=1 then make handoff in a fresh clone of ff4caea; both exit 0; SIGNOFF PASS shinyanga_ddp (29 passed) and SIGNOFF PASS shinyanga_ddp_eco1 (30 passed; record 22 of 22 at each level); own checks 7 of 7 on each layout; ECO hand-off checks 5 of 5; both final DEFs identical to the recording run; see release-1.2.rst
+release-1.2-record-2,sign-off,72.9,0.0,7.6,0,0,31876,second record: make signoff SIGNOFF_RECORD=1 then make handoff in a fresh clone of e73929d after the release run; both exit 0; SIGNOFF PASS shinyanga_ddp (28 passed) and SIGNOFF PASS shinyanga_ddp_eco1 (29 passed); record unchanged byte for byte; own checks 7 of 7 on each layout; ECO hand-off checks 5 of 5; both final DEFs identical to the other runs; see release-1.2.rst

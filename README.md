@@ -20,7 +20,9 @@ patches in `eco/eco1/`, which make applies to a copy under `build/`, and
 one ECO stage, `eco/eco1/eco_stage.tcl`, which adds 118 cells to release
 1.1's routed database and routes only the nets that they touch (see
 [doc/floorplan.rst](doc/floorplan.rst), ECO 1). Its sign-off
-configuration is `signoff/shinyanga_ddp_eco1.toml`.
+configuration is `signoff/shinyanga_ddp_eco1.toml`. The picture
+[doc/eco1_cells.png](doc/eco1_cells.png) shows the 118 cells in the
+layout.
 
 Release 1.2 is the layout of commit `ff4caea`, and it is signed off.
 `make signoff SIGNOFF_RELEASE=1` in a fresh clone of that commit, with an
@@ -33,15 +35,18 @@ equivalence checker proved the ECO netlist equal to the patched RTL. The
 own checks passed 7 of 7 on each layout and the hand-off checks 5 of 5 on
 the ECO's views; `make handoff` then exited 0. The recording run before
 it (`make final` and `make signoff SIGNOFF_RECORD=1` in a fresh clone of
-`590f77a`) wrote the record in `runs/signoff.csv`. Both runs built the
-same files: release 1.1's final DEF equals its own release runs', and the
-ECO layout is the same file in both.
+`590f77a`) wrote the record in `runs/signoff.csv`. After the release run,
+`make signoff SIGNOFF_RECORD=1` and `make handoff` ran again in a fresh
+clone of `e73929d`, whose code equals the release commit's: both exited
+0 and wrote the same record byte for byte. All three runs built the same
+files: release 1.1's final DEF equals its own release runs', and the ECO
+layout is the same file in each.
 [runs/release-1.2.rst](runs/release-1.2.rst) gives both runs' verdicts
 and the comparison with release 1.1; the trial that led to it is
 [runs/eco1-01.rst](runs/eco1-01.rst). The figures below come from the
 ECO layout of the recording run, which the release run's `record` check
-matched. `make ci` passed on a clean clone of `be50b51` with an empty
-HOME: 9 passed, 0 failed, 846 s.
+matched. `make ci` passed on a clean clone of `e73929d` with an empty
+HOME: 9 passed, 0 failed, 879 s.
 
 **Release 1.1**, the previous release, is the layout of commit `592c605`, and it is signed off.
 It keeps the RTL of release 1.0 and buffers every signal port at its pin
@@ -74,10 +79,11 @@ What is closed in release 1.1:
 - The change stage no longer buffers ports, and the make includes share
   one check loop.
 
-What is open in release 1.2: nothing of the sign-off. The recording
-run's session ended during its last three hand-off checks, which then
-ran again in the same clone, so that run has no single exit status of
-`make signoff`; the release run's exit status 0 covers the whole command.
+What is open in release 1.2: nothing of the sign-off. The first
+recording run's session ended during its last three hand-off checks,
+which then ran again in the same clone, so that run has no single exit
+status of `make signoff`; the second recording run and the release run
+both exited 0.
 No top was routed against the ECO abstract (`check-abstract-release`
 shows its outline and pins equal to release 1.1's). The weaknesses below
 remain.
