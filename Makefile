@@ -7,7 +7,7 @@ SIGNOFF_RECORD ?=
 # Set to 1 for the release bars: nothing may be open, and only the main testbench counts
 SIGNOFF_RELEASE ?=
 
-.PHONY: all ci signoff signoff-release-1.1 signoff-function model-test readme-image
+.PHONY: all ci signoff signoff-function model-test readme-image spares-image
 
 # Run each target in its own make with its log in a folder, one verdict line each.
 # A third argument prints that many lines of a failing target's log after its line.
@@ -43,7 +43,6 @@ include tools/sim.mk
 include tools/cases.mk
 include model/model.mk
 include tools/checks.mk
-include tools/eco1.mk
 include tools/handoff.mk
 include tools/names.mk
 include scripts/checks.mk
@@ -57,35 +56,24 @@ model-test:
 	python3 -m unittest discover -s model -p 'test_*.py' -v
 
 # Every CI check, each counted once, with the end of a failing step's log
-CI_STEPS := signoff-function eco1-function ci-flow equivalence early model-test check-selftest check-handoff-selftest \
-            check-tool-names
+CI_STEPS := signoff-function ci-flow equivalence early model-test check-selftest check-handoff-selftest check-tool-names
 CI_LOGS  ?= build/ci
 
 ci:
 	+@echo "Step logs in $(CI_LOGS)"; $(call run_each,$(CI_STEPS),$(CI_LOGS),200)
 
-# Whole sign-off of release 1.1 and of its ECO, release 1.2: each layout to GDS, every check of
-# the sign-off command, then the own checks, and the hand-off views of the ECO layout with their
-# checks. Every step runs even when one before it fails, since every report is the next work.
-SIGNOFF_FLAGS = -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
-ECO1_OWN_CHECKS = CHECK_DIR=$(ECO1_CHECKS) FLOW=$(ECO1_FLOW) SIGNOFF_OUT=$(ECO1_SIGNOFF) SIM_DESIGN=$(ECO1_JSON)
+# Whole sign-off: the layout to GDS, every check of the sign-off command, the own checks, and
+# the hand-off views with their checks. Every step runs even when one before it fails, since
+# every report is the next work.
+SIGNOFF_FLAGS  = -j $(SIGNOFF_CORES) $(if $(SIGNOFF_RECORD),--record) $(if $(SIGNOFF_RELEASE),--release)
+SIGNOFF_CHECKS = build/checks/$(DESIGN)
 
 signoff:
 	+status=0; \
 	$(MAKE) --no-print-directory final || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_DIR=build/checks/$(DESIGN) || status=1; \
-	$(MAKE) --no-print-directory eco1-synth eco1 eco1-equivalence eco1-equivalence-selftest || status=1; \
-	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO1_OWN_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory handoff check-handoff CHECK_DIR=$(ECO1_CHECKS) || status=1; \
-	exit $$status
-
-# The same for release 1.1 alone, with its own hand-off views
-signoff-release-1.1: final
-	+signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); status=$$?; \
-	$(MAKE) --no-print-directory own-checks CHECK_DIR=build/checks/$(DESIGN) || status=1; \
-	$(MAKE) --no-print-directory check-handoff HANDOFF_RELEASE=1.1 CHECK_DIR=build/checks/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_DIR=$(SIGNOFF_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory handoff check-handoff CHECK_DIR=$(SIGNOFF_CHECKS) || status=1; \
 	exit $$status
 
 # The README picture from the final layout
@@ -93,3 +81,10 @@ readme-image: $(FLOW)/eco.done
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/final/$(DESIGN).def IMAGE_PNG=$(abspath $(FLOW))/readme.png IMAGE_WIDTH=900 \
 	  openroad -gui -exit scripts/readme_image.tcl > $(FLOW)/readme_image.log 2>&1 < /dev/null || { tail -5 $(FLOW)/readme_image.log; exit 1; }
 	@echo "picture: $(FLOW)/readme.png"
+
+# The spare cells highlighted in the final layout
+spares-image: $(FLOW)/eco.done
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW)/final/$(DESIGN).def IMAGE_CELLS='^spare_' IMAGE_FRAME=die IMAGE_PNG=$(abspath $(FLOW))/spares.png \
+	  IMAGE_WIDTH=1200 openroad -gui -exit scripts/cells_image.tcl > $(FLOW)/spares_image.log 2>&1 < /dev/null \
+	  || { tail -5 $(FLOW)/spares_image.log; exit 1; }
+	@echo "picture: $(FLOW)/spares.png"

@@ -1,4 +1,4 @@
-# ECO cells in the layout
+# Named cells in the layout
 
 source scripts/layout_views.tcl
 
@@ -25,9 +25,13 @@ foreach inst [$block getInsts] {
 if {$count == 0} { error "no cell matches $pattern" }
 puts "Highlighted $count cells"
 
-# Frame them with a margin and draw the cells alone, without wires
+# Frame them with a margin, or frame the die with IMAGE_FRAME=die, and draw the cells alone, without wires
 set margin [expr {5.0 * $dbu}]
 set area [lmap value $box offset [list -$margin -$margin $margin $margin] { expr {($value + $offset) / double($dbu)} }]
+if {[info exists ::env(IMAGE_FRAME)] && $::env(IMAGE_FRAME) eq "die"} {
+    set die [$block getDieArea]
+    set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($dbu)} }]
+}
 set options {}
 foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] in {ROUTING CUT}} { lappend options -display_option [list Layers/[$layer getName] false] }
