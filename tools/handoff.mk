@@ -1,22 +1,9 @@
 # Hand-off views from the routed layout, and the checks on them
 
-# The ECO layout of release 1.2 by default, or release 1.1's own with HANDOFF_RELEASE=1.1
-HANDOFF_RELEASE ?= 1.2
-ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_FLOW    := $(FLOW)
-HANDOFF_RTL     := $(RTL_FILES)
-HANDOFF_HINTS   := $(FLOW)/synth/stages
-HANDOFF_SIGNOFF := build/signoff/$(DESIGN)
-else ifeq ($(HANDOFF_RELEASE),1.2)
-HANDOFF_FLOW    := $(ECO1_FLOW)
-HANDOFF_RTL     := $(ECO1_RTL)
-# No hints: the patched synthesis names other gates than the ECO netlist has (see eco1-equivalence)
-HANDOFF_HINTS   :=
-HANDOFF_SIGNOFF := $(ECO1_SIGNOFF)
-else
-$(error HANDOFF_RELEASE must be 1.1 or 1.2, not $(HANDOFF_RELEASE))
-endif
-
+HANDOFF_FLOW    ?= $(FLOW)
+HANDOFF_RTL     ?= $(RTL_FILES)
+HANDOFF_HINTS   ?= $(HANDOFF_FLOW)/synth/stages
+HANDOFF_SIGNOFF ?= build/signoff/$(DESIGN)
 HANDOFF         := $(HANDOFF_FLOW)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_INPUTS  := flow/handoff.tcl flow/load.tcl $(SDC_FILES) $(VIEWS)
@@ -65,17 +52,6 @@ $(HANDOFF)/handoff.done: $(HANDOFF_FLOW)/final.done $(HANDOFF_INPUTS) tools/hand
 	ls -l $(HANDOFF)
 	touch $@
 
-# The abstract of release 1.1, which the ECO must keep, from the slow session alone
-RELEASE_ABSTRACT := $(FLOW)/abstract
-
-$(RELEASE_ABSTRACT)/abstract.done: $(FLOW)/eco.done $(HANDOFF_INPUTS) tools/handoff.mk
-	rm -rf $(RELEASE_ABSTRACT) && mkdir -p $(RELEASE_ABSTRACT)
-	$(call handoff_settings,$(RELEASE_ABSTRACT))
-	$(call handoff_part,SS,SS,$(HANDOFF_THREADS),$(FLOW),$(RELEASE_ABSTRACT)) || { tail -20 $(RELEASE_ABSTRACT)/SS.log; exit 1; }
-	$(call no_unmatched,$(RELEASE_ABSTRACT)/SS.log)
-	@grep -E '^(Supply pin|Pin windows)' $(RELEASE_ABSTRACT)/SS.log
-	touch $@
-
 # Checks on the views
 HANDOFF_CHECKS ?= $(CHECK_DIR)/handoff
 TECH_LEF       := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -88,12 +64,13 @@ check-abstract:
 	@for file in $(ABSTRACT_LEF) $(ABSTRACT_DEF); do test -f $$file || { echo "FAIL $$file is missing"; exit 1; }; done
 	python3 scripts/check_abstract.py $(ABSTRACT_LEF) --def $(ABSTRACT_DEF) --tech $(TECH_LEF) --macro $(DESIGN)
 
-# Outline and pins of the abstract exactly as in release 1.1's
-ABSTRACT_RELEASE_LEF ?= $(RELEASE_ABSTRACT)/$(DESIGN).lef
+# Outline and pins of the abstract exactly as in release 1.1's, from the committed table
+ABSTRACT_RELEASE_PINS ?= views/release-1.1_abstract_pins.tsv
+ABSTRACT_PINS_TABLE   ?= $(HANDOFF_CHECKS)/abstract_pins.tsv
 
 check-abstract-release:
-	@for file in $(ABSTRACT_LEF) $(ABSTRACT_RELEASE_LEF); do test -f $$file || { echo "FAIL $$file is missing"; exit 1; }; done
-	python3 scripts/compare_abstracts.py $(ABSTRACT_LEF) $(ABSTRACT_RELEASE_LEF) --macro $(DESIGN)
+	@for file in $(ABSTRACT_LEF) $(ABSTRACT_RELEASE_PINS); do test -f $$file || { echo "FAIL $$file is missing"; exit 1; }; done
+	python3 scripts/compare_abstracts.py $(ABSTRACT_LEF) $(ABSTRACT_RELEASE_PINS) --macro $(DESIGN) --table $(ABSTRACT_PINS_TABLE)
 
 # Liberty models against flat timing of the final netlist; @ stands for the corner
 LIBERTY_TOLERANCE := 5.0
@@ -183,17 +160,16 @@ check-lvs-netlist:
 	python3 scripts/check_lvs_netlist.py $(LVS_NETLIST) --netlist $(LVS_HANDOFF_NETLIST) --def $(LVS_DEF) \
 	  $(addprefix --lef ,$(LVS_LEFS)) $(if $(LVS_SIGNOFF_NETLIST),--signoff-netlist $(LVS_SIGNOFF_NETLIST))
 
-# Every check once, each with one line. The ECO's abstract must also match release 1.1's.
-HANDOFF_CHECK_TARGETS := check-abstract $(if $(filter 1.2,$(HANDOFF_RELEASE)),check-abstract-release) check-liberty \
-                         check-handoff-equivalence check-lvs-netlist
+# Every check once, each with one line
+HANDOFF_CHECK_TARGETS := check-abstract check-abstract-release check-liberty check-handoff-equivalence check-lvs-netlist
 
-check-handoff: $(HANDOFF)/handoff.done $(if $(filter 1.2,$(HANDOFF_RELEASE)),$(RELEASE_ABSTRACT)/abstract.done)
+check-handoff: $(HANDOFF)/handoff.done
 	+@$(call run_each,$(HANDOFF_CHECK_TARGETS),$(HANDOFF_CHECKS))
 
 # Each check on good and broken inputs: the good must pass and the broken must fail
 HANDOFF_SELFTEST  = $(HANDOFF_CHECKS)/selftest
 SMALL_ABSTRACT   := ABSTRACT_DEF=tests/cases/handoff_abstract.def
-SMALL_RELEASE    := ABSTRACT_RELEASE_LEF=tests/cases/handoff_abstract.lef
+SMALL_RELEASE     = ABSTRACT_RELEASE_PINS=$(or $1,tests/cases/abstract_release_pins.tsv) ABSTRACT_PINS_TABLE=$(HANDOFF_SELFTEST)/release_pins.tsv
 SMALL_LIBERTY     = LIBERTY_CORNERS=SS LIBERTY_DIR=$(HANDOFF_SELFTEST)/liberty
 SMALL_EQUIVALENCE = HANDOFF_EQ_RTL=tests/cases/handoff_eq_small.sv HANDOFF_EQ_HINTS= HANDOFF_EQ_DIR=$(HANDOFF_SELFTEST)/$1
 SMALL_LVS         = LVS_NETLIST=$1 LVS_HANDOFF_NETLIST=tests/cases/lvs_small.v LVS_DEF=tests/cases/lvs_small.def \
@@ -206,7 +182,14 @@ check-handoff-selftest:
 	@sed -e 's/RECT  0 4 0.24 4.032 ;/RECT  0 4.2 0.24 4.232 ;/' tests/cases/handoff_abstract.lef > $(HANDOFF_SELFTEST)/abstract_moved.lef
 	@sed -e '/PIN VDD/,/END VDD/s/LAYER M8 ;/LAYER M7 ;/' tests/cases/handoff_abstract.lef > $(HANDOFF_SELFTEST)/abstract_supply.lef
 	@sed -e '/^    LAYER M3 ;/{n;s/RECT  0 0 12 8.64/RECT  0 0 11.5 8.64/}' tests/cases/handoff_abstract.lef > $(HANDOFF_SELFTEST)/abstract_gap.lef
-	@sed -e '/PIN data_out\[0\]/,/END data_out/s/DIRECTION OUTPUT/DIRECTION INOUT/' tests/cases/handoff_abstract.lef > $(HANDOFF_SELFTEST)/abstract_direction.lef
+	@sed -e 's/RECT  0 4 0.24 4.032 ;/RECT  0 4.001 0.24 4.033 ;/' tests/cases/abstract_release.lef > $(HANDOFF_SELFTEST)/release_grid.lef
+	@sed -e 's/RECT  11.856 3 12.096 3.024 ;/RECT  11.856 3.048 12.096 3.072 ;/' tests/cases/abstract_release.lef > $(HANDOFF_SELFTEST)/release_track.lef
+	@sed -e 's/SIZE 12.096 BY 8.64/SIZE 12.15 BY 8.64/' tests/cases/abstract_release.lef > $(HANDOFF_SELFTEST)/release_size.lef
+	@sed -e 's/ORIGIN 0 0 ;/ORIGIN 0 0.001 ;/' tests/cases/abstract_release.lef > $(HANDOFF_SELFTEST)/release_origin.lef
+	@sed -e '/PIN data_out\[0\]/,/END data_out/s/DIRECTION OUTPUT/DIRECTION INOUT/' tests/cases/abstract_release.lef > $(HANDOFF_SELFTEST)/release_direction.lef
+	@sed -e '/PIN data_in\[1\]/,/END data_in\[1\]/d' tests/cases/abstract_release.lef > $(HANDOFF_SELFTEST)/release_dropped.lef
+	@sed -e 's/RECT  0 4.576 0.24 4.608 ;/RECT  0 4.576\n        0.24 4.608 ;/' tests/cases/abstract_release.lef > $(HANDOFF_SELFTEST)/release_split.lef
+	@tail -n +2 tests/cases/abstract_release_pins.tsv > $(HANDOFF_SELFTEST)/release_unsigned.tsv
 	@sed -e 's/values("-21.5,/values("-12.5,/' tests/cases/handoff_model_SS.lib > $(HANDOFF_SELFTEST)/model_late_SS.lib
 	@grep -v '^data_out\[0\].*min' tests/cases/handoff_flat_SS.tsv > $(HANDOFF_SELFTEST)/flat_unpaired_SS.tsv
 	@cp tests/cases/handoff_model_SS.lib $(HANDOFF_SELFTEST)/model_other_TT.lib
@@ -219,10 +202,11 @@ check-handoff-selftest:
 	@sed -e '/^ FILLERxp5_ASAP7_75t_R filler_0 /d' tests/cases/lvs_small_physical.v > $(HANDOFF_SELFTEST)/lvs_filler_dropped.v
 	@sed -e 's/\.D(gated),/.D(gated) +,/' tests/cases/lvs_small_physical.v > $(HANDOFF_SELFTEST)/lvs_garbled.v
 	@sed -e 's/\.A(held_n),/.A(gated),/' $(HANDOFF_SELFTEST)/lvs_signoff.v > $(HANDOFF_SELFTEST)/lvs_signoff_moved.v
-	@for file in abstract_size.lef abstract_moved.lef abstract_supply.lef abstract_gap.lef abstract_direction.lef model_late_SS.lib eq_buffer.v \
+	@for file in abstract_size.lef abstract_moved.lef abstract_supply.lef abstract_gap.lef release_grid.lef release_track.lef release_size.lef \
+	    release_origin.lef release_direction.lef release_dropped.lef release_split.lef release_unsigned.tsv model_late_SS.lib eq_buffer.v \
 	    lvs_pin_moved.v lvs_cell_dropped.v lvs_power_on_ground.v lvs_filler_dropped.v lvs_garbled.v lvs_signoff_moved.v; do \
-	  for original in tests/cases/handoff_abstract.lef tests/cases/handoff_model_SS.lib tests/cases/handoff_eq_small.v \
-	      tests/cases/lvs_small_physical.v $(HANDOFF_SELFTEST)/lvs_signoff.v; do \
+	  for original in tests/cases/handoff_abstract.lef tests/cases/abstract_release.lef tests/cases/abstract_release_pins.tsv \
+	      tests/cases/handoff_model_SS.lib tests/cases/handoff_eq_small.v tests/cases/lvs_small_physical.v $(HANDOFF_SELFTEST)/lvs_signoff.v; do \
 	    if cmp -s $(HANDOFF_SELFTEST)/$$file $$original; then echo "FAIL the broken copy $$file is unchanged"; exit 1; fi; \
 	  done; \
 	done
@@ -232,10 +216,20 @@ check-handoff-selftest:
 	$(call expect_result,fail,abstract_moved,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_moved.lef $(SMALL_ABSTRACT),$(HANDOFF_SELFTEST)); \
 	$(call expect_result,fail,abstract_supply,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_supply.lef $(SMALL_ABSTRACT),$(HANDOFF_SELFTEST)); \
 	$(call expect_result,fail,abstract_gap,check-abstract ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_gap.lef $(SMALL_ABSTRACT),$(HANDOFF_SELFTEST)); \
-	$(call expect_result,pass,release_equal,check-abstract-release ABSTRACT_LEF=tests/cases/handoff_abstract.lef $(SMALL_RELEASE),$(HANDOFF_SELFTEST)); \
-	$(call expect_result,fail,release_moved,check-abstract-release ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_moved.lef $(SMALL_RELEASE),$(HANDOFF_SELFTEST)); \
-	$(call expect_result,fail,release_size,check-abstract-release ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_size.lef $(SMALL_RELEASE),$(HANDOFF_SELFTEST)); \
-	$(call expect_result,fail,release_direction,check-abstract-release ABSTRACT_LEF=$(HANDOFF_SELFTEST)/abstract_direction.lef $(SMALL_RELEASE),$(HANDOFF_SELFTEST)); \
+	if python3 scripts/abstract_pins.py tests/cases/abstract_release.lef --source "a hand-made test case" -o $(HANDOFF_SELFTEST)/release_table.tsv \
+	    > $(HANDOFF_SELFTEST)/release_table.log 2>&1 && cmp $(HANDOFF_SELFTEST)/release_table.tsv tests/cases/abstract_release_pins.tsv >> $(HANDOFF_SELFTEST)/release_table.log 2>&1; then \
+	  passed=$$((passed + 1)); echo "PASS  release_table: written again, equal to tests/cases/abstract_release_pins.tsv"; \
+	else failed=$$((failed + 1)); echo "FAIL  release_table: differs from tests/cases/abstract_release_pins.tsv ($(HANDOFF_SELFTEST)/release_table.log)"; fi; \
+	$(call expect_result,pass,release_equal,check-abstract-release ABSTRACT_LEF=tests/cases/abstract_release.lef $(SMALL_RELEASE),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,release_grid,check-abstract-release ABSTRACT_LEF=$(HANDOFF_SELFTEST)/release_grid.lef $(SMALL_RELEASE),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,release_track,check-abstract-release ABSTRACT_LEF=$(HANDOFF_SELFTEST)/release_track.lef $(SMALL_RELEASE),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,release_size,check-abstract-release ABSTRACT_LEF=$(HANDOFF_SELFTEST)/release_size.lef $(SMALL_RELEASE),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,release_origin,check-abstract-release ABSTRACT_LEF=$(HANDOFF_SELFTEST)/release_origin.lef $(SMALL_RELEASE),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,release_direction,check-abstract-release ABSTRACT_LEF=$(HANDOFF_SELFTEST)/release_direction.lef $(SMALL_RELEASE),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,release_dropped,check-abstract-release ABSTRACT_LEF=$(HANDOFF_SELFTEST)/release_dropped.lef $(SMALL_RELEASE),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,release_split,check-abstract-release ABSTRACT_LEF=$(HANDOFF_SELFTEST)/release_split.lef $(SMALL_RELEASE),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,release_unsigned,check-abstract-release ABSTRACT_LEF=tests/cases/abstract_release.lef $(call SMALL_RELEASE,$(HANDOFF_SELFTEST)/release_unsigned.tsv),$(HANDOFF_SELFTEST)); \
+	$(call expect_result,fail,release_no_table,check-abstract-release ABSTRACT_LEF=tests/cases/abstract_release.lef $(call SMALL_RELEASE,$(HANDOFF_SELFTEST)/missing.tsv),$(HANDOFF_SELFTEST)); \
 	$(call expect_result,pass,liberty_small,liberty-compare $(SMALL_LIBERTY) LIBERTY_MODEL=tests/cases/handoff_model_@.lib LIBERTY_FLAT=tests/cases/handoff_flat_@.tsv,$(HANDOFF_SELFTEST)); \
 	$(call expect_result,fail,liberty_late,liberty-compare $(SMALL_LIBERTY) LIBERTY_MODEL=$(HANDOFF_SELFTEST)/model_late_@.lib LIBERTY_FLAT=tests/cases/handoff_flat_@.tsv,$(HANDOFF_SELFTEST)); \
 	$(call expect_result,fail,liberty_unpaired,liberty-compare $(SMALL_LIBERTY) LIBERTY_MODEL=tests/cases/handoff_model_@.lib LIBERTY_FLAT=$(HANDOFF_SELFTEST)/flat_unpaired_@.tsv,$(HANDOFF_SELFTEST)); \
