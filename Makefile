@@ -47,9 +47,9 @@ include tools/handoff.mk
 include tools/names.mk
 include scripts/checks.mk
 
-# Sign-off command: lock, design description, bench, coverage and mutants
+# Sign-off command: lock, design description, bench, coverage, mutants and the planted faults
 signoff-function: $(REGFILE_LEF)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants,faults --out build/signoff/function
 
 # Reference model tests
 model-test:

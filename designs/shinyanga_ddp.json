@@ -4,6 +4,7 @@
     "rtl/ddp_sync.sv",
     "rtl/ddp_reset_sync.sv",
     "rtl/ddp_clock_gate.sv",
+    "rtl/ddp_tie_cell.sv",
     "rtl/ddp_sram_256x128.sv",
     "rtl/ddp_sram_256x64.sv",
     "rtl/ddp_regfile_128x64.sv",
@@ -77,7 +78,8 @@
       "+test=resets",
       "+test=feedthrough",
       "+test=overrun",
-      "+test=powerup"
+      "+test=powerup",
+      "+test=threshold"
     ]
   },
   "spec": "doc/specification.rst",

@@ -52,6 +52,23 @@ def put(value: int, high: int, low: int) -> int:
     return value << low
 
 
+# AHB registers
+
+BLOCK_ID = 0x4444_5002
+CONTROL_ENABLE = 0x0000_0001
+CONTROL_AVERAGE = 0x0000_0006
+CONTROL_THRESHOLD = 0x0000_FFF0
+CONTROL_FIELDS = CONTROL_ENABLE | CONTROL_AVERAGE | CONTROL_THRESHOLD
+STATUS_OVER_TEMPERATURE = 0x0000_0004
+SENSOR_VALID = 1 << 31
+
+
+def over_temperature(sensor: int, threshold: int) -> int:
+    if not sensor & SENSOR_VALID or threshold == 0:
+        return 0
+    return int(bits(sensor, 11, 0) >= threshold)
+
+
 # Table entries
 
 @dataclass

@@ -8,11 +8,13 @@ from dataclasses import replace
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ddp_model import (  # noqa: E402
-    ACCESS, BOUNDS, BUFFER, KEY, LENGTH, LENGTH_MISMATCH, MSN, OK, PAGE, PD, QN,
-    RING_EMPTY, STAG, STREAM_CLOSED, STREAM_ERROR, Completion, Context, Descriptor,
-    Engine, PageEntry, Region, Segment, Tables, TableRead, TableWrite, TaggedHeader,
-    TimedSegment, TrackerTiming, UntaggedHeader, beats_per_cycle, comparable_context,
-    decode_header, figures, port_transfers, short_segment_cycles, slot_lifetime)
+    ACCESS, BLOCK_ID, BOUNDS, BUFFER, CONTROL_AVERAGE, CONTROL_ENABLE, CONTROL_FIELDS,
+    CONTROL_THRESHOLD, KEY, LENGTH, LENGTH_MISMATCH, MSN, OK, PAGE, PD, QN, RING_EMPTY,
+    SENSOR_VALID, STAG, STATUS_OVER_TEMPERATURE, STREAM_CLOSED, STREAM_ERROR, Completion,
+    Context, Descriptor, Engine, PageEntry, Region, Segment, Tables, TableRead, TableWrite,
+    TaggedHeader, TimedSegment, TrackerTiming, UntaggedHeader, beats_per_cycle, bits,
+    comparable_context, decode_header, figures, over_temperature, port_transfers,
+    short_segment_cycles, slot_lifetime)
 
 STREAM = 5
 QUEUE_NUMBER = 3
@@ -260,6 +262,32 @@ class Ports(unittest.TestCase):
         self.assertEqual(writes[:5], [0, 1, 2, 3, 4])
         self.assertGreaterEqual(writes[5], 30)
         self.assertEqual(len([1 for _, kind, _ in transfers if kind == "cpl"]), 6)
+
+
+class Registers(unittest.TestCase):
+    def test_register_map(self):
+        self.assertEqual(BLOCK_ID, 0x4444_5002)
+        self.assertEqual(CONTROL_FIELDS, 0x0000_FFF7)
+        self.assertEqual(bits(CONTROL_THRESHOLD, 15, 4), 0xFFF)
+        self.assertEqual(CONTROL_ENABLE | CONTROL_AVERAGE, 0x7)
+        self.assertEqual(STATUS_OVER_TEMPERATURE, 1 << 2)
+
+    def test_over_temperature_edges(self):
+        def reading(temperature, voltage=0):
+            return SENSOR_VALID | voltage << 16 | temperature
+
+        cases = [(0x000, 0x000, 0), (0xFFF, 0x000, 0), (0x001, 0x001, 1), (0x000, 0x001, 0),
+                 (0x7FF, 0x800, 0), (0x800, 0x800, 1), (0x801, 0x800, 1), (0x800, 0x7FF, 1),
+                 (0xFFE, 0xFFF, 0), (0xFFF, 0xFFF, 1)]
+        for temperature, threshold, expected in cases:
+            with self.subTest(temperature=temperature, threshold=threshold):
+                self.assertEqual(over_temperature(reading(temperature), threshold), expected)
+                self.assertEqual(over_temperature(reading(temperature, 0xFFF), threshold), expected)
+
+    def test_no_reading(self):
+        for threshold in (0x000, 0x001, 0xFFF):
+            self.assertEqual(over_temperature(0, threshold), 0)
+            self.assertEqual(over_temperature(0xFFF, threshold), 0)
 
 
 class Throughput(unittest.TestCase):

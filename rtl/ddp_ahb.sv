@@ -43,7 +43,7 @@ module ddp_ahb (
   localparam logic [9:0] DATA3_WORD = 10'h00B;
   localparam logic [9:0] SENSOR_WORD = 10'h010;
 
-  localparam logic [31:0] BLOCK_ID = 32'h4444_5001;
+  localparam logic [31:0] BLOCK_ID = 32'h4444_5002;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -74,9 +74,13 @@ module ddp_ahb (
   logic           serve_error;
   logic           write_pending;
   logic [31:0]    read_value;
+  logic [7:0]     revision;
 
   logic [2:0]     control;
   logic [2:0]     control_next;
+  logic [11:0]    threshold;
+  logic [11:0]    threshold_next;
+  logic           over_temperature;
   logic [11:0]    index;
   logic [11:0]    index_next;
   logic [127:0]   holding;
@@ -165,13 +169,17 @@ module ddp_ahb (
 
   always_comb begin
     control_next = control;
+    threshold_next = threshold;
     index_next = index;
     holding_next = holding;
     sensor_next = sensor;
 
     if (write_pending) begin
       case (phase_word)
-        CONTROL_WORD: control_next = hwdata[2:0];
+        CONTROL_WORD: begin
+          control_next = hwdata[2:0];
+          threshold_next = hwdata[15:4];
+        end
         INDEX_WORD: index_next = {hwdata[17:16], hwdata[9:0]};
         DATA0_WORD: holding_next[31:0] = hwdata;
         DATA1_WORD: holding_next[63:32] = hwdata;
@@ -188,12 +196,26 @@ module ddp_ahb (
       sensor_next = {1'b1, reading_voltage, reading_temperature};
   end
 
+  // Compare the reading with the threshold, both as this cycle's read returns them.
+  // A threshold of 0 turns the comparison off.
+  assign over_temperature = sensor_next[24] & (threshold_next != '0) & (sensor_next[11:0] >= threshold_next);
+
+  // Drive the revision field, ID bits 7:0, from tie cells of its own, so that a
+  // metal change can set a new revision without touching the read logic
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    ddp_tie_cell #(
+      .VALUE (BLOCK_ID[i])
+    ) u_tie (
+      .level (revision[i])
+    );
+  end
+
   // Read mux
   always_comb begin
     case (serve_word)
-      ID_WORD: read_value = BLOCK_ID;
-      CONTROL_WORD: read_value = {29'b0, control_next};
-      STATUS_WORD: read_value = {30'b0, fence_seen, ~core_active};
+      ID_WORD: read_value = {BLOCK_ID[31:8], revision};
+      CONTROL_WORD: read_value = {16'b0, threshold_next, 1'b0, control_next};
+      STATUS_WORD: read_value = {29'b0, over_temperature, fence_seen, ~core_active};
       INDEX_WORD: read_value = {14'b0, index_next[11:10], 6'b0, index_next[9:0]};
       DATA0_WORD: read_value = holding_next[31:0];
       DATA1_WORD: read_value = holding_next[63:32];
@@ -263,11 +285,13 @@ module ddp_ahb (
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       control <= '0;
+      threshold <= '0;
       index <= '0;
       holding <= '0;
       sensor <= '0;
     end else begin
       control <= control_next;
+      threshold <= threshold_next;
       index <= index_next;
       holding <= holding_next;
       sensor <= sensor_next;

@@ -103,3 +103,52 @@ scheme = "qualified"
 from = ["u_sensor_if.reading_temperature", "u_sensor_if.reading_voltage"]
 to = ["u_ahb.hrdata", "u_ahb.sensor"]
 reason = "a monitor reading held in sensor_clk and captured in hclk on the synchronized reading toggle"
+
+# Mutants of the threshold logic, each caught by the threshold run of the main bench
+[[fault]]
+patch = "tb/mutants/m01_compare_above.patch"
+fails = "bench:run/test=threshold"
+
+[[fault]]
+patch = "tb/mutants/m02_compare_eleven_bits.patch"
+fails = "bench:run/test=threshold"
+
+[[fault]]
+patch = "tb/mutants/m03_threshold_reset.patch"
+fails = "bench:run/test=threshold"
+
+[[fault]]
+patch = "tb/mutants/m04_zero_test.patch"
+fails = "bench:run/test=threshold"
+
+[[fault]]
+patch = "tb/mutants/m05_load_any_write.patch"
+fails = "bench:run/test=threshold"
+
+[[fault]]
+patch = "tb/mutants/m06_load_bits.patch"
+fails = "bench:run/test=threshold"
+
+[[fault]]
+patch = "tb/mutants/m07_reading_bit.patch"
+fails = "bench:run/test=threshold"
+
+[[fault]]
+patch = "tb/mutants/m08_block_id.patch"
+fails = "bench:run/test=threshold"
+
+[[fault]]
+patch = "tb/mutants/m09_control_read_bits.patch"
+fails = "bench:run/test=threshold"
+
+[[fault]]
+patch = "tb/mutants/m10_status_read_bit.patch"
+fails = "bench:run/test=threshold"
+
+[[fault]]
+patch = "tb/mutants/m11_registered_reading.patch"
+fails = "bench:run/test=threshold"
+
+[[fault]]
+patch = "tb/mutants/m12_registered_threshold.patch"
+fails = "bench:run/test=threshold"

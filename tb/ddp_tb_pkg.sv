@@ -10,7 +10,17 @@ package ddp_tb_pkg;
   localparam bit [11:0] ADDRESS_TABLE_COMMAND = 12'h014;
   localparam bit [11:0] ADDRESS_TABLE_DATA0   = 12'h020;
   localparam bit [11:0] ADDRESS_SENSOR        = 12'h040;
-  localparam bit [31:0] BLOCK_ID              = 32'h4444_5001;
+  localparam bit [31:0] BLOCK_ID              = 32'h4444_5002;
+
+  // Register fields
+  localparam bit [31:0] CONTROL_FIELDS          = 32'h0000_fff7;
+  localparam bit [31:0] STATUS_FIELDS           = 32'h0000_0007;
+  localparam bit [31:0] STATUS_OVER_TEMPERATURE = 32'h0000_0004;
+
+  // STATUS bit 2 from the SENSOR and CONTROL values that one read sees
+  function automatic bit over_temperature(bit [31:0] sensor, bit [31:0] control);
+    return sensor[31] && control[15:4] != 12'd0 && sensor[11:0] >= control[15:4];
+  endfunction
 
   // Tables
   localparam int TABLE_CONTEXT    = 0;

@@ -1631,7 +1631,7 @@ module shinyanga_ddp_cases_tb;
     ahb_read(ADDRESS_ID, word);
     if (word != BLOCK_ID) miss($sformatf("ID reads %h", word));
     status_read(word);
-    if (word[1:0] != 2'b00) miss($sformatf("STATUS reads %h after reset", word));
+    if (word[2:0] != 3'b000) miss($sformatf("STATUS reads %h after reset", word));
     if (case_failed) fail(case_reason);
   endtask
 

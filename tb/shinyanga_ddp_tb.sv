@@ -518,6 +518,7 @@ module shinyanga_ddp_tb;
   int           ahb_response[int];
   bit [31:0]    ahb_rdata[int];
   longint       ahb_accept_cycle[int];
+  realtime      ahb_accept_time[int];
   longint       ahb_finish_cycle[int];
   int           ahb_wait_states[int];
   bit           ahb_early[int];
@@ -587,6 +588,7 @@ module shinyanga_ddp_tb;
     if (ahb_address_active) begin
       ahb_data_phase = ahb_address_phase;
       ahb_accept_cycle[ahb_data_phase.id] = cycle;
+      ahb_accept_time[ahb_data_phase.id] = $realtime;
       ahb_early[ahb_data_phase.id] = fabric_high_edges <= 4;
       ahb_address_edges[ahb_data_phase.id] = fabric_high_edges;
       if (!ahb_data_phase.other && ahb_data_phase.address[11:0] == ADDRESS_TABLE_COMMAND) -> command_accepted;
@@ -1344,7 +1346,8 @@ module shinyanga_ddp_tb;
   // Registers after the fabric reset
   task automatic check_register_reset(string what);
     register_expect(ADDRESS_ID, BLOCK_ID, '1, what);
-    register_expect(ADDRESS_CONTROL, 32'd0, 32'h7, what);
+    register_expect(ADDRESS_CONTROL, 32'd0, CONTROL_FIELDS, what);
+    register_expect(ADDRESS_STATUS, 32'd0, STATUS_OVER_TEMPERATURE, what);
     register_expect(ADDRESS_TABLE_INDEX, 32'd0, 32'h0003_03ff, what);
     for (int i = 0; i < 4; i++) register_expect(ADDRESS_TABLE_DATA0 + 12'(4 * i), 32'd0, '1, what);
   endtask
@@ -1379,6 +1382,7 @@ module shinyanga_ddp_tb;
       "resets": test_resets();
       "feedthrough": test_feedthrough();
       "powerup": test_powerup();
+      "threshold": test_threshold();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     drain("end of test");
