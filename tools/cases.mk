@@ -13,9 +13,10 @@ CASES_MODELS  := tb/models/thermal_monitor_stimulus.sv tb/models/thermal_monitor
                  tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
 CASES_BENCH   := tb/ddp_tb_pkg.sv tb/shinyanga_ddp_cases_tb.sv
 
-# The clock gates of the RTL are kit cells
+# The clock gates and tie cells of the RTL are kit cells
 FLOW_HOME     ?= /opt/orfs/flow
-CASES_CELLS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CASES_CELLS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                 $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 CASES_SOURCES := $(CASES_CELLS) $(CASES_MODELS) $(CASES_RTL) $(CASES_BENCH)
 
 # A run passes when its last line is BENCH PASS and nothing failed

@@ -3,7 +3,7 @@
 SIM_DIR      ?= build/tb
 SIM_DESIGN   ?= designs/shinyanga_ddp.json
 SIM_TOP      := shinyanga_ddp_tb
-SIM_TESTS    ?= workload short unaligned errors overrun pages untagged ahb resets feedthrough powerup
+SIM_TESTS    ?= workload short unaligned errors overrun pages untagged ahb resets feedthrough powerup threshold
 SIM_PERIOD   ?= 1
 SIM_JOBS     ?= 4
 
@@ -13,9 +13,10 @@ SIM_MODELS   := tb/models/thermal_monitor_stimulus.sv tb/models/thermal_monitor.
                 tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/fakeregfile_128x64.sv
 SIM_BENCH    := tb/ddp_tb_pkg.sv tb/shinyanga_ddp_tb.sv
 
-# The clock gates of the RTL are kit cells
+# The clock gates and tie cells of the RTL are kit cells
 FLOW_HOME    ?= /opt/orfs/flow
-SIM_CELLS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS    ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 SIM_SOURCES  := $(SIM_CELLS) $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH)
 SIM_INPUTS   := $(SIM_SOURCES) tb/shinyanga_ddp_tests.svh
 

@@ -41,6 +41,9 @@ set_thread_count $::env(SYNTH_THREADS)
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Keep the tie cells of ID's revision field as instantiated, also where synthesis rebuilds plain logic
+set_dont_touch [get_cells u_ahb/g_revision*.u_tie/*.u_cell]
+
 synthesize -effort high -stages $out/stages
 
 # Write the netlist and reports
