@@ -29,12 +29,14 @@ foreach inst [$block getInsts] {
 }
 puts "SRAMs taken off the clock: [dict size $sram_pins]"
 
-# Build balanced trees. Left to look at the data paths, the builder skews them on
+# Build balanced trees, with the spare flops as sinks of clk. Left to look at the data paths, the builder skews them on
 # purpose (78 ps over the registers of clk against 39 without), which costs hold buffers.
 # Bound the span of a leaf cluster too: the decision-queue gates' flops are spread over
 # the whole fence, and leaves 50 um tall gave 64.5 ps of clock slew at TT in build cand1.
+spare_flops_do_not_touch 0
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew -may_skew 0 -no_timing \
     -max_slew $cts_max_slew -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+spare_flops_do_not_touch 1
 puts "Fenced clock buffers: [fence_buffers placement_unit 1]"
 estimate_parasitics -placement
 

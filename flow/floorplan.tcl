@@ -8,7 +8,7 @@ read_verilog $::env(FLOW_NETLIST)
 link_design $design_top
 read_sdc constraints/func.sdc
 
-# Size the core from the cells with their scan twins, the macros and the monitor
+# Measure the cells with their scan twins, the macros and the monitor against the outline
 set block [ord::get_db_block]
 set db [ord::get_db]
 set cell_area 0.0
@@ -24,10 +24,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $core_width_grid) * $core_width_grid}]
-set core_height [expr {ceil($core_width / $core_aspect / $core_height_grid) * $core_height_grid}]
-puts [format "Core: %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of macros" $core_width $core_height $cell_area $macro_area]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Core: %.3f x %.3f um for %.0f um2 of cells and %.0f um2 of macros, utilization %.2f%%" \
+    $core_width $core_height $cell_area $macro_area $utilization]
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+    error [format "utilization %.2f%% is more than %.1f points from %.1f%%" $utilization $utilization_tolerance $target_utilization]
+}
 
 initialize_floorplan -die_area [list 0 0 $core_width $core_height] -core_area [list 0 0 $core_width $core_height] -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl

@@ -5,7 +5,7 @@ source flow/ports.tcl
 source flow/fences.tcl
 
 set out $::env(FLOW_OUT)
-read_db $::env(FLOW_IN)/floorplan.odb
+read_db $::env(FLOW_IN)/spares.odb
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 set_dont_use $place_dont_use
@@ -13,7 +13,9 @@ set_dont_use $place_dont_use
 # Buffer every signal port at its pin, so that a port net carries one cell and the
 # model of each port arc is independent of the loads on the others. The buffers hold
 # their places while the logic is spread, then are legalised once and fixed.
+spare_flops_do_not_touch 0
 set port_buffers [isolate_ports $port_buffer_cell [concat $clock_ports $port_rule_exceptions]]
+spare_flops_do_not_touch 1
 global_connect
 set fenced [expr {[fence_port_cells placement_unit wr_*] + [fence_port_cells station_west ft_in*] + [fence_port_cells station_east ft_out*]}]
 puts "Port buffers: [llength $port_buffers], $fenced of them fenced"

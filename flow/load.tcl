@@ -41,3 +41,10 @@ if {[info exists ::env(FLOW_CORNERS)] && [llength $::env(FLOW_CORNERS)] > 1} {
 set corner_tag [lindex $corner_tags 0]
 
 set_thread_count $thread_count
+
+# Spare flops are do-not-touch but for the steps that wire their clock, scan and enable pins
+proc spare_flops_do_not_touch {value} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_*_flop [$inst getName]]} { $inst setDoNotTouch $value }
+    }
+}

@@ -202,7 +202,9 @@ proc plain {name} {
     string map {\\ ""} $name
 }
 
-# Stitch: scan input buffer, flops, lockup latches at each change of clock, scan output buffer
+# Stitch: scan input buffer, flops, lockup latches at each change of clock, scan output buffer.
+# The spare flops take their places in the chains like any other.
+spare_flops_do_not_touch 0
 set table [open $out/scan_chains.tsv w]
 puts $table [join {chain position instance} "\t"]
 set latches 0
@@ -313,6 +315,7 @@ foreach {master limit} $scan_enable_levels {
     incr level
 }
 foreach iterm $loads { $iterm connect $enable }
+spare_flops_do_not_touch 1
 
 # Legalise the new cells, then buffer the long links that the chains and the tree left.
 # The scan enable is held constant in every mode, so repair sees its tree only without that.

@@ -4,11 +4,12 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set design_top shinyanga_ddp
 set thread_count 8
 
-# Floorplan
-set core_utilization 0.48
-set core_aspect 2.5
-set core_width_grid 0.432
-set core_height_grid 2.16
+# Floorplan: release 1.1's outline, held so that the macros and pins keep their places.
+# The stage stops if the utilization leaves its target by more than the tolerance.
+set core_width 395.712
+set core_height 159.840
+set target_utilization 48.0
+set utilization_tolerance 1.5
 set macro_channel 15.0
 set macro_row_halo_x 0.5
 set macro_row_halo_y 1.08
@@ -16,6 +17,12 @@ set channel_density 40
 set band_low 84.0
 set tap_distance 25
 set tap_master TAPCELL_ASAP7_75t_R
+
+# Spare cells: groups on a grid of columns by rows over the die, and the Manhattan
+# distance within which every site must have one
+set spare_columns 12
+set spare_rows 6
+set spare_reach 30.0
 
 # Power grid: M5 strap pitch and the width of a VDD and VSS pair, M7 strap pitch, the
 # finer straps over the staging register files, and the room that M5 pins leave the straps
