@@ -32,6 +32,7 @@ SYNTH_INPUTS        := tools/synth.tcl $(SDC_FILES) $(VIEWS)
 FLOORPLAN_INPUTS    := flow/settings.tcl flow/load.tcl flow/regfile_abstract.py flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl \
                        flow/monitor.tcl flow/fences.tcl flow/taps.tcl flow/pins.tcl flow/pdn.tcl $(FLOW_TOOL_SETTINGS) \
                        $(SDC_FILES) $(VIEWS)
+SPARES_INPUTS       := flow/spares.tcl
 GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/ports.tcl flow/checks.tcl
 PLACE_INPUTS        := flow/place.tcl flow/reports.tcl
 SCAN_INPUTS         := flow/scan.tcl flow/ports.tcl
@@ -55,10 +56,11 @@ define no_unmatched
 	@if grep -E '$(UNMATCHED)' $1; then echo "FAIL: a constraint matches nothing ($1)"; exit 1; fi
 endef
 
-.PHONY: synth floorplan global-place place scan cts route eco final routability image image-final ci-flow equivalence early check-floorplan check-chains FORCE
+.PHONY: synth floorplan spares global-place place scan cts route eco final routability image image-final ci-flow equivalence early check-floorplan check-chains FORCE
 
 synth: $(FLOW)/synth.done
 floorplan: $(FLOW)/floorplan.done
+spares: $(FLOW)/spares.done
 global-place: $(FLOW)/global_place.done
 place: $(FLOW)/place.done
 scan: $(FLOW)/scan.done
@@ -96,11 +98,21 @@ $(FLOW)/floorplan.done: $(FLOW)/floorplan.key $(FLOW)/synth.done $(REGFILE_LEF)
 	@grep -E '^(Core|Macros|Fence|Monitor|Scan swap)' $(FLOW)/floorplan.log
 	touch $@
 
+# Spare cells, fixed before the logic is placed
+$(FLOW)/spares.key: $(FLOW)/floorplan.key FORCE
+	$(call refresh_key,$@,cat $< $(SPARES_INPUTS); laypnr -version)
+
+$(FLOW)/spares.done: $(FLOW)/spares.key $(FLOW)/floorplan.done
+	FLOW_IN=$(FLOW) FLOW_OUT=$(FLOW) laypnr -exit flow/spares.tcl > $(FLOW)/spares.log 2>&1 \
+	  || { tail -30 $(FLOW)/spares.log; exit 1; }
+	@grep -E '^(Spare|Utilization)' $(FLOW)/spares.log
+	touch $@
+
 # Global placement and the flow checks
-$(FLOW)/global_place.key: $(FLOW)/floorplan.key FORCE
+$(FLOW)/global_place.key: $(FLOW)/spares.key FORCE
 	$(call refresh_key,$@,cat $< $(GLOBAL_PLACE_INPUTS); laypnr -version)
 
-$(FLOW)/global_place.done: $(FLOW)/global_place.key $(FLOW)/floorplan.done
+$(FLOW)/global_place.done: $(FLOW)/global_place.key $(FLOW)/spares.done
 	FLOW_IN=$(FLOW) FLOW_OUT=$(FLOW) laypnr -exit flow/global_place.tcl > $(FLOW)/global_place.log 2>&1 \
 	  || { grep -E 'CHECK FAILED|ERROR|Error' $(FLOW)/global_place.log | head -40; exit 1; }
 	$(call no_unmatched,$(FLOW)/global_place.log)
