@@ -30,7 +30,14 @@ def move(match):
     return f"{match.group(1)}{int(match.group(2)) + 60000} {match.group(3)}"
 text, moved = re.subn(r"(- u_sensor thermal_monitor \+ FIXED \( )(-?\d+) (-?\d+)", move, text, count=1)
 
-if not (turned and moved):
-    sys.exit("break_def: the DEF has no SRAM or monitor to break")
+# Leave one spare flop unfixed, and put one spare inverter on the first tap cell
+text, unfixed = re.subn(r"(- spare_\w+_flop SDFHx1_ASAP7_75t_R .*?\+ )FIXED", r"\1PLACED", text, count=1)
+tap = re.search(r"- \S+ TAPCELL_ASAP7_75t_R .*?\+ FIXED \( (-?\d+) (-?\d+) \)", text)
+stacked = 0
+if tap:
+    text, stacked = re.subn(r"(- spare_\w+_inv_a INVx2_ASAP7_75t_R .*?\+ FIXED \( )-?\d+ -?\d+", rf"\g<1>{tap.group(1)} {tap.group(2)}", text, count=1)
+
+if not (turned and moved and unfixed and stacked):
+    sys.exit("break_def: the DEF has no SRAM, monitor, spare flop or spare inverter and tap to break")
 open(target, "w").write(text)
-print(f"Broken copy {target}: one SRAM in R180, the monitor 60 um east")
+print(f"Broken copy {target}: one SRAM in R180, the monitor 60 um east, a spare flop unfixed, a spare inverter on a tap")

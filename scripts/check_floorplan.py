@@ -8,12 +8,15 @@ import os
 import re
 import sys
 
+from check_spares import COLUMN_PITCH, FUNCTIONS, GRID_COLUMNS, GRID_ROWS, REACH, ROW_PITCH, SPARE
+
 MONITOR = "u_sensor"
 PLACEMENT_UNIT = "u_placement."
 STATIONS = ("u_tx_station_west.", "u_tx_station_east.")
 SCAN_CHAINS = 8
 STATION_FLOPS = 1088
-UTILIZATION_TOLERANCE = 0.015
+UTILIZATION_TARGET = 48.0
+UTILIZATION_TOLERANCE = 1.5
 ASPECT_TOLERANCE = 0.02
 
 # Pin rules by interface: port pattern, edge, where along the edge
@@ -103,9 +106,10 @@ def read_def(path):
         pins[name] = (layer.group(1), int(place.group(1)) / units, int(place.group(2)) / units)
     design["pins"] = pins
     blockages = []
-    for match in re.finditer(r"- (LAYER (\w+)|PLACEMENT)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "BLOCKAGES")):
-        layer = match.group(2) or "placement"
-        blockages.append((layer, *[int(v) / units for v in match.groups()[2:]]))
+    for match in re.finditer(r"- (LAYER (\w+)|PLACEMENT)([^;]*?)RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "BLOCKAGES")):
+        # A partial or soft placement blockage only thins the placement, so it keeps no cell out
+        layer = match.group(2) or ("partial placement" if re.search(r"\+ (PARTIAL|SOFT)", match.group(3)) else "placement")
+        blockages.append((layer, *[int(v) / units for v in match.groups()[3:]]))
     design["blockages"] = blockages
     shapes = []
     for match in re.finditer(r"(?:ROUTED|NEW) (M\d) (\d+) (?:\+ SHAPE \w+ )?\( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", section(text, "SPECIALNETS")):
@@ -244,7 +248,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
     parser.add_argument("--chains", help="the chain order (scan_chains.tsv), to be held to the DEF")
     parser.add_argument("--scan-only", action="store_true", help="check the scan targets alone, on a DEF after repair")
-    parser.add_argument("--final", action="store_true", help="a routed DEF: utilization is reported, since 48% is the starting figure")
+    parser.add_argument("--final", action="store_true", help="a routed DEF: utilization is reported, since 48%% is the starting figure")
     args = parser.parse_args()
 
     report = Report()
@@ -260,8 +264,16 @@ def main():
         return finish(report)
 
     # Settings hold the targets
-    report.check(float(settings.get("core_utilization", 0)) == 0.48, "flow utilization setting is 48%", settings.get("core_utilization"))
-    report.check(float(settings.get("core_aspect", 0)) == 2.5, "flow aspect setting is 5:2", settings.get("core_aspect"))
+    outline = (float(settings.get("core_width", 0)), float(settings.get("core_height", 0)))
+    report.check(outline == (round(GRID_COLUMNS * COLUMN_PITCH, 3), round(GRID_ROWS * ROW_PITCH, 3)), "flow outline setting is release 1.1's, "
+                 f"{GRID_COLUMNS * COLUMN_PITCH:.3f} x {GRID_ROWS * ROW_PITCH:.3f} um", f"{outline[0]:.3f} x {outline[1]:.3f}")
+    report.check(float(settings.get("target_utilization", 0)) == UTILIZATION_TARGET
+                 and float(settings.get("utilization_tolerance", 99)) <= UTILIZATION_TOLERANCE,
+                 f"flow utilization setting is {UTILIZATION_TARGET:.0f}% within {UTILIZATION_TOLERANCE} points",
+                 f"{settings.get('target_utilization')}, {settings.get('utilization_tolerance')}")
+    spare_grid = (settings.get("spare_columns"), settings.get("spare_rows"), settings.get("spare_reach"))
+    report.check(spare_grid[:2] == (str(GRID_COLUMNS), str(GRID_ROWS)) and float(spare_grid[2] or 0) == REACH,
+                 f"flow spare settings are a grid of {GRID_COLUMNS} x {GRID_ROWS} groups with {REACH:g} um reach", " ".join(map(str, spare_grid)))
     report.check(float(settings.get("monitor_halo", 0)) >= 2.0, "flow monitor halo setting is 2 um", settings.get("monitor_halo"))
     report.check(float(settings.get("monitor_reach", 99)) <= 30.0, "flow monitor reach setting is 30 um", settings.get("monitor_reach"))
     layers = re.match(r"M(\d+)-M(\d+)", settings.get("signal_layers", ""))
@@ -270,6 +282,8 @@ def main():
     # Outline
     aspect = width / height
     report.check(width > height and abs(aspect - 2.5) <= 2.5 * ASPECT_TOLERANCE, "outline is 5:2, wide east-west", f"{aspect:.3f}")
+    report.check((x0, y0) == (0, 0) and (round(width, 3), round(height, 3)) == (round(outline[0], 3), round(outline[1], 3)),
+                 "the die is the outline setting", f"{width:.3f} x {height:.3f} um")
 
     # Utilization of cells, taps and macros over the core; fill and decap cells do not count
     missing = sorted({c[0] for c in components.values() if c[0] not in sizes})
@@ -279,7 +293,8 @@ def main():
     if args.final:
         report.check(utilization < 1.0, "utilization of the routed layout, reported", f"{100 * utilization:.1f}%")
     else:
-        report.check(abs(utilization - 0.48) <= UTILIZATION_TOLERANCE, "utilization near the 48% start", f"{100 * utilization:.1f}%")
+        report.check(abs(100 * utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+                     f"utilization within {UTILIZATION_TOLERANCE} points of the {UTILIZATION_TARGET:.0f}% start", f"{100 * utilization:.2f}%")
 
     # Macros upright
     macros = {n: c for n, c in components.items() if sizes.get(("class", c[0])) == "BLOCK"}
@@ -326,6 +341,8 @@ def main():
     else:
         report.check(False, "placement unit has cells", PLACEMENT_UNIT)
 
+    check_spare_groups(report, design, sizes, settings, macros)
+
     # Centre column and band from the macros
     south_row = [c for c in macros.values() if c[3] == y0]
     west = [c[2] + sizes[c[0]][0] for c in south_row if c[2] + sizes[c[0]][0] < width / 2]
@@ -360,6 +377,62 @@ def main():
 
     check_scan(report, design, args)
     return finish(report)
+
+
+def check_spare_groups(report, design, sizes, settings, macros):
+    """The spare groups as the spare stage leaves them: every cell present, fixed and clear of
+    macros, halos, keep-outs, taps and other cells."""
+    components = design["components"]
+    groups, strangers = {}, []
+    for name, (master, *_) in components.items():
+        match = SPARE.match(name)
+        if not match:
+            continue
+        group, function = match.groups()
+        if int(group[1:3]) >= GRID_COLUMNS or int(group[4:]) >= GRID_ROWS or function not in FUNCTIONS:
+            strangers.append(name)
+        else:
+            groups.setdefault(group, {})[function] = name
+    complete = [group for group, cells in groups.items() if set(cells) == set(FUNCTIONS)]
+    report.check(len(groups) == GRID_COLUMNS * GRID_ROWS and len(complete) == len(groups) and not strangers,
+                 f"{GRID_COLUMNS * GRID_ROWS} spare groups of {len(FUNCTIONS)} cells each",
+                 f"{len(groups)} groups, {len(complete)} complete" + (f", unknown {', '.join(strangers[:3])}" if strangers else ""))
+    cells = [name for group in groups.values() for name in group.values()]
+    wrong = [f"{name} {components[name][0]}" for group in groups.values() for function, name in group.items()
+             if components[name][0] != FUNCTIONS[function]]
+    report.check(not wrong, "every spare cell has its master", "; ".join(wrong[:3]) or f"{len(cells)} cells")
+    loose = [f"{name} {components[name][1]}" for name in cells if components[name][1] != "FIXED"]
+    report.check(cells and not loose, "every spare cell is FIXED", "; ".join(loose[:3]))
+
+    # Keep-outs: each macro with its row halo, the monitor with its own, and the placement blockages
+    halo_x, halo_y = float(settings.get("macro_row_halo_x", 0)), float(settings.get("macro_row_halo_y", 0))
+    monitor_halo = float(settings.get("monitor_halo", 2.0))
+    kept_out = []
+    for name, (master, _, x, y, _) in macros.items():
+        w, h = sizes[master]
+        margin = (monitor_halo, monitor_halo) if name == MONITOR else (halo_x, halo_y)
+        kept_out.append((f"{name} or its halo", (x - margin[0], y - margin[1], x + w + margin[0], y + h + margin[1])))
+    kept_out += [("a placement blockage", tuple(b[1:])) for b in design["blockages"] if b[0] == "placement"]
+
+    # Other cells by row, taps among them
+    tap_master = settings.get("tap_master", "TAPCELL_ASAP7_75t_R")
+    by_row = {}
+    for name, (master, _, x, y, _) in components.items():
+        if name not in macros and master in sizes:
+            by_row.setdefault(round(y, 3), []).append((x, x + sizes[master][0], name, master))
+    clashes = []
+    for name in cells:
+        master, _, x, y, _ = components[name]
+        if master not in sizes:
+            continue
+        # Shrink the cell by a nanometre, so that abutting cells do not count as overlapping
+        box = (x + 1e-3, y + 1e-3, x + sizes[master][0] - 1e-3, y + sizes[master][1] - 1e-3)
+        clashes += [f"{name} in {what}" for what, other in kept_out if overlaps(box, other)]
+        for other_x0, other_x1, other, other_master in by_row.get(round(y, 3), []):
+            if other != name and other_x0 < box[2] and box[0] < other_x1:
+                clashes.append(f"{name} on {'the tap' if other_master == tap_master else 'the cell'} {other}")
+    report.check(cells and not clashes, "no spare cell overlaps a macro, a halo, a keep-out, a tap or another cell",
+                 "; ".join(clashes[:3]) + (f" and {len(clashes) - 3} more" if len(clashes) > 3 else ""))
 
 
 def check_scan(report, design, args):

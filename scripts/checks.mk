@@ -25,6 +25,9 @@ PORTS_NETLIST       ?= $(FINAL_NETLIST)
 PORTS_SETTINGS      ?= flow/settings.tcl
 KEEPOUT_DEF         ?= $(FINAL_DEF)
 KEEPOUT_OPENING     ?= 0.1
+SPARES_DEF          ?= $(FINAL_DEF)
+SPARES_CHAINS       ?= $(SCAN_CHAINS)
+SPARES_GRID         ?=
 
 # Kit cell models under the names of every threshold, for gate-level runs
 KIT_MODELS  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -36,7 +39,8 @@ $(CHECK_DIR)/cells/asap7_%.v: $(wildcard $(KIT_MODELS)/*.v)
 	@mkdir -p $(dir $@)
 	cat $(filter-out %/dff.v,$(wildcard $(KIT_MODELS)/*.v)) | sed -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
 
-.PHONY: cell-models own-checks check-selftest check-layout check-clock-tree check-feedthrough check-ports check-keepout hold-cells
+.PHONY: cell-models own-checks check-selftest check-layout check-clock-tree check-feedthrough check-ports check-keepout check-spares \
+        hold-cells
 
 # Threshold mix, utilization, monitor distance and the monitor's supply drop
 LAYOUT_FLOORPLAN_CHECK ?= python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef-dir $(PLATFORM_LEF) \
@@ -74,6 +78,11 @@ check-ports:
 check-keepout:
 	python3 scripts/check_keepout.py $(KEEPOUT_DEF) --tech-lef $(PLATFORM_LEF)/asap7_tech_1x_201209.lef --lef-dir $(PLATFORM_LEF) \
 	  --lef views/thermal_monitor.lef --opening $(KEEPOUT_OPENING)
+
+# Spare groups in place, their ties, clocks and chains, the ID revision ties and the reach from every site
+check-spares:
+	python3 scripts/check_spares.py $(SPARES_DEF) --lef-dir $(PLATFORM_LEF) --lef views/thermal_monitor.lef \
+	  $(if $(SPARES_CHAINS),--chains $(SPARES_CHAINS)) $(if $(SPARES_GRID),--grid $(SPARES_GRID))
 
 # Hold delay cells by endpoint class, a report of the final layout
 HOLD_NETLIST ?= $(FINAL_NETLIST)
@@ -126,7 +135,7 @@ timing-classes:
 	echo "Path class table: $(CLASS_TABLE)"
 
 # Every check once, each with one line
-OWN_CHECKS := check-scan check-reset-x check-layout check-clock-tree check-feedthrough check-ports check-keepout
+OWN_CHECKS := check-scan check-reset-x check-layout check-clock-tree check-feedthrough check-ports check-keepout check-spares
 
 own-checks:
 	+@$(call run_each,$(OWN_CHECKS),$(CHECK_DIR))
@@ -138,6 +147,7 @@ LAYOUT_SELFTEST := LAYOUT_DEF=$(CASES)/layout_small.def IR_DIR=$(CASES)/layout_v
 SMALL_SCAN := SCAN_NETLIST=$(CASES)/scan_small.v SCAN_COUNT=2
 SMALL_FEEDTHROUGH := FEEDTHROUGH_WIDTH=4
 SMALL_PORTS := PORTS_SETTINGS=$(CASES)/ports_settings.tcl
+SMALL_SPARES := SPARES_CHAINS=$(CASES)/spares_small.tsv SPARES_GRID="2 2"
 
 check-selftest: cell-models
 	@rm -rf $(SELFTEST) && mkdir -p $(SELFTEST)/voltage_high $(SELFTEST)/voltage_moved $(SELFTEST)/no_spef
@@ -162,8 +172,23 @@ check-selftest: cell-models
 	@sed -e 's/^  BUFx2_ASAP7_75t_R in_buffer_0 (\.A(rx_data\[0\]),/  BUFx2_ASAP7_75t_R in_buffer_0 (.A(rx_data[0]) +,/' $(CASES)/ports_small.v > $(SELFTEST)/ports_garbled.v
 	@grep -v '^set clock_ports ' $(CASES)/ports_settings.tcl > $(SELFTEST)/ports_no_clocks.tcl
 	@sed -e 's/^set port_rule_exceptions {}/set port_rule_exceptions {rx_valid}/' $(CASES)/ports_settings.tcl > $(SELFTEST)/ports_excepted.tcl
+	@sed -e '/^    - spare_c01r0_low /,/;$$/d' -e '/^    - spare_c01r0_/d' -e 's/ ( spare_c01r0_[a-z0-9_]* [A-Z]* )//g' \
+	  -e 's/^COMPONENTS 73 ;/COMPONENTS 61 ;/' -e 's/^NETS 36 ;/NETS 35 ;/' $(CASES)/spares_small.def > $(SELFTEST)/spares_missing_group.def
+	@sed -e 's/^\(    - hrdata\[0\] ( PIN hrdata\[0\] )\)/\1 ( spare_c00r0_nand2_a Y )/' $(CASES)/spares_small.def > $(SELFTEST)/spares_gate_load.def
+	@sed -e '/^    - spare_c00r0_/s/ 12960 )/ 34560 )/' -e '/^    - spare_c00r0_/s/ 13230 )/ 34830 )/' $(CASES)/spares_small.def > $(SELFTEST)/spares_moved.def
+	@sed -e 's/ TIEHIx1_ASAP7_75t_R / TIELOx1_ASAP7_75t_R /' -e 's/u_tie\.u_cell H )/u_tie.u_cell L )/' $(CASES)/spares_small.def > $(SELFTEST)/spares_revision.def
+	@sed -e '/^    - spare_c01r1_flop /s/ FIXED / PLACED /' $(CASES)/spares_small.def > $(SELFTEST)/spares_unfixed.def
+	@sed -e 's/ ( spare_c01r0_flop CLK )//' -e 's/^\(    - hsel ( PIN hsel )\)/\1 ( spare_c01r0_flop CLK )/' $(CASES)/spares_small.def > $(SELFTEST)/spares_unclocked.def
+	@sed -e 's/^\(    - scan_link_3 ( hold1 Y )\)/\1 ( spare_c01r1_flop/' $(CASES)/spares_small.def > $(SELFTEST)/spares_garbled.def
+	@sed -e '/^NETS /,/^END NETS/d' $(CASES)/spares_small.def > $(SELFTEST)/spares_no_nets.def
+	@sed -e 's/ ( u_ahb.read_id_reg CLK )//' -e 's/^\(    - hsel ( PIN hsel )\)/\1 ( u_ahb.read_id_reg CLK )/' $(CASES)/spares_small.def \
+	  > $(SELFTEST)/spares_foreign_neighbour.def
 	@for copy in ports_output_load.v ports_assign_load.v ports_input_load.v ports_inverter.v ports_garbled.v; do \
 	  if cmp -s $(SELFTEST)/$$copy $(CASES)/ports_small.v; then echo "FAIL the broken copy $$copy is unchanged"; exit 1; fi; \
+	done
+	@for copy in spares_missing_group spares_gate_load spares_moved spares_revision spares_unfixed spares_unclocked spares_garbled \
+	    spares_no_nets spares_foreign_neighbour; do \
+	  if cmp -s $(SELFTEST)/$$copy.def $(CASES)/spares_small.def; then echo "FAIL the broken copy $$copy.def is unchanged"; exit 1; fi; \
 	done
 	@for copy in ports_no_clocks.tcl ports_excepted.tcl; do \
 	  if cmp -s $(SELFTEST)/$$copy $(CASES)/ports_settings.tcl; then echo "FAIL the changed copy $$copy is unchanged"; exit 1; fi; \
@@ -198,4 +223,15 @@ check-selftest: cell-models
 	$(call expect_result,fail,ports_garbled,check-ports $(SMALL_PORTS) PORTS_NETLIST=$(SELFTEST)/ports_garbled.v,$(SELFTEST)); \
 	$(call expect_result,fail,ports_no_clocks,check-ports PORTS_SETTINGS=$(SELFTEST)/ports_no_clocks.tcl PORTS_NETLIST=$(CASES)/ports_small.v,$(SELFTEST)); \
 	$(call expect_result,pass,ports_excepted,check-ports PORTS_SETTINGS=$(SELFTEST)/ports_excepted.tcl PORTS_NETLIST=$(SELFTEST)/ports_input_load.v,$(SELFTEST)); \
+	$(call expect_result,pass,spares_small,check-spares $(SMALL_SPARES) SPARES_DEF=$(CASES)/spares_small.def,$(SELFTEST)); \
+	$(call expect_result,fail,spares_missing_group,check-spares $(SMALL_SPARES) SPARES_DEF=$(SELFTEST)/spares_missing_group.def,$(SELFTEST)); \
+	$(call expect_result,fail,spares_gate_load,check-spares $(SMALL_SPARES) SPARES_DEF=$(SELFTEST)/spares_gate_load.def,$(SELFTEST)); \
+	$(call expect_result,fail,spares_moved,check-spares $(SMALL_SPARES) SPARES_DEF=$(SELFTEST)/spares_moved.def,$(SELFTEST)); \
+	$(call expect_result,fail,spares_revision,check-spares $(SMALL_SPARES) SPARES_DEF=$(SELFTEST)/spares_revision.def,$(SELFTEST)); \
+	$(call expect_result,fail,spares_unfixed,check-spares $(SMALL_SPARES) SPARES_DEF=$(SELFTEST)/spares_unfixed.def,$(SELFTEST)); \
+	$(call expect_result,fail,spares_unclocked,check-spares $(SMALL_SPARES) SPARES_DEF=$(SELFTEST)/spares_unclocked.def,$(SELFTEST)); \
+	$(call expect_result,fail,spares_foreign_neighbour,check-spares $(SMALL_SPARES) SPARES_DEF=$(SELFTEST)/spares_foreign_neighbour.def,$(SELFTEST)); \
+	$(call expect_result,fail,spares_garbled,check-spares $(SMALL_SPARES) SPARES_DEF=$(SELFTEST)/spares_garbled.def,$(SELFTEST)); \
+	$(call expect_result,fail,spares_no_nets,check-spares $(SMALL_SPARES) SPARES_DEF=$(SELFTEST)/spares_no_nets.def,$(SELFTEST)); \
+	$(call expect_result,fail,spares_no_def,check-spares $(SMALL_SPARES) SPARES_DEF=$(SELFTEST)/spares_absent.def,$(SELFTEST)); \
 	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
