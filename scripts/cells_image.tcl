@@ -37,7 +37,8 @@ foreach layer [[ord::get_db_tech] getLayers] {
     if {[$layer getType] in {ROUTING CUT}} { lappend options -display_option [list Layers/[$layer getName] false] }
 }
 foreach option [list {Nets/Power false} {Nets/Ground false} {Tracks/Pref false} {{Tracks/Non Pref} false} \
-        {{Misc/Detailed view} true} {Misc/Instances/Names false} {Misc/Instances/Pins false} {{Misc/Scale bar} true}] {
+        {{Misc/Detailed view} true} {Misc/Instances/Names false} {Misc/Instances/Pins false} {{Misc/Scale bar} true} \
+        {{Instances/Physical/Fill cell} false} {Instances/Physical/Welltap false}] {
     lappend options -display_option $option
 }
 set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
