@@ -46,15 +46,23 @@ puts "Timed $corner"
 # The worst late and early path of one port and transition, as the model's arc counts it:
 # a check at a register against its clock insertion, or the clock insertion and the path to
 # an output. One search takes both sides, since each search costs about 0.2 s however small.
-proc port_figures {port direction transition} {
+# A maximum delay from a reset port also ends on the gate of a reset synchronizer's test
+# bypass, which case analysis blocks. Such an end has no clock and no arc in the model, so
+# it is passed over, and the search is widened until the clocked ends come through.
+proc port_figures {port direction transition {count 1}} {
     if {$direction eq "input"} {
-        set ends [find_timing_paths -${transition}_from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
+        set ends [find_timing_paths -${transition}_from $port -path_delay min_max -group_path_count $count -endpoint_path_count 1]
     } else {
-        set ends [find_timing_paths -${transition}_to $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1]
+        set ends [find_timing_paths -${transition}_to $port -path_delay min_max -group_path_count $count -endpoint_path_count 1]
     }
     set best {}
+    set unclocked 0
     foreach end $ends {
         if {[$end is_unconstrained]} continue
+        if {[$end target_clk] eq "NULL"} {
+            incr unclocked
+            continue
+        }
         set side [$end min_max]
         set path [$end path]
         set arrival [$end data_arrival_time]
@@ -80,6 +88,7 @@ proc port_figures {port direction transition} {
             dict set best $side [list $value [get_name [$end target_clk]] $through]
         }
     }
+    if {$unclocked && $count < 64} { return [port_figures $port $direction $transition [expr {$count * 4}]] }
     return $best
 }
 
