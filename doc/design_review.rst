@@ -12,7 +12,9 @@ testbench, after the RTL freeze, and changed the RTL. R3-2 and R3-3 were
 found by reading the signed-off layout of run release-03 against the
 requirements; R3-2 changed the RTL and the flow, R3-3 added a check.
 E1-1 and E1-2 were found in the same way in the plan of ECO 1 (release
-1.2), before its patches were written.
+1.2), before its patches were written. S2-1 to S2-5 were raised in the
+review of the plan of release 2.0, which adds the spare cells and takes
+ECO 1 into the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +190,8 @@ E1-1 and E1-2 were found in the same way in the plan of ECO 1 (release
        release 1.2, and say what release 1.1 lacks.
      - ``+test=threshold`` of the patched testbench, written from the
        edited interface description (``ID``, a threshold of 0, of 0xFFF
-       and equal to the reading, each reset alone)
+       and equal to the reading, each reset alone). In release 2.0 it is
+       a run of the main testbench.
    * - E1-2
      - The plan named the equivalence checker by its product name.
        Carried into ``doc/`` or the ECO scripts, a file outside
@@ -199,3 +202,57 @@ E1-1 and E1-2 were found in the same way in the plan of ECO 1 (release
      - ``make check-tool-names``, which fails on any file outside
        ``tools/`` that names a flow tool; its self-test case with a
        named tool fails
+   * - S2-1
+     - Spare flops tied off with no clock. An unclocked register stops
+       the constraint check, the sign-off command's early and
+       constrained checks, the scan stage's count of unclocked scan
+       flops, the clock-tree check and the floorplan check's one-chain
+       rule.
+     - high
+     - Each spare flop hangs on a ``clk`` leaf of the clock tree, its SE
+       on the scan-enable tree, and its SI and QN in a ``clk`` chain
+       stitched by the scan stage. Only its D is tied low.
+     - The CI flow through global placement and the early check; ``make
+       check-scan`` through every chain; ``make check-clock-tree``;
+       ``make check-spares``
+   * - S2-2
+     - An outline derived from the cell area moves by one 0.432 um step
+       when the cell area leaves a window of about 65 um2, and the spare
+       cells alone add 117.6 um2. The east edge, its pins and its macros
+       would move, and a top built on release 1.1 would no longer fit.
+     - high
+     - The outline is fixed at release 1.1's 395.712 x 159.840 um in the
+       flow settings, and the floorplan stage stops when the utilization
+       lies more than 1.5 points from 48%.
+     - ``make check-abstract-release``, against the committed table of
+       release 1.1's abstract; the sign-off command's die-area goal
+   * - S2-3
+     - A 30 um leg on M2 to M4 carries 4.6 to 5.7 fF. Behind an x1 gate
+       it costs about 30 ps at SS, and a one-gate fix 60 to 80 ps,
+       against a worst setup slack of +72.9 ps.
+     - medium
+     - The spare gates are x2 wherever the kit has one (AOI22 and OAI22
+       are x1).
+     - The fix-cost table of *Shinyanga-DDP floorplan and clocking*,
+       Spare cells (``scripts/fix_cost.py``): with the wire's own delay
+       and one load pin, a leg costs 21.5 to 26.2 ps behind an x2 gate
+       and 33.9 to 41.4 ps behind an x1 gate, and a fix at 30 um on both
+       sides 99 to 139 ps
+   * - S2-4
+     - A grid of 12 by 5 groups leaves 32.5 um from the point between
+       four groups to the nearest one.
+     - medium
+     - A grid of 12 by 6, whose farthest point lies 29.8 um from a
+       group.
+     - ``make check-spares``, the reach from every site of the rows to
+       the nearest group
+   * - S2-5
+     - About two or three groups lie within 30 um of any point. ECO 1
+       needed 118 cells, 20 of them only to decode ``ID`` again, so a
+       later revision of ``ID`` would use up the spares near the read
+       multiplexer.
+     - medium
+     - The revision field of ``ID`` comes from 8 tie cells of its own,
+       one a bit, do-not-touch, which a later revision rewires in metal.
+     - ``make check-spares`` (the ID tie cells in place, each driving the
+       read multiplexer); the ``ID`` read of ``+test=ahb``

@@ -7,21 +7,23 @@ four staging macros and leave through the rotator and the placement unit
 on the south edge. The table lookups run east and west from this centre
 column to the 16 table macros, which stand in two wings. The 544-bit
 transmit feedthrough crosses the die from west to east in a band of its
-own between the tall macros and the page-list macros. The floorplan stage
-(``make floorplan``) builds all of this from queries on the netlist, so
-the figures below change with the synthesized area. The pipeline, the
-tables and the clocks are described in *Shinyanga-DDP specification*,
-and the ports in *Shinyanga-DDP interface*.
+own between the tall macros and the page-list macros, and 72 groups of
+spare cells stand on a grid over the whole die. The floorplan stage
+(``make floorplan``) places the macros, pins and grid from queries on the
+netlist inside a fixed outline, and the spare stage (``make spares``)
+places the spare cells. The pipeline, the tables and the clocks are
+described in *Shinyanga-DDP specification*, and the ports in
+*Shinyanga-DDP interface*.
 
 Outline
 -------
 
-The core is a 5:2 rectangle, wide side east-west, sized for 48%
-utilization by cells and macros. The floorplan stage counts every flop at
-the area of its scan twin, since the twins are swapped in before
-placement, and takes the macro sizes from their LEF views. The Liberty
-areas of the SRAMs are smaller, so the synthesis area report understates
-the macros by about 420 um2.
+The core equals the die. It is a 5:2 rectangle, wide side east-west,
+which release 1.1 sized for 48% utilization by cells and macros. The
+floorplan stage counts every flop at the area of its scan twin, since the
+twins are swapped in before placement, and takes the macro sizes from
+their LEF views. The Liberty areas of the SRAMs are smaller, so the
+synthesis area report understates the macros by about 420 um2.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +47,32 @@ The width is the square root of 2.5 times that area, 395.7 um, rounded up
 to a multiple of 0.432 um (eight sites), and the height is the width over
 2.5, rounded up to a multiple of 2.16 um (eight rows). The outline is therefore
 395.712 x 159.840 um (63,251 um2), and the starting utilization is 47.4%.
-The stage prints these figures in its ``Core:`` line.
+
+Release 2.0 keeps that outline. It is set in the flow settings
+(``core_width``, ``core_height``) rather than derived, so that the
+macros, the pins and the abstract stay exactly where release 1.1 has
+them. A derived width grows by one 0.432 um step for every
+2 x 395.7 x 0.432 / 2.5 = 137 um2 of core area, which is 66 um2 of cells
+at 48%. The spare cells alone add 117.6 um2, so a derived outline would
+have moved the east edge with its pins and macros (finding S2-2 of
+*Design review*). The floorplan stage prints the utilization in its
+``Core:`` line and stops when it lies more than 1.5 points from 48%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Cells, with scan twins (um2)
+     - Utilization at the floorplan
+     - With the spare cells
+   * - 1.1
+     - 9,070
+     - 47.4%
+     -
+   * - 2.0
+     - 9,101
+     - 47.5%
+     - 47.7%
 
 Macros
 ------
@@ -316,7 +343,9 @@ before the first legalization. Left on the fence's edges, one leaf stood
 40 um from its registers, and 18 pins reached 64.9 ps in run release-04;
 in release 1.0, with 231 buffers fenced, the worst clock slew at TT was
 26.3 ps, and in release 1.1, with 247, it is 31.3 ps. The trees are built without looking at the data paths, because the timing-driven build
-skewed ``clk`` on purpose and cost hold buffers (route-03). Clock wires
+skewed ``clk`` on purpose and cost hold buffers (route-03). The 72 spare
+flops are sinks of ``clk`` like any register, against 14,950 registers of
+``clk`` in release 1.1. Clock wires
 are routed on M4 to M7 and are priced as M5 while the tree is built and
 repaired. Once the trees stand, the constraints are read again, so that
 the port budgets count from the mean clock arrival at the registers.
@@ -390,7 +419,8 @@ west edge.
    * - 0
      - the west transmit station, then the east one (1,088 flops)
    * - 1 to 7
-     - the core flops in seven bands of equal count by height, and in the
+     - the core flops, the 72 spare flops among them, in seven bands of
+       equal count by height, and in the
        band nearest the fabric flops one stretch of ``hclk`` and
        ``sensor_clk`` flops in the order ``clk``, ``hclk``,
        ``sensor_clk``, ``hclk``, ``clk``
@@ -418,19 +448,309 @@ replaced by a tree of clustered buffers, from the leaves up:
 lockup latches, and ``make check-scan`` shifted a pattern through all
 eight chains of the final netlist.
 
+Spare cells
+-----------
+
+The block carries 72 groups of spare cells, so that a later change can be
+made in metal alone. The spare stage (``flow/spares.tcl``, ``make
+spares``) places them after the power grid and before global placement,
+and the placer then spreads the logic around them.
+
+The groups stand on a grid of 12 columns by 6 rows over the die, with a
+column pitch of 395.712 / 12 = 32.976 um and a row pitch of
+159.840 / 6 = 26.64 um. Group ``c<CC>r<R>``, with ``CC`` from 00 to 11
+west to east and ``R`` from 0 to 5 south to north, has its grid point at
+((CC + 0.5) x 32.976, (R + 0.5) x 26.64) um. No point of the die lies
+farther from the nearest grid point than half of each pitch, 16.488 +
+13.32 = 29.808 um in Manhattan distance, so a change reaches a spare
+within 30 um of wire. A grid of 12 by 5 would leave 16.488 + 15.984 =
+32.47 um at the point between four groups (finding S2-4 of *Design
+review*).
+
+.. list-table:: One group
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Use
+   * - ``inv_a``, ``inv_b``
+     - ``INVx2_ASAP7_75t_R``
+     - inversion, polarity fixes
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - buffering, delay
+   * - ``nand2_a``, ``nand2_b``
+     - ``NAND2x2_ASAP7_75t_R``
+     - gating, decode
+   * - ``nor2_a``, ``nor2_b``
+     - ``NOR2x2_ASAP7_75t_R``
+     - gating, decode
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - two-way select (the kit has no x2)
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_R``
+     - two-way select (the kit has no x2)
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_R``
+     - compare, parity
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - a register, the scan twin of the design's ``DFFHQNx1_ASAP7_75t_R``
+   * - ``tielo``
+     - ``TIELOx1_ASAP7_75t_R``
+     - the group's constant 0
+
+A cell is named ``spare_<group>_<cell>``, for example
+``spare_c07r3_nand2_a``. The gates are x2 wherever the kit has an x2,
+because a wire to a spare costs about 40% less delay behind x2 drive
+(see Fix cost below). The 12 cells are 6.048 um wide
+together and stand in two adjacent rows of 3.024 um (56 sites) each, the
+flop, ``nand2_a``, ``nor2_a`` and ``xor2`` in the lower row and the rest
+in the upper one. A group covers 1.633 um2.
+
+The tie-low cell drives the net ``spare_<group>_low``, which holds every
+gate input and the flop's D at 0. The gate outputs have no net. The flop
+is a working register of ``clk``. The clock stage puts its CLK on a leaf
+of the ``clk`` tree, its SE is on the scan-enable tree, and the scan
+stage stitches its SI and QN into a chain like any other ``clk`` flop. An
+unclocked register would stop the constraint check, the sign-off
+command's early and constrained checks, the scan stage's count of
+unclocked scan flops, the clock-tree check and the floorplan check's
+one-chain rule (finding S2-1). Every spare cell is FIXED in the DEF and
+do-not-touch in the database, so repair never moves, resizes or removes
+it. The flops lose their do-not-touch only while the port buffers are
+put in and while the scan and clock stages wire their pins.
+
+Placement
+~~~~~~~~~
+
+The stage finds the free sites by query. The rows are already cut around
+the macros, their halos and the monitor's keep-out, and the stage takes
+out the sites under fixed cells (the tap cells among them), under hard
+placement blockages and under every group placed before. Each group then
+takes the free window nearest its grid point, two adjacent rows with 56
+free sites in both, chosen by the Manhattan distance from the grid point
+to the window's centre. A grid point that falls on a macro, a halo, the
+keep-out or a tap column so moves its group to the nearest free sites.
+
+Such a move can leave sites of the group's own grid cell beyond 30 um of
+every other group. The stage therefore looks, for each group, at the
+sites of its grid cell that no other group reaches, and moves the group
+to the nearest window from which it reaches them all, or failing that to
+the window that misses them by the least. It samples the sites every 8
+sites and keeps the reach 0.216 um short of 30 um, the largest error of
+the sample. It prints each group that ends more than 2 um from its grid
+point, and a ``Spare cells:`` line with the count, the area and the
+largest move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Groups and cells
+     - 72 groups, 864 cells
+   * - Area
+     - 117.6 um2 (72 x 1.633 um2)
+   * - Largest move from a grid point
+     - 17.91 um (``c01r0`` to ``c01r5``, beside the west macros)
+   * - New ``clk`` sinks
+     - 72
+
+``make check-spares`` holds the final DEF to all of the above (*Project
+checks*).
+
+Fix cost
+~~~~~~~~
+
+Every wire to a spare adds delay, and the fix that it makes must fit in
+the path's slack. ``scripts/fix_cost.py`` computes the cost from the
+kit's RC settings (``platforms/asap7/setRC.tcl`` under ``$FLOW_HOME``)
+and its RVT Liberty views at SS, and made the table below (``python3
+scripts/fix_cost.py``). A leg of 30 um on M2, M3 or M4 carries 4.62 to
+5.68 fF and, with a via each way on V1 to V3, 0.71 to 1.49 kohm. Each
+cell is read at an input slew of 20 ps, about what an x1 gate gives into
+one nearby pin, and drives one NAND2x1 input (0.925 fF), either at its
+side or at the end of the leg. The table gives the worst arc, rise or
+fall, and the worst of the three layers. The wire's own delay is
+included as its Elmore delay into that pin, 2.7 ps on M4 to 5.5 ps on
+M2. The slew that the wire adds, 1 to 2 ps, is left out, since it moves
+the next gate's delay by less than 1 ps. At an input slew of 40 ps
+(``--slew 40``) every delay grows by 4 to 7 ps, and the cost of a leg
+changes by 3.5 ps at most.
+
+The last column puts the spare between a NAND2x1 and its load, with a
+30 um leg on each side, against the NAND2x1 driving the load directly.
+The NAND2x1 then drives the first leg, and the spare sees its slower
+edge.
+
+.. list-table:: Fix cost at SS, 30 um legs, ``scripts/fix_cost.py``
+   :header-rows: 1
+
+   * - Cell
+     - Driving one pin (ps)
+     - Driving a 30 um leg (ps)
+     - Cost of the leg (ps)
+     - One-gate fix (ps)
+   * - INVx1
+     - 16.6
+     - 57.7
+     - 41.1
+     - 114.2
+   * - INVx2
+     - 12.7
+     - 36.4
+     - 23.8
+     - 99.0
+   * - BUFx2
+     - 31.3
+     - 52.8
+     - 21.5
+     - 111.0
+   * - NAND2x1
+     - 21.7
+     - 63.1
+     - 41.4
+     - 112.2
+   * - NAND2x2
+     - 18.4
+     - 42.1
+     - 23.7
+     - 103.4
+   * - NOR2x1
+     - 19.7
+     - 60.7
+     - 41.0
+     - 123.4
+   * - NOR2x2
+     - 16.5
+     - 40.0
+     - 23.5
+     - 114.9
+   * - AOI22x1
+     - 23.5
+     - 64.2
+     - 40.7
+     - 119.3
+   * - OAI22x1
+     - 23.3
+     - 64.3
+     - 40.9
+     - 119.1
+   * - XOR2x1
+     - 39.3
+     - 73.2
+     - 33.9
+     - 137.7
+   * - XOR2x2
+     - 51.2
+     - 77.4
+     - 26.2
+     - 139.0
+
+An x2 gate pays 21.5 to 26.2 ps for a 30 um leg, where an x1 gate pays
+33.9 to 41.4 ps (finding S2-3). AOI22 and OAI22, which the kit has only
+in x1, pay 41 ps. A fix at the full 30 um on both sides costs 99 to
+139 ps, more than the worst setup slack of release 1.2 (+72.9 ps at SS),
+because the x1 driver's own leg and its slow edge into the spare count
+too. Such a fix suits a path with that much slack. A
+point of the die lies on average (32.976 + 26.64) / 4 = 14.9 um from the
+nearest grid point, and with 15 um legs the same fix costs 54 to 96 ps
+(``python3 scripts/fix_cost.py --length 15``).
+
+Reach
+~~~~~
+
+A point inside the rectangle spanned by the grid points lies in a cell of
+the grid with a grid point at each corner. Its Manhattan distances to two
+diagonally opposite corners add up to 32.976 + 26.64 = 59.616 um, so one
+corner of each diagonal lies within 29.808 um. Every such point, 76% of
+the die, therefore has at least two groups within 30 um, and every point
+of the band outside the grid points, along the die edges, has at least
+one. The table gives these figures of the grid by function, and the
+figure of the final layout, which ``make check-spares`` prints: for each
+function, the smallest number of its spares, over every site of the
+rows, whose group centre lies within 30 um of the site.
+
+.. list-table:: Spares within 30 um of any point
+   :header-rows: 1
+
+   * - Function
+     - In a group
+     - Grid, whole die
+     - Grid, inside the grid points
+     - Final layout
+   * - Inverter
+     - 2
+     - 2
+     - 4
+     - 2
+   * - Buffer
+     - 1
+     - 1
+     - 2
+     - 1
+   * - NAND2
+     - 2
+     - 2
+     - 4
+     - 2
+   * - NOR2
+     - 2
+     - 2
+     - 4
+     - 2
+   * - AOI22
+     - 1
+     - 1
+     - 2
+     - 1
+   * - OAI22
+     - 1
+     - 1
+     - 2
+     - 1
+   * - XOR2
+     - 1
+     - 1
+     - 2
+     - 1
+   * - Flop
+     - 1
+     - 1
+     - 2
+     - 1
+   * - Tie-low
+     - 1
+     - 1
+     - 2
+     - 1
+
+Two or three groups near a point hold far fewer cells than ECO 1 took
+(118, of which 20 decoded ``ID`` again). The revision field of ``ID``
+therefore has tie cells of its own, so that a later revision is a change
+of wiring alone (*Shinyanga-DDP specification*, ID revision field, and
+finding S2-5).
+
 ECO 1 (release 1.2)
 -------------------
 
-Release 1.2 is release 1.1's routed layout with the temperature threshold
-added as a functional ECO. ``make eco1`` runs the ECO stage
-(``eco/eco1/eco_stage.tcl``) on the routed database of release 1.1, which
-``make`` rebuilds from the same scripts as before, and writes the ECO
-layout to ``build/flow/shinyanga_ddp_eco1``. The stage only adds cells.
-No cell of release 1.1 is moved, resized or removed, and the outline,
-pins and clock tree stay as they are.
+Release 1.2 was release 1.1's routed layout with the temperature
+threshold added as a functional ECO. Release 2.0 has the threshold in its
+RTL, so the ECO stage, its patches and its make targets are no longer in
+the repository. To rebuild release 1.2, run ``make eco1`` in a clone of
+its own commit, ``ff4caea``. There the ECO stage
+(``eco/eco1/eco_stage.tcl``) runs on the routed database of release 1.1
+and writes the ECO layout to ``build/flow/shinyanga_ddp_eco1``. This
+section records how that layout was made. Its 118 cells, 20 of them only
+to decode ``ID`` again, are the reason why release 2.0 gives the revision
+field of ``ID`` tie cells of its own (see Spare cells).
 
-The stage finds every signal that it taps by query from registers and
-ports of the RTL, and stops with an error when a structure is not as
+The stage only added cells. No cell of release 1.1 was moved, resized or
+removed, and the outline, pins and clock tree stayed as they were. It
+found every signal that it tapped by query from registers and ports of
+the RTL, and stopped with an error where a structure was not as
 expected:
 
 .. list-table::
@@ -452,8 +772,8 @@ expected:
        ``haddr[11:2]`` port buffers
 
 The read multiplexer's own word decode is spread through synthesized
-gates, so the ID, ``CONTROL`` and ``STATUS`` selects are decoded again
-(20 cells). The other new cells are the 12 ``threshold`` flops with an
+gates, so the ID, ``CONTROL`` and ``STATUS`` selects were decoded again
+(20 cells). The other new cells were the 12 ``threshold`` flops with an
 inverter, a load mux and a reset gate each, the inverted next ``SENSOR``
 value (12 muxes and one gate for bit 31), the comparator (a borrow
 rippled through 11 ``MAJx2`` cells after one AND gate, and 6 cells for
@@ -461,23 +781,23 @@ rippled through 11 ``MAJx2`` cells after one AND gate, and 6 cells for
 the ``hrdata`` load condition, and 15 gates at the ``hrdata`` D pins: an
 AO21 on bits 15:4 and 2, an OR on bit 1 and an AND on bit 0.
 
-Each new cell is first put at the mean position of the cells that it
-connects to. Fill is cleared from the rectangle that these positions
-cover, with 10 um of margin, and the new cells are legalized into its
-free sites while every cell of release 1.1 is locked. The 12 flops hang
+Each new cell was first put at the mean position of the cells that it
+connects to. Fill was cleared from the rectangle that these positions
+cover, with 10 um of margin, and the new cells were legalized into its
+free sites while every cell of release 1.1 was locked. The 12 flops hung
 on the nearest leaf of the ``hclk`` tree among the leaves that drive the
-AHB registers, and are stitched as one stretch into the chain that holds
+AHB registers, and were stitched as one stretch into the chain that holds
 ``u_ahb.control[0]``, between the two consecutive ``hclk`` flops where
-they add the least wire. The stage writes the new chain order to
+they add the least wire. The stage wrote the new chain order to
 ``scan_chains.tsv``.
 
-Only the nets of the new cells, tapped nets included, lose their wires
-and are routed again, and the router is free to move neighbouring wires
-to clear its own violations. Hold is checked on the new paths alone
+Only the nets of the new cells, tapped nets included, lost their wires
+and were routed again, and the router was free to move neighbouring wires
+to clear its own violations. Hold was checked on the new paths alone
 (the new flops' data and scan inputs, the scan input of the flop after
-the stretch and the 16 gated ``hrdata`` D pins), and delay cells are put
-ahead of a pin that has less than 10 ps at FF. Slew, capacitance and
-fanout are reported for the whole layout afterwards.
+the stretch and the 16 gated ``hrdata`` D pins), and delay cells were put
+ahead of a pin that had less than 10 ps at FF. Slew, capacitance and
+fanout were reported for the whole layout afterwards.
 
 .. list-table:: ECO stage, trial run eco1-01 on the routed database of release 1.1
    :header-rows: 1

@@ -14,21 +14,19 @@ Hand-off views
 
 The views are written from the routed layout by ``make handoff`` (the
 default target of ``make``), which builds the layout first if needed.
-It writes the views of release 1.2, the ECO layout, into
-``build/flow/shinyanga_ddp_eco1/handoff/``. With ``HANDOFF_RELEASE=1.1``,
-``make handoff`` and ``make check-handoff`` write and check the views of
-release 1.1 in ``build/flow/shinyanga_ddp/handoff/`` instead. The make
-targets are those of ``tools/flow.mk``, ``tools/eco1.mk`` and
-``tools/handoff.mk``, which *Flow tools* (in ``tools/``) describes with
-the tool that runs each step. Each timing model
+It writes the views of release 2.0 into
+``build/flow/shinyanga_ddp/handoff/``. For the views of release 1.1 or
+1.2, run ``make handoff`` in a clone of that release's own commit
+(``592c605`` and ``ff4caea``). The make targets are those of
+``tools/flow.mk`` and ``tools/handoff.mk``, which *Flow tools* (in
+``tools/``) describes with the tool that runs each step. Each timing model
 and each mode's constraints are written in a layout tool session of their
 own, so that no view carries another corner's delays. ``make
 check-handoff`` checks the views and ends with ``N passed, M failed``, and
 ``make check-handoff-selftest`` shows each of its checks failing on a
 broken input. *Project checks*, section Hand-off checks, describes both.
 
-The table gives the check of each view. The views of release 1.1 were
-written by ``make handoff`` in the release run (*Release 1.1*).
+The table gives the check of each view.
 
 .. list-table::
    :header-rows: 1
@@ -38,9 +36,8 @@ written by ``make handoff`` in the release run (*Release 1.1*).
      - Checked against
    * - GDS
      - ``shinyanga_ddp.gds``, copied from ``final/`` (``make final``)
-     - The sign-off command's DRC and LVS of release 1.1, on the same
-       file. The SRAM and monitor cells are left empty, so you must merge
-       their own layouts.
+     - The sign-off command's DRC and LVS, on the same file. The SRAM and
+       monitor cells are left empty, so you must merge their own layouts.
    * - Netlist for simulation and equivalence
      - ``shinyanga_ddp.v``, without fill, decap and tap cells
      - The RTL, by ``make check-handoff-equivalence``, with ``scan_en``
@@ -71,8 +68,8 @@ written by ``make handoff`` in the release run (*Release 1.1*).
    * - Monitor abstract and timing views
      - ``thermal_monitor.lef``, ``thermal_monitor_ss.lib``, ``_tt.lib``
        and ``_ff.lib``, copied from ``views/``
-     - Read by the sign-off command in release 1.1. They are written
-       by hand (see Thermal monitor).
+     - Read by the sign-off command. They are written by hand (see
+       Thermal monitor).
 
 On the views of release 1.1 every check passed: ``make check-abstract``,
 ``make check-liberty`` at SS, TT and FF, ``make
@@ -82,19 +79,20 @@ that the output loads made pessimistic (see Output loads in the models).
 To check the views of an earlier
 layout, name its RTL with ``HANDOFF_EQ_RTL``.
 
-Release 1.2 adds the temperature threshold (*Shinyanga-DDP interface*,
-AHB registers) as a change on the routed layout of release 1.1, and keeps
-the block's outline and pins. On its views ``make check-handoff`` also
-runs ``make check-abstract-release``, which fails unless the SIZE, the
-ORIGIN and every pin, with its direction, use and shapes, are exactly
-those of release 1.1's abstract. A top built on release 1.1 can therefore
-take the abstract of release 1.2 without a change to its floorplan or its
-routes to the block. The equivalence check of the hand-off netlist reads
-the RTL of release 1.2. The sign-off configuration of release 1.2 holds
-the ports, the pins and their order, the outline, the placement of every
-cell and the clock tree to release 1.1's final DEF, and allows only the
-twelve flops of the threshold as new clock sinks. It bounds the change to
-200 added cells and 300 rerouted nets, with no cell moved or removed.
+Release 2.0 is a new layout in release 1.1's outline, with release 1.1's
+pins. ``make check-handoff`` also runs ``make check-abstract-release``,
+which fails unless the SIZE, the ORIGIN and every pin, with its
+direction, use and shapes, are exactly those of release 1.1's abstract.
+It compares them with ``views/release-1.1_abstract_pins.tsv``, a table
+that ``scripts/abstract_pins.py`` wrote from release 1.1's abstract and
+that is kept in the repository, so the check needs no rebuild of
+release 1.1. A top built on release 1.1 or 1.2 can therefore take the
+abstract of release 2.0 without a change to its floorplan or its routes
+to the block. Release 1.2 was a change on the routed layout of release
+1.1 and kept the same outline and pins. Its sign-off held the ports, the
+pins, the outline, the placement of every cell and the clock tree to
+release 1.1's final DEF, and bounded the change to 200 added cells and
+300 rerouted nets.
 
 The kit has one model in its extraction rules, and the flow takes it for
 both its slow and its fast corner, so the two SPEF files describe the same
@@ -672,6 +670,23 @@ clock only behind a lockup latch, and has its order in
 ``scan_chains.tsv`` in the flow folder. Each flop has only an inverting
 output, so every flop inverts the shifted bit. Chain 0 holds the two
 transmit stations (1,088 flops).
+
+Spare cells
+-----------
+
+The block holds 72 groups of spare cells on a grid over the whole die,
+12 cells each: two inverters, a buffer, two NAND2, two NOR2, an AOI22, an
+OAI22, an XOR2, a scan flop and a tie-low cell (*Shinyanga-DDP floorplan
+and clocking*, Spare cells). They are named ``spare_<group>_<cell>``,
+are FIXED and do-not-touch, and stand in the hand-off netlists as
+ordinary instances, with every gate input tied low and the gate outputs
+unconnected. A register comparison against the RTL at the top finds the
+72 spare flops with no counterpart, because they have no function. They
+are ``clk`` registers on scan chains 1 to 7, so every pattern that you
+shift through those chains passes them, and they capture 0. A later
+change of the block's function is made in metal alone with these cells,
+from a group within 30 um of any point of the die, and changes neither
+the outline, the pins nor the abstract.
 
 Transmit feedthrough
 --------------------

@@ -223,7 +223,7 @@ inserts wait states.
      - ``ID``
      - RO
      - 0x44445002
-     - Block identifier
+     - bits 31:8 block identifier, 0x444450; bits 7:0 revision
    * - 0x004
      - ``CONTROL``
      - RW
@@ -264,10 +264,13 @@ register of its own: a read returns the comparison of the ``threshold``
 and ``SENSOR`` values that the same read would return from ``CONTROL`` and
 ``SENSOR``.
 
-Release 1.1 of the block reads ``ID`` as 0x44445001 and has neither
-``threshold`` nor ``over_temperature``. There ``CONTROL`` bits 15:4 and
-``STATUS`` bit 2 read 0 and ignore writes. Release 1.2 adds both fields
-and changes nothing else at the ports or in the registers.
+The ``ID`` revision is 0x02 in releases 1.2 and 2.0, which have the same
+ports and registers. Release 1.1 reads ``ID`` as 0x44445001 and has
+neither ``threshold`` nor ``over_temperature``. There ``CONTROL`` bits
+15:4 and ``STATUS`` bit 2 read 0 and ignore writes. In release 2.0 each
+bit of the revision comes from a tie cell of its own, so that a later
+revision of the layout can change it in metal alone (*Shinyanga-DDP
+specification*, ID revision field).
 
 A table entry is read or written whole, in one core cycle, through the
 holding register. To write an entry, write ``TABLE_DATA0`` to

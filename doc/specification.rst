@@ -13,12 +13,14 @@ What you see at the ports and registers is given in the interface
 description (*Shinyanga-DDP interface*). This document gives the data
 formats, the checks, the pipeline and the sizes behind it.
 
-This is release 1.2 of the block. It adds a temperature threshold in
-``CONTROL`` and an over-temperature bit in ``STATUS`` to release 1.1, whose
-``ID`` reads 0x44445001, and it changes nothing else. Release 1.2 is made
-as a functional ECO on the routed layout of release 1.1, so the two
-layouts differ only in the cells that the change adds and the wires that
-join them.
+This is release 2.0 of the block. It has the function of release 1.2: a
+temperature threshold in ``CONTROL``, an over-temperature bit in
+``STATUS`` and ``ID`` 0x44445002. Release 1.1 reads ``ID`` as 0x44445001
+and has neither field. Release 1.2 added them as a functional ECO on the
+routed layout of release 1.1. Release 2.0 holds them in the RTL and is a
+new layout in release 1.1's outline, with the same pins, spare cells for
+later changes in metal (*Shinyanga-DDP floorplan and clocking*, Spare
+cells) and tie cells of its own for the revision field of ``ID``.
 
 Segments
 --------
@@ -504,6 +506,37 @@ There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
 scan chains. Chain 0 holds only the two transmit stations (1,088 flops).
 The others are balanced and keep to one clock domain, or cross it through
 a lockup latch.
+
+ID revision field
+-----------------
+
+``ID`` bits 31:8 are the constant 0x444450 of the RTL. Bits 7:0 are the
+revision, 0x02, and each comes from a tie cell of its own, behind the
+wrapper ``ddp_tie_cell``. ``ddp_ahb`` instantiates the wrapper once a bit
+as ``g_revision[i].u_tie``, and the kit cell inside it is ``g_value.u_cell``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Value
+     - Cell
+     - Instance in the netlist
+   * - 1
+     - 1
+     - ``TIEHIx1_ASAP7_75t_R``
+     - ``u_ahb.g_revision[1].u_tie.g_value.u_cell``
+   * - 0, 7:2
+     - 0
+     - ``TIELOx1_ASAP7_75t_R``
+     - ``u_ahb.g_revision[i].u_tie.g_value.u_cell``
+
+Synthesis keeps the cells under these names, and they are do-not-touch
+from the spare stage on. Each drives its bit's inputs in the read
+multiplexer of ``ddp_ahb``, and the placer puts it beside them, so the
+cells are not fixed. A later revision changes ``ID`` in metal alone, by
+moving a bit's inputs onto the net of the TIEHI cell for a 1 or of a TIELO
+cell for a 0.
 
 Sizes
 -----
