@@ -46,3 +46,8 @@ eco1-01,ECO stage,72.9,0.0,7.6,0,0,31876,ECO 1 on release 1.1's routed database:
 release-1.2-record,sign-off,72.9,0.0,7.6,0,0,31876,record: make final then make signoff SIGNOFF_RECORD=1 in a fresh clone of 590f77a; SIGNOFF PASS shinyanga_ddp (28 passed) and SIGNOFF PASS shinyanga_ddp_eco1 (29 passed); frozen: 118 cells added 0 removed 0 resized 0 moved 274 nets rerouted; ECO netlist equal to the patched RTL; release 1.1 final DEF identical to its release runs; ECO hand-off checks 5 of 5 (the last three rerun in the same clone after the session ended); see release-1.2.rst
 release-1.2,sign-off,72.9,0.0,7.6,0,0,31876,release: make signoff SIGNOFF_RELEASE=1 then make handoff in a fresh clone of ff4caea; both exit 0; SIGNOFF PASS shinyanga_ddp (29 passed) and SIGNOFF PASS shinyanga_ddp_eco1 (30 passed; record 22 of 22 at each level); own checks 7 of 7 on each layout; ECO hand-off checks 5 of 5; both final DEFs identical to the recording run; see release-1.2.rst
 release-1.2-record-2,sign-off,72.9,0.0,7.6,0,0,31876,second record: make signoff SIGNOFF_RECORD=1 then make handoff in a fresh clone of e73929d after the release run; both exit 0; SIGNOFF PASS shinyanga_ddp (28 passed) and SIGNOFF PASS shinyanga_ddp_eco1 (29 passed); record unchanged byte for byte; own checks 7 of 7 on each layout; ECO hand-off checks 5 of 5; both final DEFs identical to the other runs; see release-1.2.rst
+spares-01,cts,46.0,0.0,4.7,,,31732,trial: spare stage on the RTL of release 1.1 with the groups at the nearest free window; layout tool's timing after the clock stage; clk spread 39.4 ps at slow against 29.8 in release 1.1; a site beside the third north-west macro 31.3 um from every group, so the stage now moves groups toward sites that no other group reaches
+spares-01,route,43.8,0.0,7.3,0,0,31970,the same trial after global route and repair; 0 router violations
+spares-02,cts,55.6,0.0,5.3,,,31713,trial: release 2.0's code with the spare flops taken out of the groups; clk insertion 294.4 ps mean and 49.4 ps spread at slow against 323.3 and 60.2 with them in the recording run of release 2.0; 1394 hold buffers against 1630
+release-2.0-record-1,sign-off,62.0,0.0,8.0,0,0,32025,first record: make signoff SIGNOFF_RECORD=1 then make handoff in a fresh clone of e3f23d4; SIGNOFF PASS (29 passed); own checks 8 of 8; hand-off checks 4 of 5: check-liberty's flat timing stopped on an unclocked path end from rst_n; make signoff exited 2; see release-2.0.rst
+release-2.0-record,sign-off,62.0,0.0,8.0,0,0,32025,record: make signoff SIGNOFF_RECORD=1 then make handoff in a fresh clone of feccf8d; both exit 0; SIGNOFF PASS (29 passed, faults 12 of 12); own checks 8 of 8 with check-spares; hand-off checks 5 of 5, Liberty within 1.10 0.95 0.59 ps; final DEF equal to the first record's; see release-2.0.rst

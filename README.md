@@ -7,137 +7,159 @@ stream, region and page tables, and writes the payload to host memory at its
 final address. The block is flat in ASAP7 at 1.0 GHz, with 20 SRAM macros, a
 544-bit transmit feedthrough and the thermal monitor as a black box.
 
-![Macros (green), the thermal monitor (yellow), the placement unit's fence (cyan) and the feedthrough band with its stations (magenta), final layout of release 1.1](doc/layout_readme.png)
+![Macros (green), the thermal monitor (yellow), the placement unit's fence (cyan) and the feedthrough band with its stations (magenta), final layout of release 2.0](doc/layout_readme.png)
 
 ## Status
 
-**Release 1.2** adds a temperature threshold to the AHB registers
-(`CONTROL` bits 15:4, `STATUS` bit 2, `ID` 0x44445002; see
-[doc/interface.rst](doc/interface.rst)) as a functional ECO on the routed
-layout of release 1.1. Release 1.1's RTL, testbench and flow scripts are
-unchanged, and `make` still builds its layout. The change is a set of
-patches in `eco/eco1/`, which make applies to a copy under `build/`, and
-one ECO stage, `eco/eco1/eco_stage.tcl`, which adds 118 cells to release
-1.1's routed database and routes only the nets that they touch (see
-[doc/floorplan.rst](doc/floorplan.rst), ECO 1). Its sign-off
-configuration is `signoff/shinyanga_ddp_eco1.toml`. The picture
-[doc/eco1_cells.png](doc/eco1_cells.png) shows the 118 cells in the
-layout.
+**Release 2.0** is the next full-layer base of the block. It has the
+function of release 1.2, now written into the RTL: the temperature
+threshold in `CONTROL` bits 15:4, the over-temperature bit in `STATUS`
+bit 2, and `ID` 0x44445002, whose revision byte comes from eight tie
+cells of its own, so that a later revision can be set in metal (see
+[doc/interface.rst](doc/interface.rst)). It keeps release 1.1's outline
+(395.712 x 159.840 um), macros and pins, and adds 72 groups of spare
+cells over the standard-cell area, 864 cells in all, so that the next
+fix to this block can be made in the metal layers alone on its routed
+database ([doc/floorplan.rst](doc/floorplan.rst), Spare cells). The
+picture [doc/spares.png](doc/spares.png) shows the groups (green) in the
+final layout.
 
-Release 1.2 is the layout of commit `ff4caea`, and it is signed off.
-`make signoff SIGNOFF_RELEASE=1` in a fresh clone of that commit, with an
-empty HOME, built both layouts from synthesis and exited 0: SIGNOFF PASS
-for `shinyanga_ddp` (release 1.1, 29 passed, the record check included)
-and SIGNOFF PASS for `shinyanga_ddp_eco1` (release 1.2, 30 passed, among
-them `frozen` and `goals`: 118 cells added, 0 removed, resized or moved,
-274 nets rerouted, against at most 200 and 300). Between them, the
-equivalence checker proved the ECO netlist equal to the patched RTL. The
-own checks passed 7 of 7 on each layout and the hand-off checks 5 of 5 on
-the ECO's views; `make handoff` then exited 0. The recording run before
-it (`make final` and `make signoff SIGNOFF_RECORD=1` in a fresh clone of
-`590f77a`) wrote the record in `runs/signoff.csv`. After the release run,
-`make signoff SIGNOFF_RECORD=1` and `make handoff` ran again in a fresh
-clone of `e73929d`, whose code equals the release commit's: both exited
-0 and wrote the same record byte for byte. All three runs built the same
-files: release 1.1's final DEF equals its own release runs', and the ECO
-layout is the same file in each.
-[runs/release-1.2.rst](runs/release-1.2.rst) gives both runs' verdicts
-and the comparison with release 1.1; the trial that led to it is
-[runs/eco1-01.rst](runs/eco1-01.rst). The figures below come from the
-ECO layout of the recording run, which the release run's `record` check
-matched. `make ci` passed on a clean clone of `e73929d` with an empty
-HOME: 9 passed, 0 failed, 879 s.
+Release 2.0 is signed off in its recording run, and its release run is
+still to come. `make signoff SIGNOFF_RECORD=1` and then `make handoff`
+ran in a fresh clone of `feccf8d`, with `build/` empty and an empty HOME,
+reusing no stage, and both exited 0 (22:18 to 23:40 on 25 December
+2026): SIGNOFF PASS with 29 checks passed, among them `faults` (the 12
+mutants of the threshold logic, 12 of 12 caught), the own checks 8 of 8
+with `check-spares`, and the hand-off checks 5 of 5. The run wrote the
+record in `runs/signoff.csv`, which the commit after `feccf8d` holds
+with the documents and this README. The release run, `make signoff
+SIGNOFF_RELEASE=1` and `make handoff` from a fresh clone of that commit,
+is the next step; release 2.0 is not released until it has passed. A
+first recording run from `e3f23d4` passed sign-off but stopped in
+`make check-liberty`, whose flat timing met an unclocked path end that
+the spare cells had made the worst of its group; `feccf8d` mends the
+script. [runs/release-2.0.rst](runs/release-2.0.rst) gives the verdicts
+and the comparison with release 1.2.
 
-**Release 1.1**, the previous release, is the layout of commit `592c605`, and it is signed off.
-It keeps the RTL of release 1.0 and buffers every signal port at its pin
-before global placement, so that each port net carries exactly one cell
-and the hand-off models no longer depend on the loads on other ports.
-`make signoff SIGNOFF_RECORD=1` and `make handoff` in a fresh clone of
-`873736f` (the same design inputs, without the record) wrote the record
-in `runs/signoff.csv`: SIGNOFF PASS, 28 passed, 6 not applicable. `make
-signoff SIGNOFF_RELEASE=1` and `make handoff` in a fresh clone of
-`592c605` then passed with the release bars: SIGNOFF PASS, 29 checks
-passed (the record check included) and 5 not applicable, with nothing open
-and the main testbench alone counted for coverage and mutants. Both `make signoff` runs ended with exit
-status 0: the project's own checks passed 7 of 7, and the hand-off checks
-4 of 4. [runs/release-1.1.rst](runs/release-1.1.rst) records both runs
-and the comparison with release 1.0.
-
-Release 1.0 is the layout of commit `8ec8870`
-([runs/release-1.0.rst](runs/release-1.0.rst)). It passed sign-off, but
-its Liberty models failed `make check-liberty` on a few pessimistic arcs
-at each corner, because 769 output nets also fed logic inside the block.
-
-What is closed in release 1.1:
-
-- `make check-liberty` passes at SS, TT and FF: 8,310 arcs at each
-  corner, none more than 0.86 ps from flat timing (release 1.0: up to
-  104.6 ps at SS).
-- The TT model and the netlist for LVS are checked (`make
-  check-liberty`, `make check-lvs-netlist`).
-- Every signal port has one buffer alone on its net (`make check-ports`).
-- The change stage no longer buffers ports, and the make includes share
-  one check loop.
-
-What is open in release 1.2: nothing of the sign-off. The first
-recording run's session ended during its last three hand-off checks,
-which then ran again in the same clone, so that run has no single exit
-status of `make signoff`; the second recording run and the release run
-both exited 0.
-No top was routed against the ECO abstract (`check-abstract-release`
-shows its outline and pins equal to release 1.1's). The weaknesses below
-remain.
-
-The RTL was frozen at commit `0833dbd`. Four changes followed, each with a
-reason from a report or a failing test: the reset synchronizers' test
-bypass and the decision queue's form (commit `26e285b`), the AHB context
-access arbitration (commit `65ad483`, finding R3-1), and the transmit
-stations, which now carry the bus inverted between them so that no cell
-stands there (commit `46b4f64`, finding R3-2 in
-[doc/design_review.rst](doc/design_review.rst)). The RTL is frozen at
-`46b4f64`.
-
-| Target | Limit | Measured in release 1.2 (recording run; the release run matched its record) | Verdict |
+| Release | Commit | What it is | Rebuild |
 |---|---|---|---|
-| Setup, `func` and `shift`, SS, TT and FF, 5% OCV, 30 ps uncertainty, extracted | slack >= 0 | +72.9 ps (func, SS, `post_valid` into `u_post.skid[14]`; +73.3 ps in release 1.1) | pass |
-| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.6 ps (func, FF, a scan link in the descriptor addresses of `u_untagged`) | pass |
+| 2.0 | the commit after `feccf8d`, which holds the record | ECO 1 in the RTL, 72 spare groups, release 1.1's outline | `make signoff SIGNOFF_RELEASE=1`, then `make handoff` |
+| 1.2 | `ff4caea` | the threshold as a functional ECO (118 cells) on release 1.1's routed database | `make signoff SIGNOFF_RELEASE=1` (both layouts, the ECO's is `make eco1`), then `make handoff` |
+| 1.1 | `592c605` | release 1.0's RTL with a buffer on every signal port | `make signoff SIGNOFF_RELEASE=1`, then `make handoff` |
+| 1.0 | `8ec8870` | the first signed-off layout; its Liberty models fail `make check-liberty` on a few pessimistic arcs, so its `make signoff` exits 1 | `make signoff SIGNOFF_RELEASE=1`, then `make handoff` |
+
+Each release is rebuilt from its own commit in a fresh clone, for
+example `git clone <this repository> ddp-1.2 && cd ddp-1.2 && git
+checkout ff4caea && make signoff SIGNOFF_RELEASE=1 && make handoff`. The
+release bars compare the run with the record that the commit holds in
+`runs/signoff.csv`.
+
+What is closed in release 2.0:
+
+- The threshold logic is ordinary RTL in `rtl/ddp_ahb.sv`, proved equal
+  to release 1.2's patched RTL by the equivalence checker, and tested by
+  the main testbench (`+test=threshold`, 12 runs in all). Its 12 mutants
+  are planted faults of the sign-off configuration, each caught by the
+  threshold run (`faults` 12 of 12).
+- The outline is held in the flow settings rather than derived, and the
+  abstract's outline and pins equal release 1.1's row for row
+  (`check-abstract-release` against
+  [views/release-1.1_abstract_pins.tsv](views/release-1.1_abstract_pins.tsv)).
+- The spare cells: 72 groups of two INVx2, BUFx2, two NAND2x2, two
+  NOR2x2, AOI22x1, OAI22x1, XOR2x2, an SDFHx1 on a `clk` leaf and a
+  chain, and a tie-low cell, fixed and do-not-touch, with every free site
+  within 30 um of a group (`make check-spares`, worst site 29.916 um).
+- The eight tie cells of `ID`'s revision byte are in place and
+  do-not-touch.
+
+What is open in release 2.0: the release run with the release bars. No
+top was routed against the release 2.0 abstract, and no metal-only fix
+was tried on its database. The weaknesses below remain.
+
+The RTL was frozen at commit `0833dbd`, and four changes followed, each
+with a reason from a report or a failing test: the reset synchronizers'
+test bypass and the decision queue's form (commit `26e285b`), the AHB
+context access arbitration (commit `65ad483`, finding R3-1), and the
+transmit stations, which carry the bus inverted between them (commit
+`46b4f64`, finding R3-2 in [doc/design_review.rst](doc/design_review.rst)).
+Release 2.0 moves the freeze to commit `33756c2`, which writes ECO 1 into
+the RTL, because a full-layer base should carry its function as source,
+and the ECO's patches, gates and 20-cell word decode would otherwise stay
+a separate build that no later release could take further.
+
+| Target | Limit | Measured in release 2.0 (recording run, fresh clone of `feccf8d`) | Verdict |
+|---|---|---|---|
+| Setup, `func` and `shift`, SS, TT and FF, 5% OCV, 30 ps uncertainty, extracted | slack >= 0 | +62.0 ps (func, SS, `wr_ready` into `u_placement.wr_data[21]`; +72.9 ps in release 1.2) | pass |
+| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +8.0 ps (func, FF, the scan link `u_align.write_pointer[2]` to `[3]`) | pass |
 | Clocks | `clk` 1.0 GHz; `hclk` 400 MHz and `sensor_clk` 50 MHz, asynchronous | timed in both modes at each corner; 8 of 8 crossing items | pass |
-| Scan shift | 100 MHz, 8 chains | chains of 1,088 and 2,039 to 2,051 flops (chain 6 with the 12 threshold flops) shifted at 10 ns in simulation of the final netlist (`make check-scan`); shift mode timed at 10 ns | pass |
+| Scan shift | 100 MHz, 8 chains | chains of 1,088 and 2,051 to 2,052 flops, the 72 spare flops among them on chains 1, 3, 4, 5 and 7, shifted at 10 ns in simulation of the final netlist (`make check-scan`); shift mode timed at 10 ns | pass |
 | Port budgets | inputs 450, 400, 500 and 1,250 ps; outputs 500, 400, 500 and 1,250 ps | in `constraints/`, held to the specification by the `sdc` check | pass |
-| Pin edges | receive and receive-post north, placement south, completion and `ft_out` east, `ft_in` and AHB west | every port on its edge (`make check-floorplan` on the placed DEF, `make check-abstract` on the final DEF) | pass |
-| Outline | 5:2, wide side east-west; die at most 63,251 um2 | 395.712 x 159.840 um, 63,250.6 um2 | pass |
-| Utilization | 48% at the start | 47.4% at the floorplan, 50.4% routed | pass |
+| Pin edges | receive and receive-post north, placement south, completion and `ft_out` east, `ft_in` and AHB west | every port on its edge; the abstract's outline and pins equal release 1.1's (`make check-abstract-release`) | pass |
+| Outline | 5:2, wide side east-west; die at most 63,251 um2 | 395.712 x 159.840 um, 63,250.6 um2, held in the flow settings | pass |
+| Utilization | 48% at the start | 47.5% at the floorplan, 47.7% with the spare cells, 50.6% routed | pass |
 | Routing layers | signals on M1 to M7, M8 and M9 for supply | signal wires on M1 to M7 only; M8 and M9 hold the supply mesh | pass |
-| Static drop, VDD and VSS | 3% (21 mV) | 1.41% VDD (9.85 mV), 1.54% VSS (10.8 mV) | pass |
+| Static drop, VDD and VSS | 3% (21 mV) | 1.69% VDD (11.8 mV, at a `clk` leaf buffer), 1.54% VSS (10.8 mV) | pass |
 | Static drop at the monitor's supply pins | 2% (14 mV) | 1.33 mV VDD, 1.49 mV VSS (own check) | pass |
-| Monitor to `u_placement` cell centroid | <= 30 um | 6.2 um (own check) | pass |
-| Monitor keep-out | no routing over it on M1 to M5, 2 um halo | 29 M4 stubs to its own pins, 0.024 um into the box; nothing else; halo clear (`make check-keepout`) | pass |
-| Transmit feedthrough | two stations, exactly two cycles, no logic, own chain | all 544 bits pass two flops on chain 0 with buffers alone (`make check-feedthrough`); `+test=feedthrough` and every run check `ft_out` two cycles after `ft_in` | pass |
-| SLVT share of cells | <= 35% | 6.5%, 4,349 of 66,872 (own check) | pass |
+| Monitor to `u_placement` cell centroid | <= 30 um | 6.6 um (own check) | pass |
+| Monitor keep-out | no routing over it on M1 to M5, 2 um halo | clear apart from the stubs to its own pins (`make check-keepout`) | pass |
+| Transmit feedthrough | two stations, exactly two cycles, no logic, own chain | all 544 bits pass two flops on chain 0 with buffers alone (`make check-feedthrough`); every run checks `ft_out` two cycles after `ft_in` | pass |
+| SLVT share of cells | <= 35% | 5.5%, 3,750 of 67,804 (own check) | pass |
 | Slew, capacitance, port buffers | Liberty and SDC limits | no pin over, every mode and corner; one buffer alone on every signal port's net (`make check-ports`) | pass |
-| Clock tree | 60 ps clock slew at TT; port-register skew 50 ps | clock slew 31.3 ps at TT; port-register skew 11.7, 12.4 and 12.9 ps at SS, TT and FF; `clk` insertion 261.8 ps mean, 26.3 ps spread over 14,950 registers at SS (own check) | pass |
+| Clock tree | 60 ps clock slew at TT; port-register skew 50 ps | clock slew 42.5 ps at TT; port-register skew 27.3, 28.5 and 29.5 ps at SS, TT and FF; `clk` insertion 279.4 ps mean, 58.3 ps spread over 15,022 registers at SS (own check) | pass |
+| Spare cells | 72 groups, every site within 30 um | 864 cells, 117.6 um2, fixed; worst site 29.916 um from a group (`make check-spares`) | pass |
 | Router rules, DRC, LVS | none | 0 router markers, DRC and LVS pass | pass |
-| Equivalence, RTL against the final netlist, gate-level simulation |  | pass at both levels; the ECO netlist against the patched RTL also by the equivalence checker | pass |
+| Equivalence, RTL against the final netlist, gate-level simulation |  | pass | pass |
 | Receive beats per cycle, aligned | >= 1.0 | 1.0 (`+test=workload`) | pass |
 | Cycles per one-beat segment | <= 2.0 | 2.0 (`+test=short`) | pass |
 | First input beat to first write | <= 14 cycles | 12, and 13 unaligned | pass |
-| Stream match across the in-flight slots | all 16 slots in one cycle | match at cycle 1 over every slot; `+test=untagged` sends one-beat segments of one stream back to back, each matching the slot that the one before opened in the cycle before its first beat, and `+test=short` repeats streams at 2.0 cycles a segment | pass |
-| AHB table and context access | 40 and 64 cycles | 15 and 26 cycles at seed 1 (15 and 27 in release 1.1's bench) | pass |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20 at each level; the 12 mutants of the new logic all killed (`make eco1-mutants` at `be50b51`) | pass |
-| Cells after synthesis | about 50,000 | 49,595 for the patched RTL at `SLOTS` = 16; the ECO adds 118 to release 1.1's layout | reported |
-| Hold delay cells | about 2,000 planned | 3,932, of which 2,800 on input ports (5,194 in release 1.0) | reported |
-| Power on the workload |  | 172.3 mW (172.2 mW in release 1.1) | reported |
-| Hand-off views | GDS, netlists, abstract, Liberty, SPEF, SDC, monitor views, note | written by `make handoff` from the ECO layout; `make check-handoff` 5 of 5: abstract equal to release 1.1's in outline and pins, Liberty within 0.89 ps of flat timing over 8,310 arcs at each corner, hand-off netlist equal to the patched RTL, netlist for LVS equal to the DEF | pass |
+| Stream match across the in-flight slots | all 16 slots in one cycle | match at cycle 1 over every slot (`+test=untagged`, `+test=short`) | pass |
+| AHB table and context access | 40 and 64 cycles | 15 and 26 cycles at seed 1 | pass |
+| Coverage, mutants, planted faults | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20; the 12 faults of the threshold logic all caught | pass |
+| Cells after synthesis | about 50,000 | 50,329 at `SLOTS` = 16 (the sign-off command counts 50,308 logic and register cells) | reported |
+| Hold delay cells | about 2,000 planned | 4,378, of which 2,608 on input ports and 1,201 on scan links (3,932 in release 1.2) | reported |
+| Power on the workload |  | 172.5 mW (172.3 mW in release 1.2) | reported |
+| Hand-off views | GDS, netlists, abstract, Liberty, SPEF, SDC, monitor views, note | written by `make handoff`; `make check-handoff` 5 of 5: abstract against the final DEF and equal to release 1.1's pin table, Liberty within 1.10, 0.95 and 0.59 ps of flat timing over 8,310 arcs at each corner, hand-off netlist equal to the RTL, netlist for LVS equal to the DEF | pass |
 
 ## Known weaknesses
 
 These pass the checks but fall short of the plan, or rest on an assumption.
 
-- The flow adds 3,932 hold delay cells against a plan of about 2,000.
-  2,800 sit on input ports, which have a minimum input delay of 0 at the
-  mean clock arrival (1,668 of them on `ft_in`, whose buffers stand close
-  to the west station's flops), and 866 on scan links, nearly all between
-  flops of the free branches on different leaves.
+- A fix through a spare group costs more than the plan priced. With
+  30 um legs on M2 to M4, one x2 spare gate between a driver and its load
+  costs 99 to 139 ps at SS, and 54 to 96 ps with 15 um legs (the
+  floorplan document's fix-cost table, `scripts/fix_cost.py`), against a
+  worst setup slack of +62.0 ps. A fix on the slowest paths needs a group
+  near both ends or an all-layer change.
+- The spare flops sit on `clk` leaves that the clock stage balances, as
+  the plan asks, and the tree grows to reach them in corners where no
+  register sat. Against a trial of the same code without the spare flops,
+  they cost about 29 ps of `clk` insertion, 11 ps of spread and 236 hold
+  buffers at the layout tool's estimate (see
+  [runs/release-2.0.rst](runs/release-2.0.rst)). Against release 1.2 the
+  port-register skew went from 12 to 29 ps (limit 50) and the clock slew
+  at TT from 31.3 to 42.5 ps (limit 60).
+- The flow adds 4,378 hold delay cells against a plan of about 2,000.
+  2,608 sit on input ports, which have a minimum input delay of 0 at the
+  mean clock arrival (847 of them on `ft_in`), and 1,201 on scan links,
+  nearly all between flops of the free branches on different leaves.
+- The worst site lies 29.916 um from a group, 0.084 um inside the reach.
+  A group moved by two sites more would break it, which `make
+  check-spares` would then report.
+- The spare cells' do-not-touch flag lives in the layout database, which
+  the DEF does not carry, so no check reads it; `make check-spares`
+  holds their FIXED status and their nets instead. It checks that each
+  spare flop's neighbours in its chain are `clk` flops, not that the
+  whole chain is on `clk`, because chain 6 carries the `hclk` and
+  `sensor_clk` flops behind lockup latches. It requires each ID tie cell
+  to have a load in `u_ahb`, and does not fail on a load elsewhere.
+- The 12 planted faults of the threshold logic are patches with a few
+  lines of the RTL around each change. An edit near those lines stops a
+  patch from applying, and the `faults` check then fails until the patch
+  is written again. No fault changes the tie-cell wrapper itself; `m08`
+  reaches the tie cells through the ID constant. The `faults` check
+  copies the project with its `build/` link for each fault.
+- `runs/signoff.csv` keeps the rows of release 1.2's level
+  `shinyanga_ddp_eco1`, which no configuration reads any longer.
 - The staging register files are routed through a copy of the kit's
   abstract with the supply rails kept 0.1 um back from the pins, the least
   that the M4 spacing rule allows (see *Shinyanga-DDP integration notes*,
@@ -156,60 +178,55 @@ These pass the checks but fall short of the plan, or rest on an assumption.
   the two differ by up to 15 ps, which may also sway the tool's hold
   repair. The hand-off models are written with inputs timed one by one.
 - The testbenches repeat their port lists; they are left as they are.
-  The LEF readers of `scripts/check_lvs_netlist.py` and
-  `scripts/hold_cells.py` share their parsing loop, each keeping other
-  facts of a pin.
+  The LEF readers of `scripts/check_lvs_netlist.py`,
+  `scripts/hold_cells.py`, `scripts/layout_targets.py` and
+  `scripts/check_spares.py` share their parsing loop, each keeping other
+  facts of a site, macro or pin, and the self-tests build their broken
+  copies in runs of similar `sed` lines.
 - `scripts/layout_views.tcl` repeats the LEF reading of `flow/load.tcl`,
   which also sources the layout tool's own settings that OpenROAD does
-  not take; release 1.1's flow scripts stay as they are.
-- The ECO stage's summary line "chain 6 grows to 2055 flops" counts the
-  chain's 4 lockup latches with its 2,051 flops.
-- The ECO's word decode repeats 20 cells of logic that the read
-  multiplexer already holds in synthesized form, where no net carries
-  the decode alone.
+  not take.
 - The path-class report (`make timing-classes`) reads the netlist in
   OpenSTA, where the macros' clock pins enter the mean arrival that the
   port budgets count from, so its port paths at SS lie about 1 ps from
-  the sign-off command's.
+  the sign-off command's. It was not run on release 2.0.
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks, its lock, design, bench and
-coverage checks on the patched sources of release 1.2, the flow through global placement
-with its own checks, equivalence of the placed netlist with the RTL, the
-sign-off command's early checks on the placed DEF, the floorplan check, the
-reference model's tests and the self-tests of the project's own checks and
-of the hand-off checks (each must fail on a broken input) and the check that only `tools/`
-names the flow tools, and ends with a line `N passed, M failed`. Each
-step's log goes to `build/ci/`, and a failing step's last 200 lines are printed under its line. It
-takes about 15 minutes, and the sign-off command's checks of the sources of release 1.2 add about 3.
+command's lock, design, bench, coverage, mutant and planted-fault checks,
+the flow through global placement with its own checks (the spare groups
+among them), equivalence of the placed netlist with the RTL, the sign-off
+command's early checks on the placed DEF, the reference model's tests and
+the self-tests of the project's own checks and of the hand-off checks
+(each must fail on a broken input) and the check that only `tools/` names
+the flow tools, and ends with a line `N passed, M failed`. Each step's log
+goes to `build/ci/`, and a failing step's last 200 lines are printed under
+its line. It took 819 s on a clean clone of `feccf8d` with an empty HOME
+(8 passed, 0 failed).
 
 | Target | What it does |
 |---|---|
-| `make place` | Synthesis, floorplan, power grid, scan swap, global and detailed placement |
+| `make place` | Synthesis, floorplan, power grid, spare cells, scan swap, global and detailed placement |
+| `make spares` | Synthesis, floorplan and the spare stage alone |
 | `make bench` | Every testbench run in the simulator |
 | `make bench-cases` | The protocol models' counterexamples as directed cases |
 | `make final` | Scan stitching, clock tree, routing, change stage and the GDS |
-| `make eco1` | Release 1.2: the patches of `eco/eco1/` applied to a copy of the sources, and the ECO stage on the routed database of release 1.1, to GDS |
-| `make eco1-equivalence` | The equivalence checker on the ECO netlist against the patched RTL; `make eco1-equivalence-selftest` shows that release 1.1's netlist fails it |
-| `make eco1-mutants` | The 12 mutants of the new logic, each planted in a copy of the patched sources and run through the ECO's 12 testbench runs (about 80 minutes) |
 | `make check-tool-names` | Fails on any file outside `tools/` that names a flow tool |
-| `make handoff` | GDS, LEF abstract, netlist with and without physical-only cells, SPEF per corner, SDC per mode, a Liberty model per corner and the monitor's views, of release 1.2 (`HANDOFF_RELEASE=1.1` for release 1.1's) |
-| `make check-handoff` | The abstract against the final DEF and against release 1.1's, each Liberty model against flat timing at SS, TT and FF, the hand-off netlist against the RTL, the netlist for LVS against the hand-off netlist, the final DEF and the sign-off command's netlist |
-| `make signoff` | For release 1.1 and then its ECO, release 1.2: the layout to GDS, every check of the sign-off command and `make own-checks`; then `make check-handoff` on release 1.2. With `SIGNOFF_RECORD=1` the runs' figures go to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars (the command takes only one of the two in a run). `make signoff-release-1.1` does the same for release 1.1 alone |
-| `make own-checks` | Scan shift, unknowns after reset, SLVT share, utilization, the monitor's distance and drop, clock skew, the feedthrough's stations, one buffer alone on each signal port's net, the monitor keep-out on the routed layout |
+| `make handoff` | GDS, LEF abstract, netlist with and without physical-only cells, SPEF per corner, SDC per mode, a Liberty model per corner and the monitor's views |
+| `make check-handoff` | The abstract against the final DEF and against the committed pin table of release 1.1's abstract, each Liberty model against flat timing at SS, TT and FF, the hand-off netlist against the RTL, the netlist for LVS against the hand-off netlist, the final DEF and the sign-off command's netlist |
+| `make signoff` | The layout to GDS, every check of the sign-off command, `make own-checks`, `make handoff` and `make check-handoff`. With `SIGNOFF_RECORD=1` the run's figures go to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars (the command takes only one of the two in a run) |
+| `make own-checks` | Scan shift, unknowns after reset, SLVT share, utilization, the monitor's distance and drop, clock skew, the feedthrough's stations, one buffer alone on each signal port's net, the monitor keep-out on the routed layout, and the spare cells (`check-spares`) |
 | `make hold-cells` | Hold delay cells of the final layout by endpoint class |
 | `make timing-classes` | The worst setup and hold path of each class (internal, input, output, the feedthrough's three segments) at SS and FF, on the sign-off parasitics |
 | `make readme-image` | The README picture from the final layout |
+| `make spares-image` | The spare groups highlighted in the final layout |
 | `make model` | The protocol models (outside CI; needs Debian's `rumur` package) |
 | `make ci` | The CI checks listed above |
 
-The project needs the installed sign-off command `signoff` (only its verdict
-SIGNOFF PASS counts as signed off), the synthesis, layout, simulation and
-equivalence tools listed in [tools/README.rst](tools/README.rst), Verilator,
-OpenROAD, Yosys and Python 3. `build/` holds every result and is never
-committed.
+Release 1.2's ECO build (`make eco1`, `make eco1-equivalence`, `make
+eco1-mutants`) and release 1.1's own sign-off target are in their own
+commits (see the table of releases above).
 
 ## Documents
 
