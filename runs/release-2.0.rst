@@ -28,15 +28,16 @@ and the hand-off views with their checks.
      - ``make signoff SIGNOFF_RECORD=1``, then ``make handoff``
      - 22:18 to 23:40 on 25 December 2026; both exited 0
    * - Release
-     - the commit after ``feccf8d``, which holds the record
+     - ``19fd410``, which holds the record
      - ``make signoff SIGNOFF_RELEASE=1``, then ``make handoff``
-     - not yet run at the commit of this record
+     - 23:41 on 25 December to 01:06 on 26 December 2026; both exited 0
 
 Each run started in a fresh clone with ``build/`` empty and an empty
-HOME, and built everything from synthesis, reusing no stage. Both
-recording runs built the same final DEF and netlist (MD5 ``3d1a81ad...``
-and ``675fa781...``), which is also the layout of the first trial build
-of this code.
+HOME, and built everything from synthesis, reusing no stage. All three
+runs built the same final DEF and netlist (MD5 ``3d1a81ad...`` and
+``675fa781...``), which is also the layout of the first trial build of
+this code. ``19fd410`` adds to ``feccf8d`` only the record, the
+documents and the pictures, none of which the layout reads.
 
 The first recording run passed sign-off and the own checks, and its
 hand-off views passed every check but ``check-liberty``, whose flat port
@@ -52,6 +53,21 @@ was made again from ``feccf8d``.
 
 Verdicts
 --------
+
+Release run, from ``19fd410``, with the release bars (``make signoff
+SIGNOFF_RELEASE=1`` exited 0, then ``make handoff`` exited 0 with the
+views up to date)::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 379 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS shinyanga_ddp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    8 passed, 0 failed                      (own checks)
+    PASS  check-liberty (561 s)
+    5 passed, 0 failed                      (hand-off checks)
+
+Its figures line equals the recording run's, and the ``record`` check
+matched all 22 recorded figures. Nothing was open.
 
 Recording run, from ``feccf8d`` (``make signoff SIGNOFF_RECORD=1``
 exited 0, then ``make handoff`` exited 0 with the views up to date)::
@@ -175,7 +191,7 @@ Figures
    * - Run time of ``make signoff`` and ``make handoff``, from an empty
        ``build/``
      - 2 h 29 min for both levels (release run)
-     - 1 h 22 min (recording run)
+     - 1 h 22 min (recording run), 1 h 25 min (release run)
 
 Setup lost 10.9 ps, on a new worst path from the input ``wr_ready``
 into the placement unit's write data registers, which passes no spare

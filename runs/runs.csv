@@ -51,3 +51,4 @@ spares-01,route,43.8,0.0,7.3,0,0,31970,the same trial after global route and rep
 spares-02,cts,55.6,0.0,5.3,,,31713,trial: release 2.0's code with the spare flops taken out of the groups; clk insertion 294.4 ps mean and 49.4 ps spread at slow against 323.3 and 60.2 with them in the recording run of release 2.0; 1394 hold buffers against 1630
 release-2.0-record-1,sign-off,62.0,0.0,8.0,0,0,32025,first record: make signoff SIGNOFF_RECORD=1 then make handoff in a fresh clone of e3f23d4; SIGNOFF PASS (29 passed); own checks 8 of 8; hand-off checks 4 of 5: check-liberty's flat timing stopped on an unclocked path end from rst_n; make signoff exited 2; see release-2.0.rst
 release-2.0-record,sign-off,62.0,0.0,8.0,0,0,32025,record: make signoff SIGNOFF_RECORD=1 then make handoff in a fresh clone of feccf8d; both exit 0; SIGNOFF PASS (29 passed, faults 12 of 12); own checks 8 of 8 with check-spares; hand-off checks 5 of 5, Liberty within 1.10 0.95 0.59 ps; final DEF equal to the first record's; see release-2.0.rst
+release-2.0,sign-off,62.0,0.0,8.0,0,0,32025,release: make signoff SIGNOFF_RELEASE=1 then make handoff in a fresh clone of 19fd410; both exit 0; SIGNOFF PASS (30 passed; record 22 of 22; faults 12 of 12); own checks 8 of 8; hand-off checks 5 of 5; final DEF and netlist identical to the recording runs'; see release-2.0.rst

@@ -24,26 +24,27 @@ database ([doc/floorplan.rst](doc/floorplan.rst), Spare cells). The
 picture [doc/spares.png](doc/spares.png) shows the groups (green) in the
 final layout.
 
-Release 2.0 is signed off in its recording run, and its release run is
-still to come. `make signoff SIGNOFF_RECORD=1` and then `make handoff`
-ran in a fresh clone of `feccf8d`, with `build/` empty and an empty HOME,
-reusing no stage, and both exited 0 (22:18 to 23:40 on 25 December
-2026): SIGNOFF PASS with 29 checks passed, among them `faults` (the 12
-mutants of the threshold logic, 12 of 12 caught), the own checks 8 of 8
-with `check-spares`, and the hand-off checks 5 of 5. The run wrote the
-record in `runs/signoff.csv`, which the commit after `feccf8d` holds
-with the documents and this README. The release run, `make signoff
-SIGNOFF_RELEASE=1` and `make handoff` from a fresh clone of that commit,
-is the next step; release 2.0 is not released until it has passed. A
-first recording run from `e3f23d4` passed sign-off but stopped in
-`make check-liberty`, whose flat timing met an unclocked path end that
-the spare cells had made the worst of its group; `feccf8d` mends the
-script. [runs/release-2.0.rst](runs/release-2.0.rst) gives the verdicts
-and the comparison with release 1.2.
+Release 2.0 is the layout of commit `19fd410`, and it is signed off.
+`make signoff SIGNOFF_RELEASE=1` and then `make handoff` in a fresh clone
+of that commit, with `build/` empty and an empty HOME, reusing no stage,
+both exited 0 (23:41 on 25 December to 01:06 on 26 December 2026):
+SIGNOFF PASS with 30 checks passed, among them `record` (22 of 22 against
+the record) and `faults` (the 12 mutants of the threshold logic, all
+caught), with nothing open; the own checks 8 of 8 with `check-spares`;
+and the hand-off checks 5 of 5. The recording run before it, `make
+signoff SIGNOFF_RECORD=1` and `make handoff` in a fresh clone of
+`feccf8d` (the same code, without the record), also exited 0 and wrote
+the record in `runs/signoff.csv`. Both runs built the same final DEF and
+netlist. A first recording run from `e3f23d4` passed sign-off but
+stopped in `make check-liberty`, whose flat timing met an unclocked path
+end that the spare cells had made the worst of its group; `feccf8d`
+mends the script. [runs/release-2.0.rst](runs/release-2.0.rst) gives the
+verdicts and the comparison with release 1.2. The figures below come
+from the recording run, which the release run's `record` check matched.
 
 | Release | Commit | What it is | Rebuild |
 |---|---|---|---|
-| 2.0 | the commit after `feccf8d`, which holds the record | ECO 1 in the RTL, 72 spare groups, release 1.1's outline | `make signoff SIGNOFF_RELEASE=1`, then `make handoff` |
+| 2.0 | `19fd410` | ECO 1 in the RTL, 72 spare groups, release 1.1's outline | `make signoff SIGNOFF_RELEASE=1`, then `make handoff` |
 | 1.2 | `ff4caea` | the threshold as a functional ECO (118 cells) on release 1.1's routed database | `make signoff SIGNOFF_RELEASE=1` (both layouts, the ECO's is `make eco1`), then `make handoff` |
 | 1.1 | `592c605` | release 1.0's RTL with a buffer on every signal port | `make signoff SIGNOFF_RELEASE=1`, then `make handoff` |
 | 1.0 | `8ec8870` | the first signed-off layout; its Liberty models fail `make check-liberty` on a few pessimistic arcs, so its `make signoff` exits 1 | `make signoff SIGNOFF_RELEASE=1`, then `make handoff` |
@@ -72,9 +73,9 @@ What is closed in release 2.0:
 - The eight tie cells of `ID`'s revision byte are in place and
   do-not-touch.
 
-What is open in release 2.0: the release run with the release bars. No
-top was routed against the release 2.0 abstract, and no metal-only fix
-was tried on its database. The weaknesses below remain.
+What is open in release 2.0: nothing of the sign-off. No top was routed
+against the release 2.0 abstract, and no metal-only fix was tried on its
+database. The weaknesses below remain.
 
 The RTL was frozen at commit `0833dbd`, and four changes followed, each
 with a reason from a report or a failing test: the reset synchronizers'
