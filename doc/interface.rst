@@ -189,9 +189,11 @@ Completion
 
 Completions leave in segment order, each only after every placement write
 of its own segment and every earlier one has been accepted at ``wr_*``.
-While ``cpl_ready`` is 0, completions wait in a queue, and once it is full
-the placement of the next segment that needs a completion waits too. No
-completion is lost.
+The queue in front of the completion port holds four, and the port's
+two-entry skid buffer two more, so up to six completions wait. While five
+wait, the last placement write of the next segment that needs one, or the
+drop of a failed one, can be held, and while six wait it is held, until
+one leaves. No completion is lost.
 
 Receive-post
 ------------
@@ -290,14 +292,16 @@ retires behind that segment.
 While the core is in reset, the write ends with ERROR and nothing is
 accessed.
 
-Each table write arms the placement fence when it is performed, and
-``STATUS`` bit 1 stays 1 until every segment that read the written table
-before the write took effect (every segment past its region read, or its
-page-list or descriptor read, when the write is performed) has had all
-its placement writes accepted or dropped. The first read of ``STATUS``
-after the ``TABLE_COMMAND`` write ends already shows the bit armed. Before you
-reuse the pages of a region that you have invalidated, wait for the bit
-to read 0.
+A region, page-list or descriptor write arms the placement fence when it
+is performed, and ``STATUS`` bit 1 stays 1 until every segment that read
+the written table before the write took effect (every segment past its
+region read, or its page-list or descriptor read, when the write is
+performed) has had all its placement writes accepted or dropped. A
+context write arms it too, for the segments ahead of it. A receive-post
+does not. From the end of the ``TABLE_COMMAND`` write on, bit 1 reads 1
+while any such segment still has a placement write to be accepted or
+dropped, so it can read 0 in the first read. Before you reuse the pages
+of a region that you have invalidated, wait for the bit to read 0.
 
 Requests that meet in one cycle
 -------------------------------
@@ -354,7 +358,7 @@ behind it is in reset.
      - Clears the pipeline, tracker, placement and completion queues. Segments in flight are lost, and ``wr_valid`` and ``cpl_valid`` fall. The tables, ``CONTROL`` and ``SENSOR`` keep their contents, so ``STATUS`` bit 2 does not change. ``rx_ready`` and ``post_ready`` are 0. A ``TABLE_COMMAND`` write in progress or started during it ends with ERROR.
    * - ``hresetn``
      - 80 ns
-     - Clears the AHB registers, so the monitor is disabled, ``threshold`` is 0 and ``STATUS`` bit 2 reads 0 until ``threshold`` is written. A table access in progress is either performed once or not at all, and its AHB transfer is abandoned. A transfer whose address phase comes in the two ``hclk`` cycles after ``hresetn`` rises, while the slave is still held in reset, is recorded and served once the reset ends.
+     - Clears the AHB registers, so the monitor is disabled, ``threshold`` is 0 and ``STATUS`` bit 2 reads 0 until ``threshold`` is written. ``STATUS`` bit 1 is not cleared, because it follows the core. A table access in progress is either performed once or not at all, and its AHB transfer is abandoned. A transfer whose address phase comes in the two ``hclk`` cycles after ``hresetn`` rises, while the slave is still held in reset, is recorded and served once the reset ends.
    * - ``sensor_rst_n``
      - 80 ns
      - Clears the monitor interface. ``SENSOR`` keeps its last reading, so ``STATUS`` bit 2 keeps its value, and the first reading after the reset is ignored. Where ``hresetn`` was low at any time during the sensor reset, as at power-up, ``SENSOR`` was cleared too and that first reading is kept, whichever reset ends first, so that it is not held back by a whole averaging period.

@@ -240,9 +240,12 @@ Rules the models settled
    depend on the spacing of the segments. Software writes the whole
    context to reopen the stream, and the testbench compares the context
    with these fields masked while ``error`` is 1.
-8. ``STATUS`` bit 1 must read 1 in the first read after the
-   ``TABLE_COMMAND`` write that armed the fence has ended. The RTL gives
-   the acknowledge one flop more than the fence synchronizer.
+8. From the end of the ``TABLE_COMMAND`` write that armed the fence,
+   ``STATUS`` bit 1 must read 1 while a segment that it covers still has
+   a placement write to be accepted or dropped. It can read 0 in the
+   first read when none has. The RTL gives the acknowledge one flop more
+   than the fence synchronizer, so a fence still pending shows before
+   the write ends.
 9. A length mismatch is known at the segment's last beat, which comes
    before the next first beat, so the stream's error reaches every later
    segment's check stage.
@@ -330,8 +333,8 @@ used unless stated. A final-stage failure is made with a buffer overrun
      - The segment uses the old entry whole
    * - Message 5
      - ``cpl_ready`` held low. Six Sends with ``L`` set.
-     - Four completions queue and one waits at the port, the sixth write
-       waits, all six leave in order once ``cpl_ready`` rises
+     - Five completions wait, the sixth write is held, and all six leave
+       in order once ``cpl_ready`` rises
    * - Message 6
      - ``wr_ready`` held low. Tagged segment in flight, then its region
        invalidated through ``TABLE_COMMAND``.

@@ -314,11 +314,12 @@ A completion is issued for each segment with ``L`` set that passes, and
 for each segment that fails with a code other than 2. Completions leave
 in segment order, and each only after every placement write of its
 segment, and of every earlier segment, has been accepted. The queue in
-front of the completion port holds four, and a fifth completion waits in
-the port's own register. Once it is full, the last
-placement write of the next segment that needs a completion, or the drop
-of a failed one, waits until a completion leaves, because the need for a
-completion is known only at the segment's end.
+front of the completion port holds four, and the port's two-entry skid
+buffer two more, so up to six completions wait. While five wait, the last
+placement write of the next segment that needs one, or the drop of a
+failed one, can be held, and while six wait it is held, until one leaves.
+The hold falls on the last write because the need for a completion is
+known only at the segment's end.
 
 .. list-table:: Completion (128 bits)
    :header-rows: 1
