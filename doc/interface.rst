@@ -156,7 +156,8 @@ Ports
 Every port is registered inside, and ``rx_ready``, ``post_ready``, and the
 flow control behind ``wr_ready`` and ``cpl_ready`` use two-entry skid
 buffers, so no port has a combinational path to another. A transfer takes
-place in a cycle in which valid and ready are both 1. Once ``wr_valid`` or
+place in a cycle in which valid and ready are both 1. ``rx_valid`` and
+``post_valid`` may fall again before a transfer. Once ``wr_valid`` or
 ``cpl_valid`` is asserted, it and its data hold until the transfer.
 
 Receive
@@ -179,10 +180,11 @@ after such a stall begins.
 Placement
 ---------
 
-Placement writes leave in segment order, across all streams. A write
-covers one aligned 32-byte line of host memory and never crosses a page.
-A segment needs one write for each line its payload touches. A segment
-that fails a check places nothing.
+Placement writes leave in segment order, across all streams, and in
+payload order within a segment. A write covers one aligned 32-byte line
+of host memory and never crosses a page. A segment needs one write for
+each line its payload touches. A segment that fails a check places
+nothing.
 
 Completion
 ----------
@@ -210,8 +212,10 @@ AHB registers
 The slave decodes ``haddr[11:0]``. Every register is 32 bits wide. A
 transfer with ``hsize`` other than a word, or an address that is not word
 aligned, gets a two-cycle ERROR response and has no effect. An address
-with no register reads 0 and ignores writes. Only ``TABLE_COMMAND``
-inserts wait states.
+with no register reads 0 and ignores writes. Only ``TABLE_COMMAND``, and
+a transfer recorded in the two ``hclk`` cycles after ``hresetn`` rises,
+insert wait states. A read of ``TABLE_COMMAND`` returns 0 without a wait
+state.
 
 .. list-table::
    :header-rows: 1
@@ -285,10 +289,13 @@ its entry with ``valid`` 0.
 The data phase of the ``TABLE_COMMAND`` write holds ``hreadyout`` low
 until the access has been performed in the core, and then ends with OKAY.
 While ``wr_ready`` is held high, a region, page-list or descriptor access
-ends within 40 core cycles. A context access ends within 64 core cycles
-of the last beat of the segment that was arriving when the command
-reached the core, or of the command itself if none was, because it
-retires behind that segment.
+ends within 40 core cycles of the start of its ``TABLE_COMMAND`` data
+phase. When ``wr_ready`` and ``cpl_ready`` have been high long enough to
+empty the staging buffer and stay high, a context access ends within 64
+core cycles of the last beat of the segment that was arriving when the
+command reached the core, or of the command itself if none was, because
+it retires behind that segment. The wait includes any pause of the
+offload engine within that segment, with ``hreadyout`` low.
 While the core is in reset, the write ends with ERROR and nothing is
 accessed.
 
@@ -355,7 +362,7 @@ behind it is in reset.
      - Effect alone
    * - ``rst_n``
      - 10 ns
-     - Clears the pipeline, tracker, placement and completion queues. Segments in flight are lost, and ``wr_valid`` and ``cpl_valid`` fall. The tables, ``CONTROL`` and ``SENSOR`` keep their contents, so ``STATUS`` bit 2 does not change. ``rx_ready`` and ``post_ready`` are 0. A ``TABLE_COMMAND`` write in progress or started during it ends with ERROR.
+     - Clears the pipeline, tracker, placement and completion queues. Segments in flight are lost, and ``wr_valid`` and ``cpl_valid`` fall. The tables, ``CONTROL`` and ``SENSOR`` keep their contents, so ``STATUS`` bit 2 does not change. A stream that had a segment in flight may keep a context from before its last completions, so rewrite its context before you use it again. ``rx_ready`` and ``post_ready`` are 0. A ``TABLE_COMMAND`` write started during the reset ends with ERROR. One in progress when ``rst_n`` falls ends with ERROR and may already have been performed. One that meets a ``rst_n`` edge within four ``hclk`` cycles of its start or end may end either way.
    * - ``hresetn``
      - 80 ns
      - Clears the AHB registers, so the monitor is disabled, ``threshold`` is 0 and ``STATUS`` bit 2 reads 0 until ``threshold`` is written. ``STATUS`` bit 1 is not cleared, because it follows the core. A table access in progress is either performed once or not at all, and its AHB transfer is abandoned. A transfer whose address phase comes in the two ``hclk`` cycles after ``hresetn`` rises, while the slave is still held in reset, is recorded and served once the reset ends.

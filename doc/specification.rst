@@ -302,6 +302,11 @@ mismatch reports the check's code with a byte count of 0. A passing
 segment with ``L`` clear and a length mismatch also gives a completion,
 with code 15.
 
+When the beats end inside the header, its missing bytes are undefined.
+In an open stream that is not in error, the segment fails with a code
+from 3 to 15, its completion gives the stream, ``T``, that code and a
+byte count of 0, and the stream is put in error with that code.
+
 A passing untagged segment with ``L`` set adds 1 to ``msn`` and moves
 ``ring_head`` on by one, modulo the ring size, and flips ``ring_phase``
 when the head wraps to 0. A passing tagged segment leaves the context
