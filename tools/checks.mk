@@ -12,7 +12,7 @@ else \
 fi
 endef
 
-.PHONY: check-scan scan-shift check-reset-x reset-x-rtl reset-x-netlist
+.PHONY: check-scan scan-shift check-reset-x reset-x-rtl reset-x-netlist check-crossing
 
 # Check the chain order, then shift a pattern through every chain
 check-scan: cell-models
@@ -43,3 +43,16 @@ reset-x-netlist: cell-models
 	@echo "Netlist $(RESET_NETLIST)"
 	@$(CHECK_SIM) $(CELL_MODELS) $(SIM_MODELS) $(RESET_NETLIST) tb/reset_x_tb.sv --top reset_x_tb \
 	  > $(RESET_DIR)/netlist.log 2>&1; $(call sim_verdict,$(RESET_DIR)/netlist.log,RESET X)
+
+# Monitor controls into sensor_clk, each synchronizer bit resolving one cycle late at random
+CROSSING_DIR  ?= $(CHECK_DIR)/crossing
+CROSSING_SEED ?= 1
+
+check-crossing: cell-models
+	@mkdir -p $(CROSSING_DIR)
+	@$(CHECK_SIM) --seed $(CROSSING_SEED) $(CELL_MODELS) $(SIM_MODELS) $(SIM_RTL) tb/crossing_skew_tb.sv --top crossing_skew_tb \
+	  > $(CROSSING_DIR)/rtl.log 2>&1; status=$$?; \
+	grep -E '^(Crossing|Pairs|Random|ERROR|Error)' $(CROSSING_DIR)/rtl.log; \
+	if [ $$status -eq 0 ] && grep -qx 'CROSSING PASS' $(CROSSING_DIR)/rtl.log && ! grep -q 'CROSSING FAIL' $(CROSSING_DIR)/rtl.log; then \
+	  echo "CROSSING PASS ($(CROSSING_DIR)/rtl.log)"; \
+	else echo "CROSSING FAIL: exit $$status ($(CROSSING_DIR)/rtl.log)"; exit 1; fi
