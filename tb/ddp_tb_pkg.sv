@@ -164,6 +164,8 @@ package ddp_tb_pkg;
     longint first_write_cycle;
     int window_number;
     context_t context_before;
+    bit beat_gap;
+    bit near_command;
 
     function new();
       chosen = -1;
@@ -694,6 +696,7 @@ package ddp_tb_pkg;
     longint latency_count;
     longint writes_checked;
     longint completions_checked;
+    ddp_segment first_written;
     bit verbose;
 
     function new(ddp_model m);
@@ -724,6 +727,7 @@ package ddp_tb_pkg;
     function string on_write(placement_t seen, longint cycle, longint presented);
       ddp_outcome o;
       string problem;
+      first_written = null;
       foreach (open[i]) begin
         ddp_segment s;
         s = open[i];
@@ -753,6 +757,7 @@ package ddp_tb_pkg;
           return $sformatf("write %0d of %s: expected %s, seen %s", s.writes_seen, s.describe(),
                            placement_text(o.write[s.writes_seen]), placement_text(seen));
         if (s.writes_seen == 0) begin
+          first_written = s;
           s.first_write_cycle = presented;
           latency_count++;
           if (verbose) $display("[%0d] first write of segment %0d, %0d cycles after its first beat", cycle,

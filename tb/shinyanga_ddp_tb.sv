@@ -315,6 +315,7 @@ module shinyanga_ddp_tb;
       last_beat_cycle = cycle;
       if (rx_beat == 0) begin
         rx_current.accept_cycle = cycle;
+        rx_current.near_command = command_busy || cycle <= command_quiet_cycle;
         problem = model.predict(rx_current);
         if (problem != "") fail(problem);
         if (trace) trace_segment(rx_current);
@@ -356,6 +357,7 @@ module shinyanga_ddp_tb;
         if (trace) $display("[%0d] write %h strobe %h data %h", cycle, wr_addr, wr_strb, wr_data);
         problem = scoreboard.on_write({wr_addr, wr_data, wr_strb}, cycle, write_presented_cycle);
         if (problem != "") fail(problem);
+        if (scoreboard.first_written != null) judge_latency(scoreboard.first_written, write_presented_cycle);
         write_presented = 1'b0;
       end
     end else write_presented = 1'b0;
@@ -424,7 +426,10 @@ module shinyanga_ddp_tb;
       rx_offset <= rx_beat == 0 ? 5'(rx_current.offset) : 5'($urandom);
       rx_bytes <= 6'(rx_current.beat_bytes(rx_beat));
       rx_length <= rx_beat == 0 ? 16'(rx_current.length) : 16'($urandom);
-    end else drive_idle_beat();
+    end else begin
+      if (rx_current != null) rx_current.beat_gap = 1'b1;
+      drive_idle_beat();
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -820,6 +825,27 @@ module shinyanga_ddp_tb;
       fail($sformatf("table %0d %s of entry %0d: command addressed at core cycle %0d ended at %0d, limit %0d (%0d cycles from %s)",
                      table_number, write ? "write" : "read", index_register[9:0], accepted, finished, limit,
                      table_number == TABLE_CONTEXT ? CONTEXT_ACCESS_CYCLES : TABLE_ACCESS_CYCLES, origin));
+    end
+  endtask
+
+  // First-write latency, judged on every segment whose beats came back to
+  // back with both ready inputs high from READY_SETTLE_CYCLES before its
+  // first beat, away from table commands
+  localparam int FIRST_WRITE_CYCLES = 14;
+
+  longint latency_judged = 0;
+  longint latency_worst = 0;
+  string  latency_worst_what = "";
+
+  task automatic judge_latency(ddp_segment s, longint presented);
+    if (s.beat_gap || s.near_command || command_busy || cycle <= command_quiet_cycle ||
+        ready_low_cycle >= s.accept_cycle - READY_SETTLE_CYCLES)
+      return;
+    latency_judged++;
+    if (presented - s.accept_cycle > latency_worst) begin
+      latency_worst = presented - s.accept_cycle;
+      latency_worst_what = s.describe();
+      latency_worst_what = $sformatf("%s, first beat at cycle %0d", latency_worst_what, s.accept_cycle);
     end
   endtask
 
@@ -1386,6 +1412,11 @@ module shinyanga_ddp_tb;
       default: fail($sformatf("no test named %s", test_name));
     endcase
     drain("end of test");
+    note($sformatf("first-write latency judged on %0d segments without backpressure, largest %0d", latency_judged,
+                   latency_worst));
+    if (latency_worst > FIRST_WRITE_CYCLES)
+      fail($sformatf("first write came %0d cycles after the first beat of %s, limit %0d", latency_worst,
+                     latency_worst_what, FIRST_WRITE_CYCLES));
     note($sformatf("%0d segments (%0d cut by core resets), %0d writes and %0d completions checked", model.segments_predicted,
                    segments_abandoned, scoreboard.writes_checked, scoreboard.completions_checked));
     note($sformatf("%0d AHB transfers, %0d SENSOR polls, %0d feedthrough cycles, %0d core resets", ahb_transfers,

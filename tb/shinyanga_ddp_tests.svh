@@ -91,6 +91,88 @@
   endtask
 
   //--------------------------------------------------------------------------
+  // One-beat segments back to back behind short ones
+  //--------------------------------------------------------------------------
+
+  int unsigned burst_state;
+
+  // Draw burst shapes from a generator of their own, so that every run that
+  // sends bursts with the same seed sends the same ones
+  function automatic int burst_range(int high, int low);
+    burst_state ^= burst_state << 13;
+    burst_state ^= burst_state >> 17;
+    burst_state ^= burst_state << 5;
+    return low + int'(burst_state % 32'(high - low + 1));
+  endfunction
+
+  task automatic open_stream_in_bank(int bank, output int stream);
+    do stream = $urandom_range(1023, 1); while (stream_used[stream] || stream % 4 != bank);
+    stream_used[stream] = 1'b1;
+    open_stream(stream, domain, 0, 0, 1'b1, -1);
+  endtask
+
+  // Send bursts of tagged segments of two streams in one region, each header
+  // at byte 0: one to eight segments of 0 to 100 payload bytes, then two to
+  // eight one-beat ones, offered back to back from a quiet pipeline. Every
+  // other burst places its segments at host line offsets 28 to 31, so that
+  // most of them need a write more than they have beats. The first burst is
+  // 3, 2, 4, 2, 1 and 2 beats and three one-beat segments, the last with 3
+  // payload bytes. Return the largest first-write latency.
+  task automatic send_bursts(int count, string what, output longint largest);
+    ddp_segment burst[$];
+    ddp_segment s;
+    region_info_t info;
+    int streams[2];
+    int listed_payload[$];
+    int listed_offset[$];
+    int shorts;
+    int ones;
+    int payload;
+    int line_offset;
+    string accepted;
+
+    listed_payload = '{64, 42, 96, 29, 5, 48, 18, 12, 3};
+    listed_offset = '{25, 31, 29, 16, 1, 29, 28, 29, 27};
+    burst_state = 32'h9e37_79b9 ^ (seed * 32'h0001_0193);
+    if (burst_state == 0) burst_state = 1;
+    info = regions[0];
+    open_stream_in_bank(0, streams[0]);
+    open_stream_in_bank(1, streams[1]);
+    wait_sent();
+    largest = 0;
+    for (int b = 0; b < count; b++) begin
+      burst.delete();
+      scoreboard.latency_largest = 0;
+      shorts = b == 0 ? 6 : burst_range(8, 1);
+      ones = b == 0 ? 3 : burst_range(8, 2);
+      for (int i = 0; i < shorts + ones; i++) begin
+        payload = i < shorts ? burst_range(100, 0) : burst_range(18, 1);
+        line_offset = burst_range(31, b % 2 == 1 ? 28 : 0);
+        if (b == 0) begin
+          payload = listed_payload[i];
+          line_offset = listed_offset[i];
+        end
+        s = tagged_segment(streams[i % 2], info, pick_offset(info, payload, line_offset), payload,
+                           1'(burst_range(1, 0)), 0);
+        if (i == 0) s.gap_before = 40;
+        send(s);
+        burst.push_back(s);
+      end
+      drain(what);
+      if (scoreboard.latency_largest > largest) largest = scoreboard.latency_largest;
+
+      // Show the first burst as the port took it, against the first beat of its last segment
+      if (b == 0) begin
+        accepted = "";
+        foreach (burst[i]) accepted = {accepted, $sformatf(" %0d", burst[i].accept_cycle - burst[$].accept_cycle)};
+        note($sformatf("%s: first burst taken at cycles%s, its last first write at %0d", what, accepted,
+                       burst[$].first_write_cycle - burst[$].accept_cycle));
+      end
+    end
+    note($sformatf("%s: %0d bursts, largest first-write latency %0d", what, count, largest));
+  endtask
+
+  //--------------------------------------------------------------------------
   // Sustained long segments, aligned or one write over the beats
   //--------------------------------------------------------------------------
 
@@ -102,6 +184,8 @@
     int messages [1024];
     real rate;
     longint span;
+    longint latency;
+    longint burst_latency;
 
     foreach (messages[i]) messages[i] = 0;
     environment(8, 8, 4, 32'h0001_0000);
@@ -182,17 +266,24 @@
     span = last_beat_cycle - hundredth_beat_cycle;
     rate = real'(beats_accepted - 100) / real'(span);
     note($sformatf("%s: %0d beats, %0d cycles from the 100th beat to the last", test_name, beats_accepted, span));
+    latency = scoreboard.latency_largest;
     if (unaligned) begin
       $display("FIGURE unaligned_rx_beats_per_cycle %0.4f", rate);
-      $display("FIGURE unaligned_first_write_latency_cycles %0d", scoreboard.latency_largest);
+      $display("FIGURE unaligned_first_write_latency_cycles %0d", latency);
     end else begin
       $display("FIGURE rx_beats_per_cycle %0.4f", rate);
-      $display("FIGURE first_write_latency_cycles %0d", scoreboard.latency_largest);
+      $display("FIGURE long_phase_end_ns %0d", longint'($realtime));
       if (beats_accepted - 100 < span)
         fail($sformatf("rx_beats_per_cycle %0.4f is below 1.0", rate));
+
+      // Bursts of one-beat segments behind short ones, for the latency alone
+      note($sformatf("workload: long segments, largest first-write latency %0d", latency));
+      send_bursts(100, "workload, bursts", burst_latency);
+      if (burst_latency > latency) latency = burst_latency;
+      $display("FIGURE first_write_latency_cycles %0d", latency);
     end
-    if (scoreboard.latency_largest > 14)
-      fail($sformatf("first write came %0d cycles after the first beat, limit 14", scoreboard.latency_largest));
+    if (latency > FIRST_WRITE_CYCLES)
+      fail($sformatf("first write came %0d cycles after the first beat, limit %0d", latency, FIRST_WRITE_CYCLES));
   endtask
 
   //--------------------------------------------------------------------------
@@ -210,6 +301,8 @@
     int stream;
     int measured;
     longint span;
+    longint latency;
+    longint burst_latency;
     real rate;
 
     foreach (messages[i]) begin
@@ -265,11 +358,21 @@
     $display("FIGURE short_segment_cycles %0.4f", rate);
     if (span > 2 * (segments_accepted - 100))
       fail($sformatf("short_segment_cycles %0.4f is above 2.0", rate));
+    latency = scoreboard.latency_largest;
+    note($sformatf("short: measured part, largest first-write latency %0d", latency));
 
-    // The rest under backpressure
+    // Bursts of one-beat segments behind short ones, still without backpressure
+    send_bursts(100, "short, bursts", burst_latency);
+    if (burst_latency > latency) latency = burst_latency;
+    $display("FIGURE first_write_latency_cycles %0d", latency);
+
+    // The rest under backpressure, then the latency limit
     wr_ready_percent = 60;
     cpl_ready_percent = 40;
     for (int i = measured; i < batch.size(); i++) send(batch[i]);
+    drain("short, under backpressure");
+    if (latency > FIRST_WRITE_CYCLES)
+      fail($sformatf("first write came %0d cycles after the first beat, limit %0d", latency, FIRST_WRITE_CYCLES));
   endtask
 
   //--------------------------------------------------------------------------
@@ -679,11 +782,129 @@
       fail($sformatf("failing segments taken at %0.4f beats per cycle, below 1.0",
                      real'(beats_accepted - 100) / real'(span)));
 
+    mismatch_under_context_read(good);
+
     // A rewritten context brings a stream back
     for (int i = 0; i < 3; i++) begin
       open_stream(failed[i + 1], domain, 0, 0, 1'b1, -1);
       send(tagged_segment(failed[i + 1], good, pick_offset(good, 500, 0), 500, 1'b1, $urandom_range(31)));
     end
+  endtask
+
+  // A context read whose request reaches the core while a segment of its
+  // stream arrives, 33 beats back to back that carry 11 to 42 bytes more than
+  // its rx_length. A read addressed after the first beat was taken must show
+  // the mismatch, one addressed more than COMMAND_CROSSING cycles before it
+  // must not, and one between may show either. A second read 200 cycles
+  // later must show it in every case, and the next segment is dropped.
+  // Return when the request reached the core at the latest, and the last
+  // beat, both counted from the first beat.
+  task automatic read_under_mismatch(region_info_t good, int lead, output longint reached, output longint last);
+    ddp_segment odd;
+    context_t seen;
+    context_t expected;
+    int stream;
+    int response;
+    longint accepted;
+    longint finished;
+
+    open_tagged_stream(stream);
+    register_write(ADDRESS_TABLE_INDEX, index_value(TABLE_CONTEXT, stream));
+    index_register = index_value(TABLE_CONTEXT, stream);
+    index_known = 1'b1;
+    odd = tagged_segment(stream, good, pick_offset(good, 1000, 0), 1000, 1'b1, 0);
+    odd.carried = odd.length + $urandom_range(42, 11);
+    odd.build();
+    wait_sent();
+
+    // Start at a random phase of hclk, then offer the read lead cycles after the first beat is offered
+    wait_cycles(30 + $urandom_range(4));
+    fork
+      begin
+        if (lead < 0) wait_cycles(-lead);
+        send(odd);
+      end
+      begin
+        if (lead > 0) wait_cycles(lead);
+        table_command(1'b0, response, accepted, finished);
+      end
+    join
+    if (response != RESPONSE_OKAY) fail($sformatf("context read of stream %0d ended %0d, expected OKAY", stream, response));
+    for (int i = 0; i < 4; i++) begin
+      bit [31:0] word;
+      register_read(ADDRESS_TABLE_DATA0 + 12'(4 * i), word);
+      seen[32*i +: 32] = word;
+      holding[i] = word;
+    end
+    holding_known = 1'b1;
+    wait_until_sent(odd);
+    reached = accepted + COMMAND_CROSSING - odd.accept_cycle;
+    last = odd.last_beat_cycle - odd.accept_cycle;
+    note($sformatf("errors: context read addressed %0d cycles from the first beat, reaching the core by %0d, last beat at %0d: error %0d last_error %0d",
+                   accepted - odd.accept_cycle, reached, last, seen.error, seen.last_error));
+
+    // Check the read against the context before and after the segment
+    expected = odd.outcome[0].context_after;
+    if (odd.accept_cycle > accepted + COMMAND_CROSSING) expected = odd.context_before;
+    else if (odd.accept_cycle > accepted && seen == odd.context_before) expected = seen;
+    if (seen != expected)
+      fail($sformatf("context read of stream %0d addressed at cycle %0d, reaching the core by %0d, under %s (beats %0d to %0d): reads error %0d last_error %0d, expected error %0d last_error %0d (%h, expected %h)",
+                     stream, accepted, accepted + COMMAND_CROSSING, odd.describe(), odd.accept_cycle, odd.last_beat_cycle,
+                     seen.error, seen.last_error, expected.error, expected.last_error, seen, expected));
+
+    // Read again later, then send a segment that the stream must drop
+    wait_cycles(200);
+    context_expect(stream, cycle);
+    send(tagged_segment(stream, good, pick_offset(good, 300, 0), 300, 1'b1, $urandom_range(31)));
+    drain("errors, context reads under a length mismatch");
+  endtask
+
+  // Sweep the read over the segment. The first is offered a cycle after the
+  // first beat, which puts its data phase near cycle 3, the others from 14
+  // cycles ahead of the first beat to 28 after it, every cycle from 18 on.
+  // Then aim reads at the last beat and the cycle after it until each has
+  // been reached.
+  task automatic mismatch_under_context_read(region_info_t good);
+    int leads[$];
+    int lead;
+    int tries;
+    longint reached;
+    longint last;
+    longint aim;
+    int early;
+    int during;
+    bit last_hit;
+    bit after_hit;
+
+    wr_ready_percent = 100;
+    cpl_ready_percent = 100;
+    early = 0;
+    during = 0;
+    last_hit = 1'b0;
+    after_hit = 1'b0;
+    leads.push_back(1);
+    for (int k = -14; k <= 28; k += k < 18 ? 3 : 1) leads.push_back(k);
+    foreach (leads[n]) begin
+      read_under_mismatch(good, leads[n], reached, last);
+      if (reached < 0) early++;
+      if (reached >= 5 && reached <= 30) during++;
+      if (reached == last) last_hit = 1'b1;
+      if (reached == last + 1) after_hit = 1'b1;
+    end
+    lead = 24;
+    tries = 0;
+    while ((!last_hit || !after_hit) && tries < 20) begin
+      read_under_mismatch(good, lead, reached, last);
+      if (reached == last) last_hit = 1'b1;
+      if (reached == last + 1) after_hit = 1'b1;
+      aim = last_hit ? last + 1 : last;
+      lead += int'(aim - reached);
+      tries++;
+    end
+    note($sformatf("errors: %0d context reads reached the core before the first beat, %0d during beats 5 to 30", early, during));
+    if (early == 0 || during == 0 || !last_hit || !after_hit)
+      fail($sformatf("bench: the context reads missed a moment of the segment (last beat %0d, the cycle after %0d)",
+                     last_hit, after_hit));
   endtask
 
   //--------------------------------------------------------------------------
