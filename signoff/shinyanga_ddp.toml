@@ -11,6 +11,11 @@ synth = "$flow/synth/synth.v"
 def = "$flow/final/shinyanga_ddp.def"
 gds = "$flow/final/shinyanga_ddp.gds"
 
+# Power activity over the workload run's long segments, ahead of its latency bursts
+[power]
+workload = "test=workload"
+to_ns = "long_phase_end_ns"
+
 # Modes
 [[mode]]
 name = "func"
