@@ -112,7 +112,7 @@ a separate build that no later release could take further.
 | Equivalence, RTL against the final netlist, gate-level simulation |  | pass | pass |
 | Receive beats per cycle, aligned | >= 1.0 | 1.0 (`+test=workload`) | pass |
 | Cycles per one-beat segment | <= 2.0 | 2.0 (`+test=short`) | pass |
-| First input beat to first write | <= 14 cycles | 12, and 13 unaligned | pass |
+| First input beat to first write | <= 14 cycles | 16 on one-beat segments sent back to back behind short ones (`+test=short`, and the bursts that end `+test=workload`); 12 on long segments, 13 unaligned | miss, listed in `signoff/pending` |
 | Stream match across the in-flight slots | all 16 slots in one cycle | match at cycle 1 over every slot (`+test=untagged`, `+test=short`) | pass |
 | AHB table and context access | 40 and 64 cycles | 15 and 26 cycles at seed 1 | pass |
 | Coverage, mutants, planted faults | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20; the 12 faults of the threshold logic all caught | pass |
