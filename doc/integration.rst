@@ -513,8 +513,8 @@ the sensor team's figures, which the table gives as integrated.
 
 The SS and TT views repeat one figure, so the constraints derate the
 monitor's own delays by 10% each way, as they do the SRAMs'. Its clock is
-``sensor_clk``. Its inputs come from ``hclk`` registers through two-flop
-synchronizers, and its readings cross to ``hclk`` as the specification
+``sensor_clk``. Its inputs come from ``hclk`` registers as held data with
+a toggle, and its readings cross to ``hclk``, as the specification
 describes in section Clocks and resets.
 
 The monitor is placed at the middle of the placement unit's fence, below

@@ -497,8 +497,11 @@ test mode the synchronizer output is replaced by the port. Table accesses
 and status cross between ``hclk`` and ``clk`` as held data with a
 synchronized toggle, in both directions. Sensor readings are captured in
 ``sensor_clk`` on ``valid``, held, and cross to ``hclk`` the same way. The
-monitor's inputs come from ``hclk`` registers through two-flop
-synchronizers.
+monitor's controls, ``CONTROL`` bits 2:0, cross the other way as held
+data with a toggle. A new value is sent only once the monitor side has
+answered the last one, so the monitor sees each value whole, the old one
+and then the new one, and may skip a value that software replaced before
+it was sent.
 The threshold register and its comparison with the last reading are in
 ``hclk`` beside the other AHB registers, so they add no crossing.
 

@@ -24,8 +24,9 @@ module ddp_ahb (
   input  logic         table_done,
   input  logic [127:0] table_rdata,
   input  logic         fence_pending,
-  output logic         control_enable,
-  output logic [1:0]   control_average,
+  output logic         control_toggle,
+  output logic [2:0]   control_held,
+  input  logic         control_seen,
   input  logic         reading_toggle,
   input  logic [11:0]  reading_temperature,
   input  logic [11:0]  reading_voltage
@@ -99,6 +100,8 @@ module ddp_ahb (
   logic           ack_seen;
   logic           ack_edge;
   logic           table_read_done;
+
+  logic           control_seen_synced;
 
   logic           reading_synced;
   logic           reading_ready;
@@ -298,8 +301,25 @@ module ddp_ahb (
     end
   end
 
-  assign control_enable = control[0];
-  assign control_average = control[2:1];
+  // Send the monitor controls as held data with a toggle. A new value
+  // waits until the monitor side has taken the last one, so that it never
+  // captures the bits while they change.
+  ddp_sync u_sync_control_seen (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (control_seen),
+    .q     (control_seen_synced)
+  );
+
+  always_ff @(posedge hclk) begin
+    if (!sensor_open) begin
+      control_toggle <= 1'b0;
+      control_held <= '0;
+    end else if (control_toggle == control_seen_synced && control_held != control) begin
+      control_toggle <= ~control_toggle;
+      control_held <= control;
+    end
+  end
 
   // Launch a table access
   always_ff @(posedge hclk) begin

@@ -4,8 +4,9 @@ module ddp_sensor_if (
   input  logic        sensor_clk,
   input  logic        sensor_rst_n,
   input  logic        hrst_n,
-  input  logic        control_enable,
-  input  logic [1:0]  control_average,
+  input  logic        control_toggle,
+  input  logic [2:0]  control_held,
+  output logic        control_seen,
   output logic        monitor_enable,
   output logic [1:0]  monitor_average,
   input  logic [11:0] monitor_temperature,
@@ -20,6 +21,8 @@ module ddp_sensor_if (
   logic crossing_open;
   logic fabric_reset_seen;
   logic primed;
+  logic control_synced;
+  logic control_ready;
 
   // Retime the fabric reset
   ddp_sync u_sync_ahb_reset (
@@ -29,17 +32,34 @@ module ddp_sensor_if (
     .q     (ahb_active)
   );
 
-  // Retime the monitor controls
-  ddp_sync #(
-    .WIDTH (3)
-  ) u_sync_control (
+  assign crossing_open = sensor_rst_n & ahb_active;
+
+  // Take the monitor controls on each toggle of the fabric side
+  ddp_sync u_sync_control (
     .clk   (sensor_clk),
-    .rst_n (sensor_rst_n),
-    .d     ({control_average, control_enable}),
-    .q     ({monitor_average, monitor_enable})
+    .rst_n (1'b1),
+    .d     (control_toggle),
+    .q     (control_synced)
   );
 
-  assign crossing_open = sensor_rst_n & ahb_active;
+  // Reopen only once the sender's toggle reads clear
+  always_ff @(posedge sensor_clk) begin
+    if (!crossing_open)
+      control_ready <= 1'b0;
+    else if (!control_synced)
+      control_ready <= 1'b1;
+  end
+
+  always_ff @(posedge sensor_clk) begin
+    if (!crossing_open || !control_ready) begin
+      control_seen <= 1'b0;
+      monitor_enable <= 1'b0;
+      monitor_average <= '0;
+    end else if (control_synced != control_seen) begin
+      control_seen <= control_synced;
+      {monitor_average, monitor_enable} <= control_held;
+    end
+  end
 
   // Note a fabric reset met during the sensor reset
   always_ff @(posedge sensor_clk) begin

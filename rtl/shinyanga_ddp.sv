@@ -421,8 +421,9 @@ module shinyanga_ddp #(
   );
 
   // AHB slave and thermal monitor
-  logic              control_enable;
-  logic [1:0]        control_average;
+  logic              control_toggle;
+  logic [2:0]        control_held;
+  logic              control_seen;
   logic              reading_toggle;
   logic [11:0]       reading_temperature;
   logic [11:0]       reading_voltage;
@@ -456,8 +457,9 @@ module shinyanga_ddp #(
     .table_done          (table_done),
     .table_rdata         (table_rdata),
     .fence_pending       (fence_pending),
-    .control_enable      (control_enable),
-    .control_average     (control_average),
+    .control_toggle      (control_toggle),
+    .control_held        (control_held),
+    .control_seen        (control_seen),
     .reading_toggle      (reading_toggle),
     .reading_temperature (reading_temperature),
     .reading_voltage     (reading_voltage)
@@ -467,8 +469,9 @@ module shinyanga_ddp #(
     .sensor_clk          (sensor_clk),
     .sensor_rst_n        (monitor_rst_n),
     .hrst_n              (ahb_rst_n),
-    .control_enable      (control_enable),
-    .control_average     (control_average),
+    .control_toggle      (control_toggle),
+    .control_held        (control_held),
+    .control_seen        (control_seen),
     .monitor_enable      (monitor_enable),
     .monitor_average     (monitor_average),
     .monitor_temperature (monitor_temperature),

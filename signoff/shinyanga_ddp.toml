@@ -88,8 +88,8 @@ reason = "each domain's synchronized reset is synchronized again into the other 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.ack_toggle", "u_ahb.control", "u_ahb.request_toggle", "u_sensor_if.reading_toggle", "u_tracker.fence_pending"]
-reason = "request and answer toggles of the table access, the reading toggle, the placement fence level and the quasi-static monitor controls, each through a two-flop synchronizer"
+from = ["u_ahb.ack_toggle", "u_ahb.control_toggle", "u_ahb.request_toggle", "u_sensor_if.control_seen", "u_sensor_if.reading_toggle", "u_tracker.fence_pending"]
+reason = "request and answer toggles of the table access, the monitor controls' toggle and its answer, the reading toggle and the placement fence level, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -102,6 +102,12 @@ scheme = "qualified"
 from = ["u_ahb.read_data"]
 to = ["u_ahb.holding"]
 reason = "table read data held in clk and captured in hclk on the synchronized answer toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.control_held"]
+to = ["u_sensor_if.monitor_enable", "u_sensor_if.monitor_average"]
+reason = "monitor controls held in hclk until the monitor side has answered, and captured in sensor_clk on the synchronized control toggle"
 
 [[crossing]]
 scheme = "qualified"
