@@ -14,7 +14,9 @@ requirements; R3-2 changed the RTL and the flow, R3-3 added a check.
 E1-1 and E1-2 were found in the same way in the plan of ECO 1 (release
 1.2), before its patches were written. S2-1 to S2-5 were raised in the
 review of the plan of release 2.0, which adds the spare cells and takes
-ECO 1 into the RTL.
+ECO 1 into the RTL. F2-1 to F2-3 were found in the signed-off RTL of
+release 2.0 by reading it against the specification, and each changed
+the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +258,41 @@ ECO 1 into the RTL.
        one a bit, do-not-touch, which a later revision rewires in metal.
      - ``make check-spares`` (the ID tie cells in place, each driving the
        read multiplexer); the ``ID`` read of ``+test=ahb``
+   * - F2-1
+     - An AHB context read of stream S reaches the core while a tagged
+       segment of S whose beats carry more bytes than ``rx_length`` is
+       arriving. The read took its tracker slot between two beats of the
+       segment and copied the context before the last beat set the
+       mismatch. It returned ``error`` 0, wrote that copy back, and the
+       next segment of S was placed.
+     - high
+     - The access takes its slot only once the arriving segment has
+       issued its last beat. The port takes no first beat while the access
+       waits, and first beats already taken go first, so that no slot can
+       copy a context before the segment that owns it has ended.
+     - ``+test=errors`` (context reads swept over a mismatched segment's
+       beats, a second read, and the next segment dropped)
+   * - F2-2
+     - One-beat segments offered on consecutive cycles behind short ones.
+       The port took them one a cycle while their headers enter one in two
+       cycles, and the placement backlog counted neither the waiting first
+       beats nor the decisions still to come, so a first write came 15 to
+       16 cycles after its first beat.
+     - high
+     - The aligner counts when the beats already taken issue and when
+       placement will have room, and takes a first beat only while its
+       first write comes within 14 cycles (*Shinyanga-DDP specification*,
+       Pipeline). Placement finishes a segment at most every second cycle,
+       so completions never wait for room while ``cpl_ready`` is high.
+     - ``+test=short`` and the bursts at the end of ``+test=workload``;
+       every run judges the limit on segments sent without backpressure
+   * - F2-3
+     - ``CONTROL`` changes from 0x3 to 0x5, or from 0x0 to 0x7. The three
+       monitor control bits crossed to ``sensor_clk`` through separate
+       synchronizers, so for one cycle the monitor could see a value that
+       software never wrote, such as averaging 0.
+     - medium
+     - The bits cross as held data with a toggle and an answer, and a new
+       value waits until the monitor side has taken the last one.
+     - ``make check-crossing`` (each synchronizer bit resolving a cycle
+       late at random)

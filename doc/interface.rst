@@ -172,9 +172,9 @@ gaps. A beat that is not the last is full to byte 31.
 ``rx_ready`` is 0 while the core is in reset, while the two-entry skid
 buffer behind it is full, and, when the next beat opens a segment, while
 the placement backlog would start that segment's first write more than
-14 cycles later. Beats wait in the skid buffer while no tracker slot is
-free, while the staging buffer is full, and while an AHB context access
-waits for its tracker slot, so ``rx_ready`` falls one or two cycles
+14 cycles later, and while an AHB context access waits for its tracker
+slot. Beats wait in the skid buffer while no tracker slot is free and
+while the staging buffer is full, so ``rx_ready`` falls one or two cycles
 after such a stall begins.
 
 Placement
@@ -269,6 +269,11 @@ unsigned numbers. A threshold of 0 turns the bit off. The bit has no
 register of its own: a read returns the comparison of the ``threshold``
 and ``SENSOR`` values that the same read would return from ``CONTROL`` and
 ``SENSOR``.
+
+The monitor takes ``CONTROL`` bits 2:0 whole, within eight ``sensor_clk``
+cycles of the write, and never a mixture of an old and a new value. A
+value written while the one before is still on its way waits for it, and
+a value that a later write replaces before it is sent is skipped.
 
 The ``ID`` revision is 0x02 in releases 1.2 and 2.0, which have the same
 ports and registers. Release 1.1 reads ``ID`` as 0x44445001 and has

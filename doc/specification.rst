@@ -416,12 +416,37 @@ On retiring, a slot writes its context back to the SRAM, unless a younger
 slot holds the same stream, and it leaves the match only in the cycle
 after that write has been performed.
 
-The first beat of a new segment is accepted only while a slot is free and
-the staging backlog lets its first write start within 14 cycles. One beat
-per cycle is sustained while each segment needs no more writes than
-beats. A segment placed at a host offset beyond its payload's offset in
-the first beat needs one more write than it has beats, and that rate is
-reported on its own.
+The first beat of a new segment is accepted at the port only while its
+first write is sure to come within 14 cycles. The aligner keeps a count
+of the beats already taken: the cycle in which the last of them issues,
+and the cycle from which placement has room for a new segment's first
+write. The count takes these rules.
+
+* A header issues at most every second cycle and is decided 8 cycles
+  after the beat that completes it. A beat's data can be placed 4 cycles
+  after the beat issues.
+* Each beat reserves one write. A segment whose header ends in its first
+  beat reserves one more, for a host line beyond its beats, and its
+  decision gives it back when the payload needs no more writes than
+  beats. A one-beat segment reserves two, and a length mismatch, which
+  the port sees at the last beat, two more.
+* Placement finishes a segment at most every second cycle, the rate at
+  which headers arrive, so completions never wait for room while
+  ``cpl_ready`` is high. A write that ends a segment therefore waits a
+  cycle after the finish ahead of it.
+* The count stands still in a cycle in which backpressure, a full staging
+  buffer or a full tracker holds the aligner or placement.
+
+A first beat is taken when it would issue within 3 cycles, which puts its
+decision at cycle 12 at the latest with a straddling header, and when
+placement has room for it by cycle 11. Its first write then comes by
+cycle 12, and ``wr_valid`` by cycle 14. One beat per cycle is sustained
+on long segments that need no more writes than beats, and one header
+every two cycles on one-beat segments. Short segments of several beats
+can be taken more slowly, because a spare write is given back only at
+the decision. A segment placed at a host offset beyond its payload's
+offset in the first beat needs one more write than it has beats, and that
+rate is reported on its own.
 
 Memories
 --------
@@ -454,13 +479,15 @@ Memories
      - 128 x 256, each macro 8 bytes of the beat
      - aligner write and placement read every cycle
 
-A context write-back that meets a read in its bank waits in its slot. An
-AHB context read or write holds back the first beats of new segments
-from the cycle it reaches the core, and takes a tracker slot in the
-first cycle without a segment header, as a segment does. It is applied
-at the check stage and answered when that slot retires, so a read returns
-the context as every older segment left it. The slot is taken at a
-segment boundary, so the access waits for the segment arriving at the
+A context write-back that meets a read in its bank waits in its slot.
+From the cycle an AHB context read or write reaches the core, the port
+takes no first beat. The access takes a tracker slot once the segment
+arriving at the port has issued its last beat and every first beat taken
+before has issued, in a cycle without a segment header, as a segment
+does. It is applied at the check stage and answered when that slot
+retires, so a read returns the context as every older segment left it,
+with the error of a length mismatch, which is known only at a segment's
+last beat. The access therefore waits for the segment arriving at the
 port to end and then for the segments ahead of it to be read out of the
 staging buffer. No segment that opens after the access reached the core
 goes ahead of it. Region, page-list and descriptor reads come at most one in two

@@ -18,11 +18,16 @@ module ddp_header_align (
   // beat issue
   input  logic         first_allowed,
   input  logic         first_beat_ok,
+  input  logic         table_hold,
+  input  logic         placement_hold,
+  input  logic         decision_valid,
+  input  logic         decision_fits,
   input  logic [7:0]   stage_read_pointer,
   output logic [7:0]   accepted_pointer,
   output logic         issue_first,
   output logic [9:0]   issue_stream,
-  output logic         header_waiting,
+  output logic         segment_open,
+  output logic         first_waiting,
 
   // header stage
   output logic         header_valid,
@@ -71,10 +76,13 @@ module ddp_header_align (
   assign load_beat = !beat_valid || issue;
 
   // The latency limit counts from the port, so a first beat is admitted
-  // there. Withhold rx_ready while the next beat opens a segment and the
-  // placement backlog would start its first write too late.
+  // there. Withhold rx_ready while the next beat opens a segment and its
+  // first write could come too late, and while an AHB context access waits
+  // for its slot.
+  logic admit_first;
+
   assign first_next = push ? rx_last : first_expected;
-  assign first_held = first_next && !first_beat_ok;
+  assign first_held = first_next && !(first_beat_ok && admit_first && !table_hold);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,18 +114,223 @@ module ddp_header_align (
     end
   end
 
+  // Model the first write of a segment that opens in the next cycle
+  //
+  // The model follows the beats already taken: issue is one more than the
+  // cycles until the last of them issues, and place the cycles until
+  // placement has room for a new segment's first write. A header issues at
+  // most every second cycle, its decision comes 8 cycles after the beat
+  // that completes it, and a beat's data can be placed 4 cycles after it
+  // issues. Each beat reserves one write, a segment whose header ends in
+  // its first beat one more for a host line beyond its beats, which its
+  // decision may give back, and a length mismatch two. A one-beat segment
+  // reserves two, because placement finishes a segment at most every
+  // second cycle. The counts stand still in a cycle in which the aligner or
+  // placement waits on anything else, such as backpressure.
+  typedef struct packed {
+    logic [2:0] issue;
+    logic       header;
+    logic       straddle;
+    logic [7:0] place;
+  } model_t;
+
+  typedef struct packed {
+    model_t state;
+    logic   absorbed;
+  } step_t;
+
+  localparam logic [2:0] NoBeat = 3'd0;
+  localparam logic [2:0] FirstStraddling = 3'd1;
+  localparam logic [2:0] First = 3'd2;
+  localparam logic [2:0] FirstMismatch = 3'd3;
+  localparam logic [2:0] Other = 3'd4;
+  localparam logic [2:0] OtherMismatch = 3'd5;
+
+  // Advance the model over one cycle in which a beat of the given kind is
+  // taken. A straddling first beat places nothing before its second beat,
+  // which carries its reserve. The step notes whether the beat's earliest
+  // start absorbed the reserves before it.
+  function automatic step_t advance(model_t now, logic [2:0] kind, logic align_wait, logic place_wait,
+                                    logic give_back);
+    step_t      result;
+    logic       first;
+    logic       other;
+    logic       places;
+    logic [2:0] issue;
+    logic [7:0] start;
+    logic [7:0] reserve;
+    logic [7:0] place;
+    logic [8:0] after;
+
+    first = kind == FirstStraddling || kind == First || kind == FirstMismatch;
+    other = kind == Other || kind == OtherMismatch;
+    places = kind != NoBeat && kind != FirstStraddling;
+    place = give_back && now.place != 8'd0 ? now.place - 8'd1 : now.place;
+
+    if (first && now.header && now.issue != 3'd7)
+      issue = now.issue + 3'd1;
+    else if ((first || other) && now.issue == 3'd0)
+      issue = 3'd1;
+    else
+      issue = now.issue;
+
+    if (kind == NoBeat)
+      result.state.header = now.header;
+    else if (first)
+      result.state.header = kind != FirstStraddling;
+    else
+      result.state.header = now.straddle;
+    result.state.straddle = kind == NoBeat ? now.straddle : kind == FirstStraddling;
+
+    reserve = other && !now.straddle ? 8'd1 : 8'd2;
+    if (kind == FirstMismatch || kind == OtherMismatch)
+      reserve = reserve + 8'd2;
+    start = {5'd0, issue} + (result.state.header ? 8'd8 : 8'd4);
+    result.absorbed = places && start >= place;
+    after = places ? {1'b0, result.absorbed ? start : place} + {1'b0, reserve} : {1'b0, place};
+
+    if (after[8])
+      result.state.place = 8'hff;
+    else if (place_wait || after[7:0] == 8'd0)
+      result.state.place = after[7:0];
+    else
+      result.state.place = after[7:0] - 8'd1;
+
+    if (kind != NoBeat)
+      result.state.issue = align_wait && issue != 3'd7 ? issue + 3'd1 : issue;
+    else
+      result.state.issue = align_wait || issue == 3'd0 ? issue : issue - 3'd1;
+    return result;
+  endfunction
+
+  // The last cycle's step is taken from registers in this cycle, so that
+  // the port inputs meet only the choice among this cycle's candidates
+  model_t      model_last;
+  logic [2:0]  kind_last;
+  logic        align_wait_last;
+  logic        place_wait_last;
+  logic        give_back_last;
+  step_t       last_step;
+  model_t      model_now;
+  logic        align_hold;
+  logic        model_hold;
+  logic        refund;
+  logic [16:0] bytes_left;
+  logic [15:0] spare_held;
+  logic [15:0] spare_now;
+  logic [4:0]  undecided;
+
+  assign align_hold = beat_valid && (staging_full || (beat.first && !first_allowed));
+  assign model_hold = align_hold || placement_hold;
+  assign last_step = advance(model_last, kind_last, align_wait_last, place_wait_last, give_back_last);
+  assign model_now = last_step.state;
+
+  // Admit a first beat by the model after this cycle's beat. A first beat
+  // in the next cycle issues at most 3 cycles later and is decided 9 cycles
+  // after that if its header straddles. Placement must have room for its
+  // first write by then, and one cycle more, because a write that ends a
+  // segment waits a cycle after the finish ahead of it.
+  logic [5:0] kind_admit;
+
+  always_comb begin
+    for (int kind = 0; kind < 6; kind++) begin
+      step_t candidate;
+      candidate = advance(model_now, 3'(kind), align_hold, model_hold, 1'b0);
+      kind_admit[kind] = {1'b0, candidate.state.issue} + {3'd0, candidate.state.header} <= 4'd3
+                         && candidate.state.place <= 8'd11;
+    end
+  end
+
+  // Classify the beat at the port
+  logic       push_straddles;
+  logic       push_mismatch;
+  logic [2:0] arrival;
+
+  assign push_straddles = rx_first && !rx_last && rx_offset > 5'd14;
+  assign push_mismatch = rx_last && {11'd0, rx_bytes} != (rx_first ? {1'b0, rx_length} : bytes_left);
+
+  always_comb begin
+    if (!push)
+      arrival = NoBeat;
+    else if (rx_first)
+      arrival = push_straddles ? FirstStraddling : (push_mismatch ? FirstMismatch : First);
+    else
+      arrival = push_mismatch ? OtherMismatch : Other;
+  end
+
+  assign admit_first = kind_admit[arrival];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      model_last <= '0;
+      kind_last <= NoBeat;
+      align_wait_last <= 1'b0;
+      place_wait_last <= 1'b0;
+      give_back_last <= 1'b0;
+    end else begin
+      model_last <= model_now;
+      kind_last <= arrival;
+      align_wait_last <= align_hold;
+      place_wait_last <= model_hold;
+      give_back_last <= refund;
+    end
+  end
+
+  // Count down the bytes of the arriving segment, stopping below zero
+  always_ff @(posedge clk) begin
+    if (push && (rx_first || !bytes_left[16])) begin
+      bytes_left <= (rx_first ? {1'b0, rx_length} : bytes_left) - {11'd0, rx_bytes};
+    end
+  end
+
+  // One flag for each segment taken and not yet decided, oldest first, set
+  // while its spare write still lies in the model. A segment beyond the
+  // sixteenth gets no flag and keeps its spare write. When the last step's
+  // start absorbed the reserves before it, only a flag that its own first
+  // beat set stays.
+  logic [15:0] spare_kept;
+  logic [15:0] spare_shifted;
+  logic [4:0]  undecided_popped;
+
+  always_comb begin
+    spare_kept = '0;
+    if ((kind_last == First || kind_last == FirstMismatch) && undecided != 5'd0 && !undecided[4])
+      spare_kept[undecided[3:0] - 4'd1] = spare_held[undecided[3:0] - 4'd1];
+    spare_now = last_step.absorbed ? spare_kept : spare_held;
+    spare_shifted = decision_valid ? {1'b0, spare_now[15:1]} : spare_now;
+    undecided_popped = undecided - {4'd0, decision_valid};
+  end
+
+  // Give back the spare write of a decided segment that fits its beats
+  assign refund = decision_valid && spare_now[0] && decision_fits;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spare_held <= '0;
+      undecided <= '0;
+    end else begin
+      spare_held <= spare_shifted;
+      undecided <= undecided_popped + {4'd0, push && rx_first};
+      if (push && rx_first && !rx_last && !push_straddles && !undecided_popped[4]) begin
+        spare_held[undecided_popped[3:0]] <= 1'b1;
+      end
+    end
+  end
+
   // issue of the registered beat
   logic [7:0] write_pointer;
   logic       staging_full;
   logic       first_ready;
 
   assign staging_full = write_pointer == {~stage_read_pointer[7], stage_read_pointer[6:0]};
+  assign first_waiting = (beat_valid && beat.first) || (skid_valid && skid.first);
   assign first_ready = first_allowed && !header_valid;
   assign issue = beat_valid && !staging_full && (!beat.first || first_ready);
   assign issue_first = issue && beat.first;
   assign issue_stream = beat.stream;
 
   // rotate the header to byte 0
+  logic         header_waiting;
   logic         segment_tagged;
   logic [4:0]   segment_offset;
   logic [15:0]  segment_length;
@@ -174,6 +387,14 @@ module ddp_header_align (
         header_waiting <= 1'b0;
       end
     end
+  end
+
+  // Flag a segment whose last beat has not issued
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      segment_open <= 1'b0;
+    else if (issue)
+      segment_open <= !beat.last;
   end
 
   // byte count and segment end

@@ -35,6 +35,8 @@ module ddp_placement (
   output logic              retire,
   output logic              segment_done,
   output logic              first_beat_ok,
+  output logic              placement_hold,
+  output logic              decision_fits,
 
   // completion unit
   output logic              segment_finish,
@@ -279,6 +281,10 @@ module ddp_placement (
   assign incoming_high = incoming_borrow || (incoming_offset > incoming_lane && (incoming_cut ? cut_reach : full_reach) > 15'd32);
   assign incoming_no_write = !decision_pass || incoming_length == 14'd0;
 
+  // Tell the port whether the segment needs no more writes than beats. A
+  // payload that starts in the second beat never does.
+  assign decision_fits = decision_payload_offset[5] || !incoming_borrow;
+
   // Queue waiting decisions
   // Each entry is a packed vector, because entries have clock gates of their
   // own and an unpacked array would be read as a memory.
@@ -446,6 +452,18 @@ module ddp_placement (
   assign write_needed = {1'b0, write_window} + {2'd0, write_high};
   assign write_candidate = starting ? !source_no_write : active_valid && !active_drain;
 
+  // Finish a segment at most every second cycle, the rate at which headers
+  // arrive, so that completions never wait for room while cpl_ready is high
+  // and the port can count two cycles for each short segment
+  logic finish_recent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      finish_recent <= 1'b0;
+    else
+      finish_recent <= finish;
+  end
+
   // Hold writes while a known length mismatch is not yet applied, and hold
   // the last write until the end is known, because only then is the
   // placed length final.
@@ -465,7 +483,7 @@ module ddp_placement (
   // final, and waiting for an end that the full staging buffer holds back
   // would deadlock the port.
   assign last_early = !end_known && staged_beyond;
-  assign last_ready = !write_last || last_early || (end_known && ((end_short && !write_cut) || (done_room && (!write_completion && !end_short || completion_room))));
+  assign last_ready = !write_last || last_early || (end_known && !finish_recent && ((end_short && !write_cut) || (done_room && (!write_completion && !end_short || completion_room))));
 
   assign write_issue = write_candidate && stage_free && queue_count >= write_needed && !mismatch_hold && last_ready;
 
@@ -504,7 +522,7 @@ module ddp_placement (
 
   assign draining = active_valid ? active_drain : starting && source_no_write;
   assign drain_completion = (starting ? source_pass : active_pass) ? (starting ? source_last_flag : active_last_flag) || end_short : !(starting ? source_silent : active_silent);
-  assign drain_room = done_room && (!drain_completion || completion_room);
+  assign drain_room = done_room && !finish_recent && (!drain_completion || completion_room);
   assign drain_at_last = end_known && consumed_pointer == end_last;
   assign drain_empty = end_known && consumed_pointer == end_last + 8'd1;
   assign drain_pop = draining && queue_count != 3'd0 && !drain_empty && (!drain_at_last || drain_room);
@@ -760,6 +778,7 @@ module ddp_placement (
   logic [7:0] backlog;
 
   assign backlog = accepted_pointer - consumed_pointer + {3'd0, end_count} + {3'd0, mismatch_count, 1'b0};
+  assign placement_hold = !stage_free || !done_room || !completion_room;
   assign retire = segment_finish;
 
   always_ff @(posedge clk) begin

@@ -10,8 +10,10 @@ module ddp_segment_tracker #(
   // slot allocation
   input  logic         issue_first,
   input  logic [9:0]   issue_stream,
-  input  logic         header_waiting,
+  input  logic         segment_open,
+  input  logic         first_waiting,
   output logic         first_allowed,
+  output logic         table_hold,
 
   // header stage
   input  logic         header_valid,
@@ -133,7 +135,11 @@ module ddp_segment_tracker #(
   logic                   match_hit;
   logic [IndexBits-1:0]   match_index;
 
-  assign table_allocate = table_pending && slot_count != SlotTotal && !issue_first && !header_waiting && !header_valid;
+  // An AHB context access takes its slot only between segments. Its copy of
+  // the context must follow a length mismatch, which is known only at the
+  // last beat of the segment arriving ahead of it.
+  assign table_allocate = table_pending && slot_count != SlotTotal && !segment_open && !first_waiting && !issue_first
+                          && !header_valid;
   assign allocate = issue_first || table_allocate;
   assign allocate_stream = issue_first ? issue_stream : table_index;
 
@@ -633,7 +639,6 @@ module ddp_segment_tracker #(
 
   // slot queue
   logic [CountBits-1:0]   count_next;
-  logic                   table_hold_next;
 
   assign count_next = slot_count + CountBits'(allocate) - CountBits'(retire_slot);
 
@@ -653,13 +658,14 @@ module ddp_segment_tracker #(
       end
       slot_count <= count_next;
       retire_credit <= retire_credit + CountBits'(retire) - CountBits'(retire_slot && !slot_table[head]);
-      first_allowed <= count_next != SlotTotal && !table_hold_next && !table_allocate;
+      first_allowed <= count_next != SlotTotal && !table_allocate;
     end
   end
 
-  // AHB context access: first beats are held until it has its slot, so that no
-  // segment that opens after the access reached the core can go ahead of it
-  assign table_hold_next = table_pending && !table_allocate;
+  // AHB context access: the port takes no first beat from the cycle the access
+  // reaches the core until it has its slot, so that no segment that opens
+  // after it can go ahead. First beats already taken go first.
+  assign table_hold = table_pending || context_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

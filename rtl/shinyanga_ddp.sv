@@ -119,12 +119,16 @@ module shinyanga_ddp #(
   logic              retire;
   logic              segment_done;
   logic              first_beat_ok;
+  logic              placement_hold;
+  logic              decision_fits;
 
   // aligner to tracker and paths
   logic              first_allowed;
   logic              issue_first;
   logic [9:0]        issue_stream;
-  logic              header_waiting;
+  logic              segment_open;
+  logic              first_waiting;
+  logic              table_hold;
   logic              header_valid;
   logic [143:0]      header_data;
   logic [13:0]       header_payload_length;
@@ -188,11 +192,16 @@ module shinyanga_ddp #(
     .rx_length             (rx_length),
     .first_allowed         (first_allowed),
     .first_beat_ok         (first_beat_ok),
+    .table_hold            (table_hold),
+    .placement_hold        (placement_hold),
+    .decision_valid        (decision_valid),
+    .decision_fits         (decision_fits),
     .stage_read_pointer    (stage_read_pointer),
     .accepted_pointer      (accepted_pointer),
     .issue_first           (issue_first),
     .issue_stream          (issue_stream),
-    .header_waiting        (header_waiting),
+    .segment_open          (segment_open),
+    .first_waiting         (first_waiting),
     .header_valid          (header_valid),
     .header_data           (header_data),
     .header_payload_length (header_payload_length),
@@ -215,7 +224,9 @@ module shinyanga_ddp #(
     .test_mode                (test_mode),
     .issue_first              (issue_first),
     .issue_stream             (issue_stream),
-    .header_waiting           (header_waiting),
+    .segment_open             (segment_open),
+    .first_waiting            (first_waiting),
+    .table_hold               (table_hold),
     .first_allowed            (first_allowed),
     .header_valid             (header_valid),
     .header_control           (header_data[15:0]),
@@ -387,6 +398,8 @@ module shinyanga_ddp #(
     .retire                  (retire),
     .segment_done            (segment_done),
     .first_beat_ok           (first_beat_ok),
+    .placement_hold          (placement_hold),
+    .decision_fits           (decision_fits),
     .segment_finish          (segment_finish),
     .segment_finish_mismatch (segment_finish_mismatch),
     .segment_finish_placed   (segment_finish_placed),
