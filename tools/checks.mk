@@ -47,10 +47,11 @@ reset-x-netlist: cell-models
 # Monitor controls into sensor_clk, each synchronizer bit resolving one cycle late at random
 CROSSING_DIR  ?= $(CHECK_DIR)/crossing
 CROSSING_SEED ?= 1
+CROSSING_RTL  ?= $(SIM_RTL)
 
 check-crossing: cell-models
 	@mkdir -p $(CROSSING_DIR)
-	@$(CHECK_SIM) --seed $(CROSSING_SEED) $(CELL_MODELS) $(SIM_MODELS) $(SIM_RTL) tb/crossing_skew_tb.sv --top crossing_skew_tb \
+	@$(CHECK_SIM) --seed $(CROSSING_SEED) $(CELL_MODELS) $(SIM_MODELS) $(CROSSING_RTL) tb/crossing_skew_tb.sv --top crossing_skew_tb \
 	  > $(CROSSING_DIR)/rtl.log 2>&1; status=$$?; \
 	grep -E '^(Crossing|Pairs|Random|ERROR|Error)' $(CROSSING_DIR)/rtl.log; \
 	if [ $$status -eq 0 ] && grep -qx 'CROSSING PASS' $(CROSSING_DIR)/rtl.log && ! grep -q 'CROSSING FAIL' $(CROSSING_DIR)/rtl.log; then \
