@@ -145,6 +145,8 @@ SELFTEST := $(CHECK_DIR)/selftest
 CASES    := tests/cases
 LAYOUT_SELFTEST := LAYOUT_DEF=$(CASES)/layout_small.def IR_DIR=$(CASES)/layout_voltage LAYOUT_FLOORPLAN_CHECK=
 SMALL_SCAN := SCAN_NETLIST=$(CASES)/scan_small.v SCAN_COUNT=2
+# The RTL with a monitor interface that synchronizes the control bits one by one
+CROSSING_BITWISE := $(filter-out rtl/ddp_sensor_if.sv,$(SIM_RTL)) $(CASES)/crossing_bitwise_sensor_if.sv
 SMALL_FEEDTHROUGH := FEEDTHROUGH_WIDTH=4
 SMALL_PORTS := PORTS_SETTINGS=$(CASES)/ports_settings.tcl
 SMALL_SPARES := SPARES_CHAINS=$(CASES)/spares_small.tsv SPARES_GRID="2 2"
@@ -198,6 +200,7 @@ check-selftest: cell-models
 	$(call expect_result,fail,scan_swapped,check-scan SCAN_CHAINS=$(CASES)/scan_small_swapped.tsv $(SMALL_SCAN) SCAN_DIR=$(SELFTEST)/scan_swapped,$(SELFTEST)); \
 	$(call expect_result,fail,scan_long,scan-shift SCAN_PLUSARGS=$(CASES)/scan_small_long.f $(SMALL_SCAN) SCAN_DIR=$(SELFTEST)/scan_long,$(SELFTEST)); \
 	$(call expect_result,fail,reset_unreset,reset-x-netlist RESET_NETLIST=$(CASES)/reset_x_unreset.sv RESET_DIR=$(SELFTEST)/reset_unreset,$(SELFTEST)); \
+	$(call expect_result,fail,crossing_bitwise,check-crossing CROSSING_RTL="$(CROSSING_BITWISE)" CROSSING_DIR=$(SELFTEST)/crossing_bitwise,$(SELFTEST)); \
 	$(call expect_result,pass,layout_small,check-layout $(LAYOUT_SELFTEST),$(SELFTEST)); \
 	$(call expect_result,fail,layout_slvt,check-layout $(LAYOUT_SELFTEST) LAYOUT_DEF=$(SELFTEST)/layout_slvt.def,$(SELFTEST)); \
 	$(call expect_result,fail,layout_drop,check-layout $(LAYOUT_SELFTEST) IR_DIR=$(SELFTEST)/voltage_high,$(SELFTEST)); \
