@@ -112,7 +112,7 @@ a separate build that no later release could take further.
 | Equivalence, RTL against the final netlist, gate-level simulation |  | pass | pass |
 | Receive beats per cycle, aligned | >= 1.0 | 1.0 (`+test=workload`) | pass |
 | Cycles per one-beat segment | <= 2.0 | 2.0 (`+test=short`) | pass |
-| First input beat to first write | <= 14 cycles | 16 on one-beat segments sent back to back behind short ones (`+test=short`, and the bursts that end `+test=workload`); 12 on long segments, 13 unaligned | miss, listed in `signoff/pending` |
+| First input beat to first write | <= 14 cycles | 14 over one-beat segments sent back to back behind short ones (`+test=short`, and the bursts that end `+test=workload`), 12 on long segments, 13 unaligned | pass |
 | Stream match across the in-flight slots | all 16 slots in one cycle | match at cycle 1 over every slot (`+test=untagged`, `+test=short`) | pass |
 | AHB table and context access | 40 and 64 cycles | 15 and 26 cycles at seed 1 | pass |
 | Coverage, mutants, planted faults | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 28 of 30 and 19 of 20; the 12 faults of the threshold logic all caught | pass |
@@ -172,8 +172,9 @@ These pass the checks but fall short of the plan, or rest on an assumption.
 - The requirements' statement that 8 tracker slots lower the short-segment
   rate to one per four cycles does not hold for this pipeline: the rate is
   2.0 cycles per segment at 8, 16 and 32 slots (see the specification).
-- Three mutants survive the main testbench; the testbench notes give the
-  reason that no check the specification allows can see them.
+- Two mutants survive the main testbench in the present draw, and a
+  third in release 2.0's; the testbench notes give the reason that no
+  check the specification allows can see them.
 - The layout tool times the inputs of a gate that carry one signal as
   switching together, and OpenSTA times each on its own. On AO32 inputs
   the two differ by up to 15 ps, which may also sway the tool's hold
