@@ -275,10 +275,10 @@ cycles of the write, and never a mixture of an old and a new value. A
 value written while the one before is still on its way waits for it, and
 a value that a later write replaces before it is sent is skipped.
 
-The ``ID`` revision is 0x02 in releases 1.2 and 2.0, which have the same
-ports and registers. Release 1.1 reads ``ID`` as 0x44445001 and has
+The ``ID`` revision is 0x02 in releases 1.2, 2.0 and 2.0.1, which have the
+same ports and registers. Release 1.1 reads ``ID`` as 0x44445001 and has
 neither ``threshold`` nor ``over_temperature``. There ``CONTROL`` bits
-15:4 and ``STATUS`` bit 2 read 0 and ignore writes. In release 2.0 each
+15:4 and ``STATUS`` bit 2 read 0 and ignore writes. From release 2.0 each
 bit of the revision comes from a tie cell of its own, so that a later
 revision of the layout can change it in metal alone (*Shinyanga-DDP
 specification*, ID revision field).
