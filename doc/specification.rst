@@ -13,14 +13,19 @@ What you see at the ports and registers is given in the interface
 description (*Shinyanga-DDP interface*). This document gives the data
 formats, the checks, the pipeline and the sizes behind it.
 
-This is release 2.0 of the block. It has the function of release 1.2: a
+Release 2.0 of the block has the function of release 1.2: a
 temperature threshold in ``CONTROL``, an over-temperature bit in
 ``STATUS`` and ``ID`` 0x44445002. Release 1.1 reads ``ID`` as 0x44445001
 and has neither field. Release 1.2 added them as a functional ECO on the
 routed layout of release 1.1. Release 2.0 holds them in the RTL and is a
 new layout in release 1.1's outline, with the same pins, spare cells for
 later changes in metal (*Shinyanga-DDP floorplan and clocking*, Spare
-cells) and tie cells of its own for the revision field of ``ID``.
+cells) and tie cells of its own for the revision field of ``ID``. This
+is release 2.0.1, which has the ports and registers of release 2.0 and
+the corrections of findings F2-1 to F2-3 (*Design review*): a context
+access waits for the arriving segment to end, a first beat is admitted
+only while its first write comes within 14 cycles, and the monitor's
+controls cross as held data with a toggle.
 
 Segments
 --------
