@@ -21,12 +21,18 @@ rather than changed in metal on the release 2.0 database.
      - ``bed7e54``
      - ``make signoff SIGNOFF_RECORD=1``, then ``make handoff``
      - 08:00 to 08:55 on 26 December 2026; both exited 0
+   * - Release
+     - ``a62a526``, which holds the record
+     - ``make signoff SIGNOFF_RELEASE=1``, then ``make handoff``
+     - 09:00 to 09:51 on 26 December 2026; both exited 0
 
-The run started in a fresh clone with ``build/`` empty and an empty
-HOME, and built everything from synthesis, reusing no stage. Its final
-DEF is the one of trial ``fix-03`` (``runs.csv``), built from the same
-RTL. No run with the release bars (``SIGNOFF_RELEASE=1``) was made of the
-commit that holds this record.
+Each run started in a fresh clone with ``build/`` empty and an empty
+HOME, and built everything from synthesis, reusing no stage. Both built
+the same final DEF and netlist (MD5 ``f9035d85...`` and
+``237775b6...``), which is also the DEF of trial ``fix-03``
+(``runs.csv``), built from the same RTL. ``a62a526`` adds to ``bed7e54``
+only the record, the documents and the pictures, none of which the
+layout reads.
 
 Causes and fixes
 ----------------
@@ -76,6 +82,19 @@ cycle late at random, and on the RTL of release 2.0 failed with::
 
 Verdicts
 --------
+
+Release run, from ``a62a526``, with the release bars (``make signoff
+SIGNOFF_RELEASE=1`` exited 0, then ``make handoff`` exited 0 with the
+views up to date)::
+
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 214 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS shinyanga_ddp: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    8 passed, 0 failed                      (own checks)
+    5 passed, 0 failed                      (hand-off checks)
+
+The ``record`` check matched all 23 recorded figures. Nothing was open.
 
 Recording run, from ``bed7e54`` (``make signoff SIGNOFF_RECORD=1``
 exited 0, then ``make handoff`` exited 0 with the views up to date)::
@@ -172,8 +191,6 @@ the run ends with the short bursts of the latency check.
 Not run
 -------
 
-- No run with the release bars was made of the record's commit, so the
-  ``record`` check has not compared a second build with this record.
 - No top was routed against the abstract, which equals release 1.1's row
   for row.
 - The hand-off SPEF was not compared with the sign-off command's

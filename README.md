@@ -30,9 +30,12 @@ of that commit, with `build/` empty and an empty HOME, reusing no stage,
 both exited 0 (08:00 to 08:55 on 26 December 2026): SIGNOFF PASS with 29
 checks passed, among them `faults` (12 of 12), with nothing open; the
 own checks 8 of 8; and the hand-off checks 5 of 5. The run wrote its
-figures to `runs/signoff.csv`; no run with the release bars has been
-made of the commit that holds them. The figures below come from this
-run.
+figures to `runs/signoff.csv`. `make signoff SIGNOFF_RELEASE=1` and then
+`make handoff` in a fresh clone of `a62a526`, which holds that record,
+also exited 0 (09:00 to 09:51): SIGNOFF PASS with 30 checks passed,
+`record` 23 of 23, own checks 8 of 8 and hand-off checks 5 of 5, with
+the same final DEF and netlist. The figures below come from the
+recording run, which the release run's `record` check matched.
 
 **Release 2.0** (commit `19fd410`) wrote the function of release 1.2
 into the RTL: the temperature threshold in `CONTROL` bits 15:4, the
@@ -49,7 +52,7 @@ bars; [runs/release-2.0.rst](runs/release-2.0.rst) gives its runs.
 
 | Release | Commit | What it is | Rebuild |
 |---|---|---|---|
-| 2.0.1 | `bed7e54` | release 2.0 with findings F2-1 to F2-3 mended in the RTL | `make signoff SIGNOFF_RECORD=1`, then `make handoff` (the release bars not yet run) |
+| 2.0.1 | `a62a526` (layout of `bed7e54`) | release 2.0 with findings F2-1 to F2-3 mended in the RTL | `make signoff SIGNOFF_RELEASE=1`, then `make handoff` |
 | 2.0 | `19fd410` | ECO 1 in the RTL, 72 spare groups, release 1.1's outline | `make signoff SIGNOFF_RELEASE=1`, then `make handoff` |
 | 1.2 | `ff4caea` | the threshold as a functional ECO (118 cells) on release 1.1's routed database | `make signoff SIGNOFF_RELEASE=1` (both layouts, the ECO's is `make eco1`), then `make handoff` |
 | 1.1 | `592c605` | release 1.0's RTL with a buffer on every signal port | `make signoff SIGNOFF_RELEASE=1`, then `make handoff` |
@@ -90,10 +93,9 @@ What is closed in release 2.0.1:
 - The eight tie cells of `ID`'s revision byte are in place and
   do-not-touch.
 
-What is open in release 2.0.1: nothing of the sign-off. No run with the
-release bars was made of its record, no top was routed against its
-abstract, and no metal-only fix was tried on its database. The
-weaknesses below remain.
+What is open in release 2.0.1: nothing of the sign-off. No top was
+routed against its abstract, and no metal-only fix was tried on its
+database. The weaknesses below remain.
 
 The RTL was frozen at commit `0833dbd`, and four changes followed, each
 with a reason from a report or a failing test: the reset synchronizers'
