@@ -102,6 +102,8 @@ module ddp_ahb (
   logic           table_read_done;
 
   logic           control_seen_synced;
+  logic           control_send;
+  logic [2:0]     control_sent;
 
   logic           reading_synced;
   logic           reading_ready;
@@ -311,14 +313,25 @@ module ddp_ahb (
     .q     (control_seen_synced)
   );
 
+  // control_sent follows the monitor side and clears with it, so that the
+  // value is sent again after a monitor reset. control_held has no reset,
+  // so that it changes only with the toggle and never while the monitor
+  // side may be taking it.
+  assign control_send = sensor_open & (control_toggle == control_seen_synced) & (control_sent != control);
+
   always_ff @(posedge hclk) begin
     if (!sensor_open) begin
       control_toggle <= 1'b0;
-      control_held <= '0;
-    end else if (control_toggle == control_seen_synced && control_held != control) begin
+      control_sent <= '0;
+    end else if (control_send) begin
       control_toggle <= ~control_toggle;
-      control_held <= control;
+      control_sent <= control;
     end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (control_send)
+      control_held <= control;
   end
 
   // Launch a table access

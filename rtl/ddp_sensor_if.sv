@@ -22,7 +22,6 @@ module ddp_sensor_if (
   logic fabric_reset_seen;
   logic primed;
   logic control_synced;
-  logic control_ready;
 
   // Retime the fabric reset
   ddp_sync u_sync_ahb_reset (
@@ -42,16 +41,13 @@ module ddp_sensor_if (
     .q     (control_synced)
   );
 
-  // Reopen only once the sender's toggle reads clear
+  // Take the held bits on every change of the toggle, a change made before
+  // this side left reset included, because after hresetn the fabric side
+  // leaves reset first and may send at once. Every reset lasts long enough
+  // for the cleared toggle to arrive here before this side leaves reset, so
+  // no change from before the reset is taken.
   always_ff @(posedge sensor_clk) begin
-    if (!crossing_open)
-      control_ready <= 1'b0;
-    else if (!control_synced)
-      control_ready <= 1'b1;
-  end
-
-  always_ff @(posedge sensor_clk) begin
-    if (!crossing_open || !control_ready) begin
+    if (!crossing_open) begin
       control_seen <= 1'b0;
       monitor_enable <= 1'b0;
       monitor_average <= '0;
