@@ -273,7 +273,9 @@ and ``SENSOR`` values that the same read would return from ``CONTROL`` and
 The monitor takes ``CONTROL`` bits 2:0 whole, within eight ``sensor_clk``
 cycles of the write, and never a mixture of an old and a new value. A
 value written while the one before is still on its way waits for it, and
-a value that a later write replaces before it is sent is skipped.
+a value that a later write replaces before it is sent is skipped. This
+holds from the first cycle after any reset, and for a write recorded
+while the slave is still held in reset.
 
 The ``ID`` revision is 0x02 in releases 1.2, 2.0 and 2.0.1, which have the
 same ports and registers. Release 1.1 reads ``ID`` as 0x44445001 and has

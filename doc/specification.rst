@@ -526,9 +526,11 @@ The three clocks are asynchronous. Each has an active-low reset that is
 synchronized in its own domain by a two-flop synchronizer and then used
 synchronously, because no ASAP7 scan flop has an asynchronous reset. In
 test mode the synchronizer output is replaced by the port. Table accesses
-and status cross between ``hclk`` and ``clk`` as held data with a
-synchronized toggle, in both directions. Sensor readings are captured in
+cross between ``hclk`` and ``clk`` as held data with a synchronized
+toggle, in both directions. Sensor readings are captured in
 ``sensor_clk`` on ``valid``, held, and cross to ``hclk`` the same way. The
+two ``STATUS`` bits that follow the core, its reset and the placement
+fence, cross to ``hclk`` as levels through two-flop synchronizers. The
 monitor's controls, ``CONTROL`` bits 2:0, cross the other way as held
 data with a toggle. A new value is sent only once the monitor side has
 answered the last one, so the monitor sees each value whole, the old one
@@ -539,8 +541,31 @@ The threshold register and its comparison with the last reading are in
 
 Each reset is synchronized into the other domain of every crossing that
 it touches, and while either side is in reset both ends of the handshake
-are held clear. What each reset alone does, and its minimum length, is in
-the interface description.
+are held clear. The held data of the monitor controls and of table
+accesses have no reset, so that they change only with their toggle. What
+each reset alone does, and its minimum length, is in the interface
+description.
+
+The two ends of a handshake leave reset at different times, because each
+sees the other side's reset through a synchronizer. After ``hresetn`` the
+``hclk`` side of the monitor controls leaves reset two to four
+``sensor_clk`` cycles before the monitor side, and it sends a ``CONTROL``
+value written in its first cycles at once. The monitor side therefore
+takes every change of the toggle once it has left reset, one made before
+then included. No change from before a reset can reach it that late,
+because every reset is long enough for the cleared toggle to arrive
+first.
+
+The receiving ends of table requests and of sensor readings instead wait
+for the toggle to read clear after a reset, which drops a toggle left over
+from before it. After a reset of their own domain they leave reset before
+their sender. After a reset of the sender's domain they leave reset later,
+but still before the sender can flip. A table request leaves at the
+earliest two ``hclk`` cycles after the slave leaves reset, and the ``clk``
+side is ready within four ``clk`` cycles of that. A reading comes at the
+earliest one ``sensor_clk`` cycle after the monitor side leaves reset, and
+the ``hclk`` side is ready within four ``hclk`` cycles of that. A table
+answer is sent only for a request taken while both ends are out of reset.
 
 There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
 ``shift``, both are 1 and all three clocks run at 100 MHz. There are 8
