@@ -17,13 +17,11 @@ module ddp_header_align (
 
   // beat issue
   input  logic         first_allowed,
-  input  logic         first_beat_ok,
   input  logic         table_hold,
   input  logic         placement_hold,
   input  logic         decision_valid,
   input  logic         decision_fits,
   input  logic [7:0]   stage_read_pointer,
-  output logic [7:0]   accepted_pointer,
   output logic         issue_first,
   output logic [9:0]   issue_stream,
   output logic         segment_open,
@@ -59,6 +57,7 @@ module ddp_header_align (
   } beat_t;
 
   // port register and skid entry
+  logic  staging_full;
   beat_t port_beat;
   beat_t beat;
   beat_t skid;
@@ -82,7 +81,7 @@ module ddp_header_align (
   logic admit_first;
 
   assign first_next = push ? rx_last : first_expected;
-  assign first_held = first_next && !(first_beat_ok && admit_first && !table_hold);
+  assign first_held = first_next && !(admit_first && !table_hold);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,7 +89,6 @@ module ddp_header_align (
       skid_valid <= 1'b0;
       rx_ready <= 1'b0;
       first_expected <= 1'b1;
-      accepted_pointer <= '0;
     end else begin
       if (load_beat) begin
         beat_valid <= skid_valid || push;
@@ -101,7 +99,6 @@ module ddp_header_align (
         rx_ready <= !(skid_valid || push) && !first_held;
       end
       first_expected <= first_next;
-      accepted_pointer <= accepted_pointer + {7'd0, push};
     end
   end
 
@@ -123,10 +120,12 @@ module ddp_header_align (
   // that completes it, and a beat's data can be placed 4 cycles after it
   // issues. Each beat reserves one write, a segment whose header ends in
   // its first beat one more for a host line beyond its beats, which its
-  // decision may give back, and a length mismatch two. A one-beat segment
-  // reserves two, because placement finishes a segment at most every
-  // second cycle. The counts stand still in a cycle in which the aligner or
-  // placement waits on anything else, such as backpressure.
+  // decision may give back, and a length mismatch two. A tagged header in
+  // the first beat gives the host lane, so that spare write is reserved
+  // only when the payload needs it. A one-beat segment reserves two,
+  // because placement finishes a segment at most every second cycle. The
+  // counts stand still in a cycle in which the aligner or placement waits
+  // on backpressure, a full staging buffer or a full tracker.
   typedef struct packed {
     logic [2:0] issue;
     logic       header;
@@ -145,13 +144,16 @@ module ddp_header_align (
   localparam logic [2:0] FirstMismatch = 3'd3;
   localparam logic [2:0] Other = 3'd4;
   localparam logic [2:0] OtherMismatch = 3'd5;
+  localparam logic [2:0] FirstFits = 3'd6;
 
   // Advance the model over one cycle in which a beat of the given kind is
   // taken. A straddling first beat places nothing before its second beat,
   // which carries its reserve. The step notes whether the beat's earliest
-  // start absorbed the reserves before it.
+  // start leaves less slack than the spare writes held before it. Giving
+  // those back later could then take the count below the real backlog, so
+  // they are kept.
   function automatic step_t advance(model_t now, logic [2:0] kind, logic align_wait, logic place_wait,
-                                    logic give_back);
+                                    logic give_back, logic [4:0] held);
     step_t      result;
     logic       first;
     logic       other;
@@ -162,7 +164,7 @@ module ddp_header_align (
     logic [7:0] place;
     logic [8:0] after;
 
-    first = kind == FirstStraddling || kind == First || kind == FirstMismatch;
+    first = kind == FirstStraddling || kind == First || kind == FirstMismatch || kind == FirstFits;
     other = kind == Other || kind == OtherMismatch;
     places = kind != NoBeat && kind != FirstStraddling;
     place = give_back && now.place != 8'd0 ? now.place - 8'd1 : now.place;
@@ -182,12 +184,12 @@ module ddp_header_align (
       result.state.header = now.straddle;
     result.state.straddle = kind == NoBeat ? now.straddle : kind == FirstStraddling;
 
-    reserve = other && !now.straddle ? 8'd1 : 8'd2;
+    reserve = (other && !now.straddle) || kind == FirstFits ? 8'd1 : 8'd2;
     if (kind == FirstMismatch || kind == OtherMismatch)
       reserve = reserve + 8'd2;
     start = {5'd0, issue} + (result.state.header ? 8'd8 : 8'd4);
-    result.absorbed = places && start >= place;
-    after = places ? {1'b0, result.absorbed ? start : place} + {1'b0, reserve} : {1'b0, place};
+    result.absorbed = places && (start >= place || {3'd0, start} + {6'd0, held} > {3'd0, place});
+    after = places ? {1'b0, start >= place ? start : place} + {1'b0, reserve} : {1'b0, place};
 
     if (after[8])
       result.state.place = 8'hff;
@@ -207,6 +209,8 @@ module ddp_header_align (
   // the port inputs meet only the choice among this cycle's candidates
   model_t      model_last;
   logic [2:0]  kind_last;
+  logic [2:0]  kind_taken;
+  logic        fits_last;
   logic        align_wait_last;
   logic        place_wait_last;
   logic        give_back_last;
@@ -218,24 +222,28 @@ module ddp_header_align (
   logic [16:0] bytes_left;
   logic [15:0] spare_held;
   logic [15:0] spare_now;
+  logic [15:0] spare_base;
+  logic [4:0]  spare_older;
   logic [4:0]  undecided;
 
   assign align_hold = beat_valid && (staging_full || (beat.first && !first_allowed));
   assign model_hold = align_hold || placement_hold;
-  assign last_step = advance(model_last, kind_last, align_wait_last, place_wait_last, give_back_last);
+  assign kind_taken = kind_last == First && fits_last ? FirstFits : kind_last;
+  assign last_step = advance(model_last, kind_taken, align_wait_last, place_wait_last, give_back_last, spare_older);
   assign model_now = last_step.state;
 
   // Admit a first beat by the model after this cycle's beat. A first beat
   // in the next cycle issues at most 3 cycles later and is decided 9 cycles
   // after that if its header straddles. Placement must have room for its
   // first write by then, and one cycle more, because a write that ends a
-  // segment waits a cycle after the finish ahead of it.
+  // segment waits a cycle after the finish ahead of it. Its own tagged
+  // lane is not known yet, so its spare write counts here.
   logic [5:0] kind_admit;
 
   always_comb begin
     for (int kind = 0; kind < 6; kind++) begin
       step_t candidate;
-      candidate = advance(model_now, 3'(kind), align_hold, model_hold, 1'b0);
+      candidate = advance(model_now, 3'(kind), align_hold, model_hold, 1'b0, 5'd0);
       kind_admit[kind] = {1'b0, candidate.state.issue} + {3'd0, candidate.state.header} <= 4'd3
                          && candidate.state.place <= 8'd11;
     end
@@ -247,6 +255,18 @@ module ddp_header_align (
   logic [2:0] arrival;
 
   assign push_straddles = rx_first && !rx_last && rx_offset > 5'd14;
+
+  // A tagged header that ends in the first beat gives the host lane in TO,
+  // so the spare write of a payload that fits its beats is never reserved
+  logic [511:0] port_twice;
+  logic         port_tagged;
+  logic [4:0]   port_lane;
+  logic         push_fits;
+
+  assign port_twice = {rx_data, rx_data};
+  assign port_tagged = port_twice[{1'b0, rx_offset, 3'd7}];
+  assign port_lane = port_twice[{1'b0, rx_offset + 5'd13, 3'd0} +: 5];
+  assign push_fits = !rx_last && port_tagged && {1'b0, rx_offset} + 6'd14 >= {1'b0, port_lane};
   assign push_mismatch = rx_last && {11'd0, rx_bytes} != (rx_first ? {1'b0, rx_length} : bytes_left);
 
   always_comb begin
@@ -264,12 +284,14 @@ module ddp_header_align (
     if (!rst_n) begin
       model_last <= '0;
       kind_last <= NoBeat;
+      fits_last <= 1'b0;
       align_wait_last <= 1'b0;
       place_wait_last <= 1'b0;
       give_back_last <= 1'b0;
     end else begin
       model_last <= model_now;
       kind_last <= arrival;
+      fits_last <= push_fits;
       align_wait_last <= align_hold;
       place_wait_last <= model_hold;
       give_back_last <= refund;
@@ -285,7 +307,8 @@ module ddp_header_align (
 
   // One flag for each segment taken and not yet decided, oldest first, set
   // while its spare write still lies in the model. A segment beyond the
-  // sixteenth gets no flag and keeps its spare write. When the last step's
+  // sixteenth gets no flag and keeps its spare write, and a tagged one that
+  // fits its beats drops its flag in the next cycle. When the last step's
   // start absorbed the reserves before it, only a flag that its own first
   // beat set stays.
   logic [15:0] spare_kept;
@@ -293,10 +316,18 @@ module ddp_header_align (
   logic [4:0]  undecided_popped;
 
   always_comb begin
+    spare_base = spare_held;
+    if (kind_taken == FirstFits && undecided != 5'd0 && !undecided[4])
+      spare_base[undecided[3:0] - 4'd1] = 1'b0;
+    spare_older = '0;
+    for (int flag = 0; flag < 16; flag++)
+      spare_older = spare_older + {4'd0, spare_base[flag]};
+    if (kind_last == First && undecided != 5'd0 && !undecided[4] && spare_base[undecided[3:0] - 4'd1])
+      spare_older = spare_older - 5'd1;
     spare_kept = '0;
     if ((kind_last == First || kind_last == FirstMismatch) && undecided != 5'd0 && !undecided[4])
-      spare_kept[undecided[3:0] - 4'd1] = spare_held[undecided[3:0] - 4'd1];
-    spare_now = last_step.absorbed ? spare_kept : spare_held;
+      spare_kept[undecided[3:0] - 4'd1] = spare_base[undecided[3:0] - 4'd1];
+    spare_now = last_step.absorbed ? spare_kept : spare_base;
     spare_shifted = decision_valid ? {1'b0, spare_now[15:1]} : spare_now;
     undecided_popped = undecided - {4'd0, decision_valid};
   end
@@ -319,7 +350,6 @@ module ddp_header_align (
 
   // issue of the registered beat
   logic [7:0] write_pointer;
-  logic       staging_full;
   logic       first_ready;
 
   assign staging_full = write_pointer == {~stage_read_pointer[7], stage_read_pointer[6:0]};

@@ -11,7 +11,6 @@ module ddp_placement (
   input  logic [6:0]        stage_write_address,
   input  logic [255:0]      stage_write_data,
   output logic [7:0]        stage_read_pointer,
-  input  logic [7:0]        accepted_pointer,
 
   // segment decision
   input  logic              decision_valid,
@@ -34,7 +33,6 @@ module ddp_placement (
   // progress to the front
   output logic              retire,
   output logic              segment_done,
-  output logic              first_beat_ok,
   output logic              placement_hold,
   output logic              decision_fits,
 
@@ -56,16 +54,6 @@ module ddp_placement (
   localparam int DecisionDepth = 8;
   localparam int EndDepth = 16;
   localparam int DoneDepth = 4;
-
-  // A first beat is refused at the port while the work ahead of it is above
-  // this limit. The work is counted as the beats accepted at the port and
-  // not yet consumed, plus one for each ended segment that may need a write
-  // more than it has entries, plus two for each length mismatch.
-  localparam logic [7:0] BacklogLimit = 8'd10;
-
-  // A first beat also waits while two segments are decided and unfinished.
-  // At one header per two cycles this keeps at most eight decisions held.
-  localparam logic [3:0] DecidedLimit = 4'd2;
 
   // Write and read staging
   logic [7:0]   written_pointer;
@@ -181,7 +169,6 @@ module ddp_placement (
   logic [3:0]  end_write_index;
   logic [3:0]  end_read_index;
   logic [4:0]  end_count;
-  logic [3:0]  mismatch_count;
   logic [6:0]  end_distance;
   logic [7:0]  end_index;
   logic        end_known;
@@ -237,10 +224,16 @@ module ddp_placement (
     end
   end
 
-  // The end of an incoming decision follows the active segment's end.
-  assign incoming_end_known = end_count > {4'd0, active_valid};
-  assign incoming_end_bytes = active_valid ? second_end_bytes : end_bytes;
-  assign incoming_end_short = active_valid ? second_end_short : end_short;
+  // The end of an incoming decision follows the ends of the active segment
+  // and of the queued ones. Only the two oldest ends are at hand.
+  logic incoming_first;
+  logic incoming_second;
+
+  assign incoming_first = !active_valid && decision_count == 4'd0;
+  assign incoming_second = active_valid ? decision_count == 4'd0 : decision_count == 4'd1;
+  assign incoming_end_known = (incoming_first && end_count != 5'd0) || (incoming_second && end_count > 5'd1);
+  assign incoming_end_bytes = incoming_second ? second_end_bytes : end_bytes;
+  assign incoming_end_short = incoming_second ? second_end_short : end_short;
 
   // Decode the incoming decision
   logic [4:0]  incoming_lane;
@@ -273,7 +266,7 @@ module ddp_placement (
   assign full_reach = {10'd0, incoming_offset} + {1'b0, decision_payload_length};
   assign cut_last_byte = {9'd0, incoming_lane} + incoming_end_bytes - 14'd1;
   assign cut_reach = {10'd0, incoming_offset} + {1'b0, incoming_end_bytes};
-  assign incoming_applied = source_bypass && incoming_end_known && incoming_end_short;
+  assign incoming_applied = incoming_end_known && incoming_end_short;
   assign incoming_cut = incoming_applied && incoming_end_bytes < decision_payload_length;
   assign incoming_length = incoming_cut ? incoming_end_bytes : decision_payload_length;
   assign incoming_last_byte = incoming_cut ? cut_last_byte : full_last_byte;
@@ -625,7 +618,6 @@ module ddp_placement (
       end_write_index <= '0;
       end_read_index <= '0;
       end_count <= '0;
-      mismatch_count <= '0;
     end else begin
       decision_write_index <= decision_write_index + {2'd0, decision_valid};
       decision_read_index <= decision_read_index + {2'd0, starting};
@@ -633,7 +625,6 @@ module ddp_placement (
       end_write_index <= end_write_index + {3'd0, end_valid};
       end_read_index <= end_read_index + {3'd0, finish};
       end_count <= end_count + {4'd0, end_valid} - {4'd0, finish};
-      mismatch_count <= mismatch_count + {3'd0, end_valid && end_mismatch} - {3'd0, finish && end_short};
     end
   end
 
@@ -774,22 +765,26 @@ module ddp_placement (
     end
   end
 
-  // Report retire, finish and backlog
-  logic [7:0] backlog;
-
-  assign backlog = accepted_pointer - consumed_pointer + {3'd0, end_count} + {3'd0, mismatch_count, 1'b0};
-  assign placement_hold = !stage_free || !done_room || !completion_room;
+  // Report retire and finish
   assign retire = segment_finish;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       segment_finish <= 1'b0;
-      first_beat_ok <= 1'b0;
-    end else begin
+    else
       segment_finish <= finish;
-      first_beat_ok <= backlog <= BacklogLimit && decision_count + {3'd0, active_valid} < DecidedLimit;
-    end
   end
+
+  // Tell the port when backpressure may hold placement: the output stage
+  // is full, or no done entry or completion is free for a segment that
+  // needs one. A segment that needs no completion is never held by the
+  // completion queue.
+  logic present;
+  logic completion_needed;
+
+  assign present = source_valid || active_valid;
+  assign completion_needed = end_short || (active_valid ? active_last_flag || !active_pass : source_last_flag || !source_pass);
+  assign placement_hold = present && (!stage_free || !done_room || (completion_needed && !completion_room));
 
   always_ff @(posedge clk) begin
     if (finish) begin

@@ -97,7 +97,6 @@ module shinyanga_ddp #(
   logic [6:0]        stage_write_address;
   logic [255:0]      stage_write_data;
   logic [7:0]        stage_read_pointer;
-  logic [7:0]        accepted_pointer;
   logic              decision_valid;
   logic              decision_pass;
   logic [3:0]        decision_error;
@@ -118,7 +117,6 @@ module shinyanga_ddp #(
   logic              end_mismatch;
   logic              retire;
   logic              segment_done;
-  logic              first_beat_ok;
   logic              placement_hold;
   logic              decision_fits;
 
@@ -191,13 +189,11 @@ module shinyanga_ddp #(
     .rx_bytes              (rx_bytes),
     .rx_length             (rx_length),
     .first_allowed         (first_allowed),
-    .first_beat_ok         (first_beat_ok),
     .table_hold            (table_hold),
     .placement_hold        (placement_hold),
     .decision_valid        (decision_valid),
     .decision_fits         (decision_fits),
     .stage_read_pointer    (stage_read_pointer),
-    .accepted_pointer      (accepted_pointer),
     .issue_first           (issue_first),
     .issue_stream          (issue_stream),
     .segment_open          (segment_open),
@@ -380,7 +376,6 @@ module shinyanga_ddp #(
     .stage_write_address     (stage_write_address),
     .stage_write_data        (stage_write_data),
     .stage_read_pointer      (stage_read_pointer),
-    .accepted_pointer        (accepted_pointer),
     .decision_valid          (decision_valid),
     .decision_pass           (decision_pass),
     .decision_error          (decision_error),
@@ -397,7 +392,6 @@ module shinyanga_ddp #(
     .end_mismatch            (end_mismatch),
     .retire                  (retire),
     .segment_done            (segment_done),
-    .first_beat_ok           (first_beat_ok),
     .placement_hold          (placement_hold),
     .decision_fits           (decision_fits),
     .segment_finish          (segment_finish),
