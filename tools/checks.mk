@@ -57,3 +57,23 @@ check-crossing: cell-models
 	if [ $$status -eq 0 ] && grep -qx 'CROSSING PASS' $(CROSSING_DIR)/rtl.log && ! grep -q 'CROSSING FAIL' $(CROSSING_DIR)/rtl.log; then \
 	  echo "CROSSING PASS ($(CROSSING_DIR)/rtl.log)"; \
 	else echo "CROSSING FAIL: exit $$status ($(CROSSING_DIR)/rtl.log)"; exit 1; fi
+
+# First-write bound of the receive front end over exhaustive and random
+# segment lists, and its receive rates
+ADMISSION_DIR   ?= $(CHECK_DIR)/admission
+ADMISSION_RTL   ?= rtl/ddp_header_align.sv rtl/ddp_placement.sv
+ADMISSION_SETS  ?= rate burst shapes errors gaps random pressure
+ADMISSION_LISTS ?= 200000
+ADMISSION_JOBS  ?= 8
+ADMISSION_SOURCES = $(SIM_CELLS) rtl/ddp_clock_gate.sv tb/models/fakeregfile_128x64.sv rtl/ddp_regfile_128x64.sv \
+                    $(ADMISSION_RTL) rtl/ddp_completion.sv model/admission/admission_cluster.sv model/admission/admission_tb.sv
+
+.PHONY: check-admission
+
+check-admission:
+	@rm -rf $(ADMISSION_DIR) && mkdir -p $(ADMISSION_DIR)
+	@poppy verilate --binary --timing --timescale 1ns/1ps -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  -Wno-UNOPTFLAT -Wno-SPECIFYIGN --top-module admission_tb -Mdir $(ADMISSION_DIR)/obj -o bench -j $(ADMISSION_JOBS) \
+	  $(ADMISSION_SOURCES) > $(ADMISSION_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(ADMISSION_DIR)/build.log; echo "ADMISSION FAIL: the bench did not build"; exit 1; }
+	@model/admission/run_lists.sh $(ADMISSION_DIR) $(ADMISSION_JOBS) $(ADMISSION_LISTS) $(ADMISSION_SETS)
