@@ -56,7 +56,7 @@ model-test:
 	python3 -m unittest discover -s model -p 'test_*.py' -v
 
 # Every CI check, each counted once, with the end of a failing step's log
-CI_STEPS := signoff-function ci-flow equivalence early model-test check-crossing check-selftest check-handoff-selftest check-tool-names
+CI_STEPS := signoff-function ci-flow equivalence early model-test check-crossing check-admission check-selftest check-handoff-selftest check-tool-names
 CI_LOGS  ?= build/ci
 
 ci:

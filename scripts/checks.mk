@@ -185,6 +185,8 @@ check-selftest: cell-models
 	@sed -e '/^NETS /,/^END NETS/d' $(CASES)/spares_small.def > $(SELFTEST)/spares_no_nets.def
 	@sed -e 's/ ( u_ahb.read_id_reg CLK )//' -e 's/^\(    - hsel ( PIN hsel )\)/\1 ( u_ahb.read_id_reg CLK )/' $(CASES)/spares_small.def \
 	  > $(SELFTEST)/spares_foreign_neighbour.def
+	@sed -e "s/candidate.state.place <= 8'd11/candidate.state.place <= 8'd13/" rtl/ddp_header_align.sv > $(SELFTEST)/admission_late.sv
+	@if cmp -s $(SELFTEST)/admission_late.sv rtl/ddp_header_align.sv; then echo "FAIL the broken copy admission_late.sv is unchanged"; exit 1; fi
 	@for copy in ports_output_load.v ports_assign_load.v ports_input_load.v ports_inverter.v ports_garbled.v; do \
 	  if cmp -s $(SELFTEST)/$$copy $(CASES)/ports_small.v; then echo "FAIL the broken copy $$copy is unchanged"; exit 1; fi; \
 	done
@@ -200,6 +202,7 @@ check-selftest: cell-models
 	$(call expect_result,fail,scan_swapped,check-scan SCAN_CHAINS=$(CASES)/scan_small_swapped.tsv $(SMALL_SCAN) SCAN_DIR=$(SELFTEST)/scan_swapped,$(SELFTEST)); \
 	$(call expect_result,fail,scan_long,scan-shift SCAN_PLUSARGS=$(CASES)/scan_small_long.f $(SMALL_SCAN) SCAN_DIR=$(SELFTEST)/scan_long,$(SELFTEST)); \
 	$(call expect_result,fail,reset_unreset,reset-x-netlist RESET_NETLIST=$(CASES)/reset_x_unreset.sv RESET_DIR=$(SELFTEST)/reset_unreset,$(SELFTEST)); \
+	$(call expect_result,fail,admission_late,check-admission ADMISSION_RTL="$(SELFTEST)/admission_late.sv rtl/ddp_placement.sv" ADMISSION_SETS=random ADMISSION_LISTS=20000 ADMISSION_DIR=$(SELFTEST)/admission_late,$(SELFTEST)); \
 	$(call expect_result,fail,crossing_bitwise,check-crossing CROSSING_RTL="$(CROSSING_BITWISE)" CROSSING_DIR=$(SELFTEST)/crossing_bitwise,$(SELFTEST)); \
 	$(call expect_result,pass,layout_small,check-layout $(LAYOUT_SELFTEST),$(SELFTEST)); \
 	$(call expect_result,fail,layout_slvt,check-layout $(LAYOUT_SELFTEST) LAYOUT_DEF=$(SELFTEST)/layout_slvt.def,$(SELFTEST)); \

@@ -1,0 +1,424 @@
+// First-write bound and receive rate of the front end
+
+module admission_tb;
+
+  logic         clk = 1'b0;
+  logic         rst_n;
+  logic         rx_valid;
+  logic [255:0] rx_data;
+  logic [9:0]   rx_stream;
+  logic         rx_first;
+  logic         rx_last;
+  logic [4:0]   rx_offset;
+  logic [5:0]   rx_bytes;
+  logic [15:0]  rx_length;
+  logic         check_pass;
+  logic [3:0]   check_error;
+  logic [4:0]   descriptor_lane;
+  logic         cpl_ready;
+  logic         wr_ready;
+  logic         rx_ready;
+  logic         starting;
+  logic         no_write_start;
+  logic         drain_first;
+  logic         first_write;
+  logic         write_issue;
+  logic         finish;
+  logic         wr_valid;
+
+  admission_cluster dut (.*);
+
+  always #0.5 clk = ~clk;
+
+  // Segments as sent
+  typedef struct {
+    int beats;
+    int offset;
+    int length;
+    int last_bytes;
+    bit is_tagged;
+    bit last_flag;
+    bit pass;
+    int lane;
+    int gap;
+  } segment_t;
+
+  segment_t segments [$];
+  segment_t alphabet [$];
+  int       accepted_at [$];
+  int       resolved_at [$];
+  int       cycle;
+  int       worst;
+  longint   lists;
+  longint   checked;
+  int       failures;
+  int       pressure;
+  int       beats_taken;
+  int       first_beat_cycle;
+  int       last_beat_cycle;
+  bit       trace;
+
+  // Build a segment of a class: beats, header across the first two beats,
+  // host lane 31 or the payload's own lane, tagged, L, kind (0 passes,
+  // 1 fails a check, 2 ends 40 bytes short of rx_length, 3 carries 3 bytes
+  // more), a last beat with one byte, and idle cycles before it
+  function automatic segment_t shape(int beats, bit straddle, bit lane_high, bit is_tagged, bit last_flag,
+                                     int kind, bit partial, int gap);
+    segment_t s;
+    int header;
+    int carried;
+    header = is_tagged ? 14 : 18;
+    s.beats = beats;
+    s.offset = straddle ? (is_tagged ? 20 : 16) : 0;
+    carried = 32 * beats - s.offset - (partial ? 31 : 0);
+    if (beats == 1 && partial) carried = header + 1;
+    s.last_bytes = carried - (32 * (beats - 1) - s.offset);
+    s.is_tagged = is_tagged;
+    s.last_flag = last_flag;
+    s.pass = kind != 1;
+    s.length = carried;
+    if (kind == 2) s.length = carried + 40;
+    if (kind == 3) s.length = carried - 3 > header ? carried - 3 : header;
+    s.lane = lane_high ? 31 : (s.offset + header) % 32;
+    s.gap = gap;
+    return s;
+  endfunction
+
+  // Build a tagged segment from its payload size and host lane
+  function automatic segment_t sized(int payload, int lane, int gap);
+    segment_t s;
+    s.offset = 0;
+    s.length = payload + 14;
+    s.beats = (s.length + 31) / 32;
+    s.last_bytes = s.length - 32 * (s.beats - 1);
+    s.is_tagged = 1'b1;
+    s.last_flag = 1'b0;
+    s.pass = 1'b1;
+    s.lane = lane;
+    s.gap = gap;
+    return s;
+  endfunction
+
+  // Drive one beat of a segment
+  task automatic present(segment_t s, int beat);
+    logic [255:0] data;
+    data = '0;
+    rx_valid = 1'b1;
+    rx_first = beat == 0;
+    rx_last = beat == s.beats - 1;
+    rx_offset = 5'(s.offset);
+    rx_length = 16'(s.length);
+    rx_bytes = rx_last ? 6'(s.last_bytes) : (rx_first ? 6'(32 - s.offset) : 6'd32);
+    rx_stream = '0;
+    for (int i = 0; i < 32; i++) begin
+      int position;
+      position = 32 * beat + i - s.offset;
+      if (position == 0) data[8*i +: 8] = {s.is_tagged, s.last_flag, 6'b000001};
+      if (position == 1) data[8*i +: 8] = 8'h40;
+      if (position == 13) data[8*i +: 8] = 8'(s.lane);
+    end
+    rx_data = data;
+  endtask
+
+  // Print a list with its outcome
+  task automatic show_list();
+    foreach (segments[i])
+      $display("  segment %0d: beats %0d offset %0d length %0d tagged %0d L %0d pass %0d lane %0d gap %0d, accepted %0d, first write issued %0d",
+               i, segments[i].beats, segments[i].offset, segments[i].length, segments[i].is_tagged, segments[i].last_flag,
+               segments[i].pass, segments[i].lane, segments[i].gap, accepted_at[i], resolved_at[i]);
+  endtask
+
+  // Send the list from reset, offering each beat as soon as the one before
+  // it is taken, and check each segment's first write
+  task automatic run_list(output bit failed);
+    int next;
+    int beat;
+    int gap_left;
+    int started;
+    int decided;
+    int finished;
+    int headers;
+    int idle;
+    failed = 1'b0;
+    accepted_at.delete();
+    resolved_at.delete();
+    foreach (segments[i]) begin
+      accepted_at.push_back(-1);
+      resolved_at.push_back(-1);
+    end
+    rst_n = 1'b0;
+    rx_valid = 1'b0;
+    wr_ready = 1'b1;
+    cpl_ready = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    #0.1 rst_n = 1'b1;
+    next = 0;
+    beat = 0;
+    started = 0;
+    decided = 0;
+    finished = 0;
+    headers = 0;
+    idle = 0;
+    cycle = 0;
+    gap_left = segments.size() != 0 ? segments[0].gap : 0;
+    beats_taken = 0;
+    first_beat_cycle = -1;
+    while (idle < 40) begin
+      rx_valid = 1'b0;
+      if (next < segments.size()) begin
+        if (beat == 0 && gap_left > 0) gap_left--;
+        else present(segments[next], beat);
+      end
+      #0.2;
+
+      // Decide each header with its segment's check result and lane
+      if (dut.header_valid && headers < segments.size()) begin
+        check_pass = segments[headers].pass;
+        check_error = segments[headers].pass ? 4'd0 : 4'd9;
+        descriptor_lane = 5'(segments[headers].lane);
+        headers++;
+      end
+
+      // Follow the port
+      if (rx_valid && rx_ready) begin
+        if (rx_first) begin
+          accepted_at[next] = cycle;
+          if (first_beat_cycle < 0) first_beat_cycle = cycle;
+        end
+        beats_taken++;
+        last_beat_cycle = cycle;
+        if (rx_last) begin
+          next++;
+          beat = 0;
+          if (next < segments.size()) gap_left = segments[next].gap;
+        end else begin
+          beat++;
+        end
+      end
+
+      // Time the first write; wr_valid follows it by two cycles while
+      // wr_ready is high
+      if (no_write_start || drain_first || first_write) begin
+        int index;
+        index = starting ? started : started - 1;
+        if (resolved_at[index] < 0) begin
+          resolved_at[index] = cycle;
+          if (first_write) begin
+            int latency;
+            latency = cycle - accepted_at[index] + 2;
+            checked++;
+            if (pressure == 0 && latency > worst) worst = latency;
+            if (pressure == 0 && latency > 14) begin
+              failed = 1'b1;
+              $display("segment %0d: first wr_valid %0d cycles after its first beat", index, latency);
+            end
+          end
+        end
+      end
+
+      // Check that no queue overruns
+      if (dut.decision_valid) decided++;
+      if (finish) finished++;
+      if (decided - finished > 8 || dut.u_place.decision_count > 4'd8 || dut.u_place.end_count > 5'd16
+          || dut.u_place.done_count > 3'd4 || dut.u_completion.queue_count > 3'd4) begin
+        $display("queue overrun at cycle %0d: %0d decided and unfinished, %0d queued decisions, %0d ends, %0d done, %0d completions",
+                 cycle, decided - finished, dut.u_place.decision_count, dut.u_place.end_count, dut.u_place.done_count,
+                 dut.u_completion.queue_count);
+        failed = 1'b1;
+      end
+
+      if (trace)
+        $display("%4d push %0d first %0d last %0d ready %0d | issue %0d header %0d place %0d | issued %0d header %0d decision %0d | start %0d write %0d first %0d finish %0d hold %0d",
+                 cycle, rx_valid && rx_ready, rx_first, rx_last, rx_ready, dut.u_align.model_now.issue,
+                 dut.u_align.model_now.header, dut.u_align.model_now.place, dut.u_align.issue, dut.header_valid,
+                 dut.decision_valid, starting, write_issue, first_write, finish, dut.placement_hold);
+      if (starting) started++;
+      idle = next >= segments.size() && finished == segments.size() && !wr_valid ? idle + 1 : 0;
+      @(posedge clk);
+      #0.1;
+      cycle++;
+      if (pressure != 0) begin
+        wr_ready = $urandom_range(0, 99) >= pressure;
+        cpl_ready = $urandom_range(0, 99) >= pressure;
+      end
+      if (cycle > 20000) begin
+        $display("no progress after 20000 cycles: %0d of %0d segments taken, %0d finished", next, segments.size(), finished);
+        failed = 1'b1;
+        break;
+      end
+    end
+    foreach (resolved_at[i])
+      if (resolved_at[i] < 0 && !failed) begin
+        $display("segment %0d has neither a first write nor a drop", i);
+        failed = 1'b1;
+      end
+    lists++;
+  endtask
+
+  // Count a failed list and show the first few
+  task automatic note_list(bit failed, longint index);
+    if (failed) begin
+      failures++;
+      if (failures <= 3) begin
+        $display("list %0d failed", index);
+        show_list();
+      end
+    end
+  endtask
+
+  // Every list of the given depth over an alphabet of classes
+  task automatic run_exhaustive(string set, int depth, int part, int parts);
+    longint total;
+    bit     failed;
+    alphabet.delete();
+    if (set == "shapes")
+      for (int beats = 1; beats <= 4; beats++)
+        for (int straddle = 0; straddle <= (beats > 1 ? 1 : 0); straddle++)
+          for (int lane_high = 0; lane_high <= 1; lane_high++)
+            alphabet.push_back(shape(beats, straddle, lane_high, 1'b1, 1'b1, 0, 1'b0, 0));
+    if (set == "errors")
+      for (int beats = 1; beats <= 3; beats++)
+        for (int straddle = 0; straddle <= (beats > 1 ? 1 : 0); straddle++)
+          for (int lane_high = 0; lane_high <= 1; lane_high++)
+            for (int kind = 0; kind <= 3; kind++)
+              alphabet.push_back(shape(beats, straddle, lane_high, 1'b1, kind != 0 || lane_high, kind, 1'b0, 0));
+    if (set == "gaps")
+      for (int beats = 1; beats <= 4; beats++)
+        for (int lane_high = 0; lane_high <= 1; lane_high++)
+          for (int gap = 0; gap <= 2; gap++)
+            alphabet.push_back(shape(beats, 1'b0, lane_high, gap != 1, 1'b0, 0, gap == 2, gap));
+    if (alphabet.size() == 0) begin
+      $display("unknown alphabet %s", set);
+      failures++;
+      return;
+    end
+    total = 1;
+    for (int i = 0; i < depth; i++) total *= alphabet.size();
+    $display("exhaustive %s: %0d classes, depth %0d, %0d lists, part %0d of %0d", set, alphabet.size(), depth, total, part, parts);
+    for (longint index = part; index < total; index += parts) begin
+      longint code;
+      code = index;
+      segments.delete();
+      for (int i = 0; i < depth; i++) begin
+        segments.push_back(alphabet[code % alphabet.size()]);
+        code /= alphabet.size();
+      end
+      run_list(failed);
+      note_list(failed, index);
+      if ((index / parts) % 500000 == 0) $display("  %0d lists, worst %0d", lists, worst);
+    end
+  endtask
+
+  // Lists of random classes, sizes and lanes
+  task automatic run_random(int count, int only);
+    bit failed;
+    for (int list = 0; list < count; list++) begin
+      int length;
+      length = 2 + $urandom_range(0, 10);
+      segments.delete();
+      for (int i = 0; i < length; i++) begin
+        segment_t s;
+        int beats;
+        beats = $urandom_range(0, 3) == 0 ? 1 : $urandom_range(1, 5);
+        s = shape(beats, beats > 1 && $urandom_range(0, 3) == 0, $urandom_range(0, 1), $urandom_range(0, 3) != 0,
+                  $urandom_range(0, 1), $urandom_range(0, 7) == 0 ? $urandom_range(1, 3) : 0, $urandom_range(0, 1),
+                  $urandom_range(0, 2) == 0 ? $urandom_range(1, 3) : 0);
+        if ($urandom_range(0, 1)) s.lane = $urandom_range(0, 31);
+        if (beats > 1 && $urandom_range(0, 1)) begin
+          s.last_bytes = $urandom_range(1, 32);
+          s.length = 32 * (beats - 1) - s.offset + s.last_bytes;
+          if (s.length < 19) s.length = 19;
+        end
+        segments.push_back(s);
+      end
+      if (only >= 0 && list != only) continue;
+      run_list(failed);
+      note_list(failed, list);
+      if (list % 100000 == 0) $display("  %0d lists, worst %0d", lists, worst);
+    end
+  endtask
+
+  // Back-to-back segments of one size, each needing one write per beat
+  task automatic run_rate(int beats, bit is_tagged, real least);
+    bit  failed;
+    real rate;
+    segments.delete();
+    for (int i = 0; i < 120; i++) segments.push_back(shape(beats, 1'b0, 1'b0, is_tagged, 1'b0, 0, 1'b0, 0));
+    run_list(failed);
+    rate = real'(beats_taken) / real'(last_beat_cycle - first_beat_cycle + 1);
+    $display("rate %0d-beat %s segments: %0.3f beats per cycle, %0.2f cycles per segment",
+             beats, is_tagged ? "tagged" : "untagged", rate, real'(beats) / rate);
+    if (rate < least) begin
+      $display("rate below %0.2f", least);
+      failed = 1'b1;
+    end
+    note_list(failed, beats);
+  endtask
+
+  initial begin
+    string mode;
+    string set;
+    int    depth;
+    int    part;
+    int    parts;
+    int    count;
+    int    seed;
+    int    only;
+    bit    failed;
+    check_pass = 1'b1;
+    check_error = 4'd0;
+    descriptor_lane = '0;
+    worst = 0;
+    lists = 0;
+    checked = 0;
+    failures = 0;
+    trace = $test$plusargs("trace");
+    if (!$value$plusargs("mode=%s", mode)) mode = "random";
+    if (!$value$plusargs("alphabet=%s", set)) set = "shapes";
+    if (!$value$plusargs("depth=%d", depth)) depth = 4;
+    if (!$value$plusargs("part=%d", part)) part = 0;
+    if (!$value$plusargs("parts=%d", parts)) parts = 1;
+    if (!$value$plusargs("count=%d", count)) count = 1000;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("only=%d", only)) only = -1;
+    if (!$value$plusargs("pressure=%d", pressure)) pressure = 0;
+    void'($urandom(seed));
+
+    case (mode)
+      "exhaustive": run_exhaustive(set, depth, part, parts);
+      "random": run_random(count, only);
+      "rate": begin
+        // One beat per cycle on tagged segments, one header per two cycles
+        // on one-beat ones; untagged segments are reported
+        run_rate(1, 1'b1, 0.5);
+        for (int beats = 2; beats <= 5; beats++) run_rate(beats, 1'b1, 1.0);
+        for (int beats = 2; beats <= 5; beats++) run_rate(beats, 1'b0, 0.0);
+      end
+      "burst": begin
+        // One-beat segments behind a segment that needs one write more than
+        // it has beats, as offered to the port
+        segments.delete();
+        segments.push_back(sized(21, 14, 0));
+        segments.push_back(sized(42, 14, 0));
+        segments.push_back(sized(54, 14, 0));
+        segments.push_back(sized(6, 14, 2));
+        segments.push_back(sized(76, 24, 0));
+        for (int i = 0; i < 3; i++) segments.push_back(sized(3, 14, 0));
+        run_list(failed);
+        show_list();
+        note_list(failed, 0);
+      end
+      default: begin
+        $display("unknown mode %s", mode);
+        failures++;
+      end
+    endcase
+
+    $display("%s: %0d lists, %0d first writes, worst first write %0d cycles, %0d lists failed", mode, lists, checked, worst, failures);
+    if (failures == 0 && lists != 0) $display("ADMISSION PASS");
+    else $display("ADMISSION FAIL");
+    $finish;
+  end
+
+endmodule
