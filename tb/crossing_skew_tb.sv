@@ -174,9 +174,12 @@ module crossing_skew_tb;
   end
 
   localparam bit [11:0] ADDRESS_CONTROL = 12'h004;
+  localparam bit [11:0] ADDRESS_STATUS  = 12'h008;
+  localparam bit [11:0] ADDRESS_SENSOR  = 12'h040;
   localparam real SETTLE_NS = 200.0;
 
   int writes = 0;
+  int reset_writes = 0;
 
   task automatic finish_fail(string reason);
     $error("%s", reason);
@@ -184,26 +187,44 @@ module crossing_skew_tb;
     $finish;
   endtask
 
-  // Write CONTROL; the value counts as written when the data phase ends
-  task automatic control_write(bit [2:0] value);
-    @(posedge hclk);
-    #0.1;
+  // Present an address phase now, to be taken at the next hclk edge, and
+  // finish the transfer
+  task automatic transfer_now(bit write, bit [11:0] address, bit [31:0] value, output bit [31:0] data);
     hsel = 1'b1;
-    haddr = {20'd0, ADDRESS_CONTROL};
+    haddr = {20'd0, address};
     htrans = 2'b10;
-    hwrite = 1'b1;
+    hwrite = write;
     @(posedge hclk);
     #0.1;
     hsel = 1'b0;
     htrans = 2'b00;
     hwrite = 1'b0;
-    hwdata = {29'd0, value};
+    hwdata = value;
     do @(posedge hclk); while (hreadyout !== 1'b1);
-    if (hresp !== 1'b0) finish_fail($sformatf("CONTROL write of 0x%0h ended with hresp %b", value, hresp));
-    crossing_skew_pkg::written.push_back(value);
-    writes++;
+    data = hrdata;
+    if (hresp !== 1'b0) finish_fail($sformatf("transfer to %h ended with hresp %b", address, hresp));
     #0.1;
     hwdata = $urandom;
+  endtask
+
+  // Write CONTROL; bits 2:0 count as written when the data phase ends
+  task automatic control_word_now(bit [31:0] value);
+    bit [31:0] data;
+    transfer_now(1'b1, ADDRESS_CONTROL, value, data);
+    crossing_skew_pkg::written.push_back(value[2:0]);
+    writes++;
+  endtask
+
+  task automatic control_write(bit [2:0] value);
+    @(posedge hclk);
+    #0.1;
+    control_word_now({29'd0, value});
+  endtask
+
+  task automatic register_read(bit [11:0] address, output bit [31:0] data);
+    @(posedge hclk);
+    #0.1;
+    transfer_now(1'b0, address, 32'd0, data);
   endtask
 
   // Wait for the crossing to settle, then the monitor must see the last value written
@@ -223,12 +244,124 @@ module crossing_skew_tb;
 
   // Stop a run that hangs
   initial begin
-    #200us;
-    finish_fail("no verdict after 200 us");
+    #400us;
+    finish_fail("no verdict after 400 us");
   end
+
+  bit [31:0] sensor_shown = '0;
+
+  // Release hresetn or sensor_rst_n alone, or both with hresetn last, and
+  // write CONTROL with its address phase at the given hclk edge after the
+  // release. The monitor pins must show the value within eight sensor_clk
+  // cycles, a reading must come one reading period later, and SENSOR and
+  // STATUS bit 2 must then show it. The threshold lies between the old and
+  // the new temperature, so that STATUS bit 2 changes with the reading.
+  task automatic reset_then_control(string which, int edge_number);
+    bit fabric;
+    bit [31:0] control;
+    bit [31:0] expected;
+    bit [31:0] value;
+    bit [11:0] temperature;
+    bit [11:0] threshold;
+    bit old_over;
+    bit new_over;
+    int unsigned readings;
+    int waited;
+    real length;
+    string what;
+
+    fabric = which != "sensor_rst_n";
+    if (fabric) sensor_shown = '0;
+    if (sensor_shown[31] && sensor_shown[11:0] >= 12'h800) begin
+      temperature = 12'($urandom_range(12'h7fe));
+      threshold = 12'($urandom_range(sensor_shown[11:0], temperature + 1));
+    end else begin
+      temperature = 12'($urandom_range(12'hfff, 12'h800));
+      threshold = 12'($urandom_range(temperature, sensor_shown[31] ? sensor_shown[11:0] + 1 : 1));
+    end
+    control = {16'd0, threshold, 4'b0001};
+    expected = {1'b1, 3'd0, 12'($urandom), 4'd0, temperature};
+    old_over = sensor_shown[31] && sensor_shown[11:0] >= threshold;
+    new_over = 1'b1 && temperature >= threshold;
+    what = $sformatf("CONTROL 0x%h written at hclk edge %0d after %s", control, edge_number,
+                     which == "both" ? "both resets, hresetn last," : which);
+
+    // Monitor off before a sensor reset alone, which keeps CONTROL
+    if (!fabric) control_write(3'h0);
+
+    // Reset, the sensor reset released first when both are pulsed. The
+    // codes change once the reset has stopped the monitor, 100 ns in.
+    @(negedge hclk);
+    crossing_skew_pkg::watching = 1'b0;
+    if (fabric) hresetn = 1'b0;
+    if (which != "hresetn") sensor_rst_n = 1'b0;
+    length = 1.0 * $urandom_range(160, 120);
+    #100.0;
+    thermal_monitor_stimulus::temperature_code = fabric ? expected[11:0] : 12'($urandom);
+    thermal_monitor_stimulus::voltage_code = fabric ? expected[27:16] : 12'($urandom);
+    #(length - 100.0);
+    if (which == "both") begin
+      @(negedge sensor_clk);
+      sensor_rst_n = 1'b1;
+      repeat ($urandom_range(3, 1)) @(negedge sensor_clk);
+    end
+    @(negedge hclk);
+    if (fabric) hresetn = 1'b1;
+    else sensor_rst_n = 1'b1;
+    crossing_skew_pkg::written = '{3'd0};
+    crossing_skew_pkg::position = 0;
+    crossing_skew_pkg::last_seen = 3'd0;
+    crossing_skew_pkg::watching = 1'b1;
+    readings = thermal_monitor_stimulus::readings;
+
+    // Address phase at the edge asked for, the first edge after the release being 1
+    if (edge_number > 1) begin
+      repeat (edge_number - 1) @(posedge hclk);
+      #0.1;
+    end
+    control_word_now(control);
+    reset_writes++;
+
+    // The old reading stands until the new one
+    register_read(ADDRESS_SENSOR, value);
+    if (value !== sensor_shown) finish_fail($sformatf("%s: SENSOR reads %h before the reading, expected %h", what, value, sensor_shown));
+    register_read(ADDRESS_STATUS, value);
+    if (value[2] !== old_over) finish_fail($sformatf("%s: STATUS bit 2 reads %b before the reading", what, value[2]));
+
+    // Eight sensor cycles to take the value, then a reading period of sixteen
+    repeat (8) @(posedge sensor_clk);
+    @(negedge sensor_clk);
+    if (crossing_skew_pkg::last_seen !== control[2:0])
+      finish_fail($sformatf("%s: monitor sees 0x%0h eight sensor_clk cycles later", what, crossing_skew_pkg::last_seen));
+    waited = 0;
+    while (thermal_monitor_stimulus::readings == readings) begin
+      @(negedge sensor_clk);
+      waited++;
+      if (waited > 16) finish_fail($sformatf("%s: no reading within 24 sensor_clk cycles", what));
+    end
+
+    // The first reading after a sensor reset alone is ignored
+    if (!fabric) begin
+      thermal_monitor_stimulus::temperature_code = expected[11:0];
+      thermal_monitor_stimulus::voltage_code = expected[27:16];
+      readings = thermal_monitor_stimulus::readings;
+      while (thermal_monitor_stimulus::readings == readings) @(negedge sensor_clk);
+    end
+    waited = 0;
+    do begin
+      register_read(ADDRESS_SENSOR, value);
+      waited++;
+      if (waited > 40) finish_fail($sformatf("%s: SENSOR reads %h after the reading, expected %h", what, value, expected));
+    end while (value !== expected);
+    register_read(ADDRESS_STATUS, value);
+    if (value[2] !== new_over) finish_fail($sformatf("%s: STATUS bit 2 reads %b after the reading", what, value[2]));
+    sensor_shown = expected;
+  endtask
 
   initial begin
     int count;
+    string resets[3];
+    resets = '{"hresetn", "sensor_rst_n", "both"};
     $display("Crossing run: CONTROL bits 2:0 into the monitor, each synchronizer bit resolving one cycle late at random");
 
     // Resets together, released one after the other
@@ -264,6 +397,12 @@ module crossing_skew_tb;
       settle("random sequence");
     end
     report("Random sequences");
+
+    // CONTROL written at each of the first 40 hclk edges after each reset
+    foreach (resets[r])
+      for (int k = 1; k <= 40; k++) reset_then_control(resets[r], k);
+    $display("Crossing after resets: %0d CONTROL writes at hclk edges 1 to 40 after hresetn, sensor_rst_n and both, each followed by a reading",
+             reset_writes);
 
     if (crossing_skew_pkg::late_bits == 0) finish_fail("no synchronizer bit was taken late");
     if (crossing_skew_pkg::failed) finish_fail("a value that software never wrote reached the monitor");
