@@ -164,8 +164,8 @@ package ddp_tb_pkg;
     longint first_write_cycle;
     int window_number;
     context_t context_before;
-    bit beat_gap;
-    bit near_command;
+    int gap_beat;
+    longint offer_cycle;
 
     function new();
       chosen = -1;
@@ -173,6 +173,8 @@ package ddp_tb_pkg;
       first_write_cycle = -1;
       accept_cycle = -1;
       last_beat_cycle = -1;
+      gap_beat = -1;
+      offer_cycle = -1;
     endfunction
 
     function bit is_tagged();
@@ -239,6 +241,13 @@ package ddp_tb_pkg;
         data[8*j +: 8] = position < image.size() ? image[position] : 8'($urandom);
       end
       return data;
+    endfunction
+
+    // Beat that carries the last byte of the first write
+    function int first_write_beat();
+      ddp_outcome o;
+      o = outcome[chosen];
+      return (offset + header_length() + $countones(o.write[0].strobe) - 1) / 32;
     endfunction
 
     function string describe();

@@ -315,7 +315,6 @@ module shinyanga_ddp_tb;
       last_beat_cycle = cycle;
       if (rx_beat == 0) begin
         rx_current.accept_cycle = cycle;
-        rx_current.near_command = command_busy || cycle <= command_quiet_cycle;
         problem = model.predict(rx_current);
         if (problem != "") fail(problem);
         if (trace) trace_segment(rx_current);
@@ -407,7 +406,8 @@ module shinyanga_ddp_tb;
     if (rx_valid && rx_ready !== 1'b1) return;
     if (rx_current == null) begin
       if (rx_idle > 0) rx_idle--;
-      else if (rx_queue.size() > 0 && !rx_hold && rx_queue[0].after_post <= posts_accepted) begin
+      else if (rx_queue.size() > 0 && !rx_hold && rx_queue[0].after_post <= posts_accepted &&
+               cycle + 1 >= rx_queue[0].offer_cycle) begin
         if (rx_queue[0].gap_before > 0) begin
           rx_idle = rx_queue[0].gap_before - 1;
           rx_queue[0].gap_before = 0;
@@ -427,7 +427,7 @@ module shinyanga_ddp_tb;
       rx_bytes <= 6'(rx_current.beat_bytes(rx_beat));
       rx_length <= rx_beat == 0 ? 16'(rx_current.length) : 16'($urandom);
     end else begin
-      if (rx_current != null) rx_current.beat_gap = 1'b1;
+      if (rx_current != null && rx_current.gap_beat < 0) rx_current.gap_beat = rx_beat;
       drive_idle_beat();
     end
   endtask
@@ -828,9 +828,10 @@ module shinyanga_ddp_tb;
     end
   endtask
 
-  // First-write latency, judged on every segment whose beats came back to
-  // back with both ready inputs high from READY_SETTLE_CYCLES before its
-  // first beat, away from table commands
+  // First-write latency, judged on every segment with both ready inputs
+  // high from READY_SETTLE_CYCLES before its first beat. A write cannot
+  // leave before its bytes arrive, so a segment is let off only when an
+  // rx_valid gap came before the beat that ends its first write.
   localparam int FIRST_WRITE_CYCLES = 14;
 
   longint latency_judged = 0;
@@ -838,9 +839,8 @@ module shinyanga_ddp_tb;
   string  latency_worst_what = "";
 
   task automatic judge_latency(ddp_segment s, longint presented);
-    if (s.beat_gap || s.near_command || command_busy || cycle <= command_quiet_cycle ||
-        ready_low_cycle >= s.accept_cycle - READY_SETTLE_CYCLES)
-      return;
+    if (ready_low_cycle >= s.accept_cycle - READY_SETTLE_CYCLES) return;
+    if (s.gap_beat >= 0 && s.gap_beat <= s.first_write_beat()) return;
     latency_judged++;
     if (presented - s.accept_cycle > latency_worst) begin
       latency_worst = presented - s.accept_cycle;
@@ -1390,8 +1390,9 @@ module shinyanga_ddp_tb;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     case (test_name)
-      "workload", "unaligned": watchdog_ns = 40000.0;
-      "short": watchdog_ns = 30000.0;
+      "workload": watchdog_ns = 80000.0;
+      "unaligned": watchdog_ns = 40000.0;
+      "short": watchdog_ns = 70000.0;
       default: watchdog_ns = 60000.0;
     endcase
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, 2.0 * clk_half));

@@ -112,23 +112,25 @@
   endtask
 
   // Send bursts of tagged segments of two streams in one region, each header
-  // at byte 0: one to eight segments of 0 to 100 payload bytes, then two to
-  // eight one-beat ones, offered back to back from a quiet pipeline. Every
-  // other burst places its segments at host line offsets 28 to 31, so that
-  // most of them need a write more than they have beats. The first burst is
-  // 3, 2, 4, 2, 1 and 2 beats and three one-beat segments, the last with 3
-  // payload bytes. Return the largest first-write latency.
-  task automatic send_bursts(int count, string what, output longint largest);
+  // at byte 0: shorts segments of 0 to 100 payload bytes, or one to eight
+  // when shorts is 0, then two to eight one-beat ones, offered back to back
+  // from a quiet pipeline. Every other burst places its segments at host
+  // line offsets 28 to 31, so that most of them need a write more than they
+  // have beats. With shorts 0 the first burst is 3, 2, 4, 2, 1 and 2 beats
+  // and three one-beat segments, the last with 3 payload bytes. Return the
+  // largest first-write latency.
+  task automatic send_bursts(int count, int shorts, string what, output longint largest);
     ddp_segment burst[$];
     ddp_segment s;
     region_info_t info;
     int streams[2];
     int listed_payload[$];
     int listed_offset[$];
-    int shorts;
+    int short_count;
     int ones;
     int payload;
     int line_offset;
+    bit listed;
     string accepted;
 
     listed_payload = '{64, 42, 96, 29, 5, 48, 18, 12, 3};
@@ -143,12 +145,13 @@
     for (int b = 0; b < count; b++) begin
       burst.delete();
       scoreboard.latency_largest = 0;
-      shorts = b == 0 ? 6 : burst_range(8, 1);
-      ones = b == 0 ? 3 : burst_range(8, 2);
-      for (int i = 0; i < shorts + ones; i++) begin
-        payload = i < shorts ? burst_range(100, 0) : burst_range(18, 1);
+      listed = b == 0 && shorts == 0;
+      short_count = listed ? 6 : shorts > 0 ? shorts : burst_range(8, 1);
+      ones = listed ? 3 : burst_range(8, 2);
+      for (int i = 0; i < short_count + ones; i++) begin
+        payload = i < short_count ? burst_range(100, 0) : burst_range(18, 1);
         line_offset = burst_range(31, b % 2 == 1 ? 28 : 0);
-        if (b == 0) begin
+        if (listed) begin
           payload = listed_payload[i];
           line_offset = listed_offset[i];
         end
@@ -162,7 +165,7 @@
       if (scoreboard.latency_largest > largest) largest = scoreboard.latency_largest;
 
       // Show the first burst as the port took it, against the first beat of its last segment
-      if (b == 0) begin
+      if (listed) begin
         accepted = "";
         foreach (burst[i]) accepted = {accepted, $sformatf(" %0d", burst[i].accept_cycle - burst[$].accept_cycle)};
         note($sformatf("%s: first burst taken at cycles%s, its last first write at %0d", what, accepted,
@@ -170,6 +173,119 @@
       end
     end
     note($sformatf("%s: %0d bursts, largest first-write latency %0d", what, count, largest));
+  endtask
+
+  // Offer one-beat segments behind one that needs a write more than its
+  // beats, each first beat at a fixed cycle counted from the first beat of
+  // the last one, C, and let the port take them when it can. Two streams in
+  // one region, header at byte 0: 21 payload bytes in two beats at host
+  // offset 28, 42 and 54 bytes in two and three beats and a one-beat segment
+  // of 6, each at its offset in the beat, 76 bytes in three beats at host
+  // offset 24 (four writes), then three one-beat segments of one write.
+  // Return the largest first-write latency.
+  task automatic send_burst_case(string what, output longint largest);
+    ddp_segment burst[$];
+    ddp_segment s;
+    region_info_t info;
+    int streams[2];
+    int offers[$];
+    int payloads[$];
+    int line_offsets[$];
+    int writes[$];
+    longint start;
+    string accepted;
+    string written;
+
+    offers = '{-16, -14, -12, -7, -6, -2, -1, 0};
+    payloads = '{21, 42, 54, 6, 76, 12, 9, 3};
+    line_offsets = '{28, 14, 14, 14, 24, 0, 0, 0};
+    writes = '{2, 2, 3, 1, 4, 1, 1, 1};
+    info = regions[0];
+    open_stream_in_bank(0, streams[0]);
+    open_stream_in_bank(1, streams[1]);
+    drain(what);
+    start = cycle + 40;
+    foreach (offers[i]) begin
+      s = tagged_segment(streams[i % 2], info, pick_offset(info, payloads[i], line_offsets[i]), payloads[i], 1'b1, 0);
+      if (lines(line_offsets[i], payloads[i]) != writes[i])
+        fail($sformatf("bench: %s needs %0d writes, meant %0d", s.describe(), lines(line_offsets[i], payloads[i]),
+                       writes[i]));
+      s.offer_cycle = start + offers[i];
+      send(s);
+      burst.push_back(s);
+    end
+    drain(what);
+
+    // Show the cycles of the first beats and first writes from C's first beat
+    accepted = "";
+    written = "";
+    largest = 0;
+    foreach (burst[i]) begin
+      accepted = {accepted, $sformatf(" %0d", burst[i].accept_cycle - burst[$].accept_cycle)};
+      written = {written, $sformatf(" %0d", burst[i].first_write_cycle - burst[$].accept_cycle)};
+      if (burst[i].first_write_cycle - burst[i].accept_cycle > largest)
+        largest = burst[i].first_write_cycle - burst[i].accept_cycle;
+    end
+    note($sformatf("%s: first beats taken at cycles%s, first writes at%s, largest first-write latency %0d", what,
+                   accepted, written, largest));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Short segments back to back, one write per beat
+  //--------------------------------------------------------------------------
+
+  // Send 120 segments each of two, three, four and five beats on eight
+  // streams, header at byte 0 and the payload placed at its offset in the
+  // beat: tagged through TO, untagged through the descriptor address. Print
+  // the rate of each size from the first beat of the 21st segment to the
+  // last beat, and return the lowest.
+  task automatic short_segment_rates(bit with_tag, output real lowest, output string slowest);
+    ddp_segment batch[$];
+    ddp_segment s;
+    region_info_t info;
+    int streams[$];
+    int header;
+    int payload;
+    longint beats;
+    longint span;
+    real rate;
+    string kind;
+    string name;
+
+    header = with_tag ? TAGGED_HEADER : UNTAGGED_HEADER;
+    streams = with_tag ? tagged_streams : untagged_streams;
+    if (with_tag) kind = "tagged";
+    else kind = "untagged";
+    lowest = 2.0;
+    slowest = "";
+    for (int size = 2; size <= 5; size++) begin
+      batch.delete();
+      for (int i = 0; i < 120; i++) begin
+        payload = $urandom_range(32 * size - header, 32 * (size - 1) - header + 1);
+        if (with_tag) begin
+          info = regions[$urandom_range(regions.size() - 1)];
+          s = tagged_segment(streams[i % 8], info, pick_offset(info, payload, header), payload, roll(50), 0);
+        end else untagged_message(streams[i % 8], payload, 0, header, $urandom_range(64), s);
+        if (s.beats() != size || lines(header, payload) != size)
+          fail($sformatf("bench: %s is not %0d beats of one write each", s.describe(), size));
+        batch.push_back(s);
+      end
+      wait_posts();
+      foreach (batch[i]) send(batch[i]);
+      name = $sformatf("short%0d_rx_beats_per_cycle", size);
+      if (!with_tag) name = {"untagged_", name};
+      drain($sformatf("%s: %s", test_name, name));
+      beats = 0;
+      for (int i = 20; i < batch.size(); i++) beats += batch[i].beats();
+      span = batch[$].last_beat_cycle - batch[20].accept_cycle + 1;
+      rate = real'(beats) / real'(span);
+      note($sformatf("%s: %0d-beat %s segments, %0d beats in %0d cycles", test_name, size, kind, beats, span));
+      $display("FIGURE %s %0.4f", name, rate);
+      if (rate < lowest) begin
+        lowest = rate;
+        slowest = name;
+      end
+    end
   endtask
 
   //--------------------------------------------------------------------------
@@ -186,6 +302,10 @@
     longint span;
     longint latency;
     longint burst_latency;
+    real lowest;
+    real short_rate;
+    string slowest;
+    string short_name;
 
     foreach (messages[i]) messages[i] = 0;
     environment(8, 8, 4, 32'h0001_0000);
@@ -271,18 +391,35 @@
       $display("FIGURE unaligned_rx_beats_per_cycle %0.4f", rate);
       $display("FIGURE unaligned_first_write_latency_cycles %0d", latency);
     end else begin
-      $display("FIGURE rx_beats_per_cycle %0.4f", rate);
+      $display("FIGURE long_rx_beats_per_cycle %0.4f", rate);
       $display("FIGURE long_phase_end_ns %0d", longint'($realtime));
-      if (beats_accepted - 100 < span)
-        fail($sformatf("rx_beats_per_cycle %0.4f is below 1.0", rate));
+      note($sformatf("workload: long segments, largest first-write latency %0d", latency));
+      lowest = rate;
+      slowest = "long_rx_beats_per_cycle";
+
+      // Short segments of two to five beats: the tagged ones count for the
+      // rate, the untagged ones are reported alone
+      short_segment_rates(1'b1, short_rate, short_name);
+      if (short_rate < lowest) begin
+        lowest = short_rate;
+        slowest = short_name;
+      end
+      short_segment_rates(1'b0, short_rate, short_name);
+      if (scoreboard.latency_largest > latency) latency = scoreboard.latency_largest;
+      note($sformatf("workload: short segments, largest first-write latency %0d", scoreboard.latency_largest));
+      $display("FIGURE rx_beats_per_cycle %0.4f", lowest);
 
       // Bursts of one-beat segments behind short ones, for the latency alone
-      note($sformatf("workload: long segments, largest first-write latency %0d", latency));
-      send_bursts(100, "workload, bursts", burst_latency);
+      send_burst_case("workload, burst case", burst_latency);
+      if (burst_latency > latency) latency = burst_latency;
+      send_bursts(100, 0, "workload, bursts", burst_latency);
+      if (burst_latency > latency) latency = burst_latency;
+      send_bursts(80, 60, "workload, long bursts", burst_latency);
       if (burst_latency > latency) latency = burst_latency;
       $display("FIGURE first_write_latency_cycles %0d", latency);
     end
-    if (latency > FIRST_WRITE_CYCLES)
+    if (!unaligned && lowest < 1.0) fail($sformatf("rx_beats_per_cycle %0.4f is below 1.0, from %s", lowest, slowest));
+    else if (latency > FIRST_WRITE_CYCLES)
       fail($sformatf("first write came %0d cycles after the first beat, limit %0d", latency, FIRST_WRITE_CYCLES));
   endtask
 
@@ -362,9 +499,22 @@
     note($sformatf("short: measured part, largest first-write latency %0d", latency));
 
     // Bursts of one-beat segments behind short ones, still without backpressure
-    send_bursts(100, "short, bursts", burst_latency);
+    send_burst_case("short, burst case", burst_latency);
+    if (burst_latency > latency) latency = burst_latency;
+    send_bursts(100, 0, "short, bursts", burst_latency);
+    if (burst_latency > latency) latency = burst_latency;
+    reads_beside = 1'b1;
+    fork
+      begin
+        send_bursts(80, 60, "short, long bursts", burst_latency);
+        reads_beside = 1'b0;
+      end
+      table_reads_beside(tagged_streams[0], regions[1]);
+    join
     if (burst_latency > latency) latency = burst_latency;
     $display("FIGURE first_write_latency_cycles %0d", latency);
+
+    completions_waiting("short, completions waiting");
 
     // The rest under backpressure, then the latency limit
     wr_ready_percent = 60;
@@ -373,6 +523,90 @@
     drain("short, under backpressure");
     if (latency > FIRST_WRITE_CYCLES)
       fail($sformatf("first write came %0d cycles after the first beat, limit %0d", latency, FIRST_WRITE_CYCLES));
+  endtask
+
+  bit reads_beside = 1'b0;
+
+  // Read a quiet stream's context, a region and its first page-list entry
+  // while reads_beside is set, so that segments are judged near commands
+  task automatic table_reads_beside(int stream, region_info_t info);
+    int reads;
+    reads = 0;
+    while (reads_beside) begin
+      table_expect(TABLE_REGION, info.index, model.region[info.index], "region read beside bursts");
+      table_expect(TABLE_PAGE, info.first_page, {64'd0, model.page[info.first_page]}, "page-list read beside bursts");
+      context_expect(stream, 0);
+      reads += 3;
+    end
+    note($sformatf("short: %0d table reads beside the bursts", reads));
+  endtask
+
+  // Hold cpl_ready low behind five segments that each need a completion,
+  // and once they are placed send four with L clear, which need none. Their
+  // eight writes must all be made while the five completions wait.
+  task automatic completions_waiting(string what);
+    ddp_segment waiting[$];
+    ddp_segment passing[$];
+    ddp_segment s;
+    region_info_t info;
+    int payload;
+    int line_offset;
+    int writes;
+    longint start;
+
+    info = regions[0];
+    drain(what);
+    cpl_ready_percent = 0;
+    wait_cycles(4);
+    for (int i = 0; i < 5; i++) begin
+      payload = $urandom_range(18, 1);
+      line_offset = $urandom_range(32 - payload);
+      s = tagged_segment(tagged_streams[i % tagged_streams.size()], info, pick_offset(info, payload, line_offset),
+                         payload, 1'b1, 0);
+      waiting.push_back(s);
+    end
+
+    // One-beat segments across two host lines, and two-beat ones at their beat offset
+    for (int i = 0; i < 4; i++) begin
+      if (i % 2 == 0) begin
+        payload = $urandom_range(18, 2);
+        line_offset = $urandom_range(31, 33 - payload);
+      end else begin
+        payload = $urandom_range(50, 19);
+        line_offset = TAGGED_HEADER;
+      end
+      s = tagged_segment(tagged_streams[(i + 5) % tagged_streams.size()], info, pick_offset(info, payload, line_offset),
+                         payload, 1'b0, 0);
+      if (lines(line_offset, payload) != 2) fail($sformatf("bench: %s does not need two writes", s.describe()));
+      passing.push_back(s);
+    end
+    // Let the five be placed, so that their completions wait, then send the four
+    foreach (waiting[i]) send(waiting[i]);
+    start = cycle;
+    while (waiting[$].writes_seen == 0) begin
+      @(posedge clk);
+      if (cycle - start > 300) fail($sformatf("%s: five one-write segments not placed in 300 cycles", what));
+    end
+    wait_cycles(10);
+    start = cycle;
+    foreach (passing[i]) send(passing[i]);
+
+    // Wait for the eight writes while cpl_ready stays low
+    do begin
+      @(posedge clk);
+      writes = 0;
+      foreach (passing[i]) writes += passing[i].writes_seen;
+    end while (writes < 8 && cycle - start < 300);
+    note($sformatf("%s: %0d of 8 writes made in %0d cycles with cpl_ready low", what, writes, cycle - start));
+    if (writes < 8)
+      fail($sformatf("%0d of the 8 writes of four segments with L clear came within 300 cycles while five completions waited on cpl_ready",
+                     writes));
+
+    // Then every completion
+    cpl_ready_percent = 100;
+    drain(what);
+    foreach (waiting[i])
+      if (!waiting[i].completion_seen) fail($sformatf("%s: no completion for %s", what, waiting[i].describe()));
   endtask
 
   //--------------------------------------------------------------------------
@@ -1948,6 +2182,10 @@
     background_start(100);
     wait_cycles(1000);
     background_stop();
+
+    // CONTROL written in the first hclk cycles after a fabric reset
+    for (int k = 1; k <= 7; k++) control_after_reset("hresetn", k);
+    note($sformatf("resets: %0d CONTROL writes after resets followed by readings", control_sweeps));
   endtask
 
   //--------------------------------------------------------------------------
@@ -2457,4 +2695,108 @@
     register_expect(ADDRESS_STATUS, STATUS_OVER_TEMPERATURE, '1, "STATUS at the first reading after the fabric reset");
     register_write(ADDRESS_CONTROL, 32'd0);
     note($sformatf("threshold: %0d register values checked", threshold_checks));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Monitor controls written just after a reset
+  //--------------------------------------------------------------------------
+
+  bit [31:0] sensor_shown = '0;
+  int        control_sweeps = 0;
+
+  // Release hresetn or sensor_rst_n alone, or both with hresetn last, with a
+  // CONTROL write addressed at the given hclk edge after the release. The
+  // monitor must take the value within eight sensor_clk cycles and give a
+  // reading one reading period later, and SENSOR and STATUS bit 2 must show
+  // it. The threshold is set between the old and the new temperature, so
+  // that STATUS bit 2 changes with the reading.
+  task automatic control_after_reset(string which, int edge_number);
+    bit fabric;
+    bit [31:0] control;
+    bit [31:0] expected;
+    bit [31:0] old_status;
+    bit [31:0] new_status;
+    bit [11:0] old_temperature;
+    bit [11:0] temperature;
+    bit [11:0] threshold;
+    int unsigned readings;
+    int id;
+    int seen_edge;
+    realtime released;
+    realtime deadline;
+    real length;
+    string what;
+
+    fabric = which != "sensor_rst_n";
+    if (fabric) sensor_shown = '0;
+    old_temperature = sensor_shown[11:0];
+    if (sensor_shown[31] && old_temperature >= 12'h800) begin
+      temperature = 12'($urandom_range(12'h7fe));
+      threshold = 12'($urandom_range(old_temperature, temperature + 1));
+    end else begin
+      temperature = 12'($urandom_range(12'hfff, 12'h800));
+      threshold = 12'($urandom_range(temperature, sensor_shown[31] ? old_temperature + 1 : 1));
+    end
+    control = {16'd0, threshold, 4'b0001};
+    expected = reading(temperature, 12'($urandom));
+    old_status = over_temperature(sensor_shown, control) ? STATUS_OVER_TEMPERATURE : 32'd0;
+    new_status = over_temperature(expected, control) ? STATUS_OVER_TEMPERATURE : 32'd0;
+    if (old_status == new_status) fail("bench: the reading after the reset leaves STATUS bit 2 as it was");
+    what = $sformatf("CONTROL 0x%h written at hclk edge %0d after %s", control, edge_number,
+                     which == "both" ? "both resets, hresetn last," : which);
+
+    // Reset, releasing the sensor reset first when both are pulsed. The
+    // codes change once the reset has stopped the monitor, 100 ns in.
+    @(negedge hclk);
+    if (fabric) hresetn = 1'b0;
+    if (which != "hresetn") sensor_rst_n = 1'b0;
+    length = 1.0 * $urandom_range(160, 120);
+    #100.0;
+    if (fabric) set_codes(expected[11:0], expected[27:16]);
+    else set_codes(12'($urandom), 12'($urandom));
+    #(length - 100.0);
+    if (which == "both") begin
+      @(negedge sensor_clk);
+      sensor_rst_n = 1'b1;
+      repeat ($urandom_range(3, 1)) @(negedge sensor_clk);
+    end
+
+    // Queue the write a cycle ahead, as the fabric reset tests do
+    @(negedge hclk);
+    ahb_reset_bypass = fabric;
+    ahb_idle = edge_number - 1;
+    readings = thermal_monitor_stimulus::readings;
+    id = ahb_enqueue(1'b1, ADDRESS_CONTROL, control, 3'd2);
+    @(negedge hclk);
+    if (fabric) hresetn = 1'b1;
+    else sensor_rst_n = 1'b1;
+    released = $realtime;
+    @(posedge hclk);
+    ahb_reset_bypass = 1'b0;
+    if (fabric) fabric_reset_seen();
+    ahb_expect_okay(id, 1'b1, ADDRESS_CONTROL);
+    deadline = $realtime + 24 * 20.0;
+    seen_edge = int'((ahb_accept_time[id] - released - 1.25) / 2.5) + 1;
+    if (seen_edge != edge_number) fail($sformatf("bench: %s was addressed at edge %0d", what, seen_edge));
+    if (thermal_monitor_stimulus::readings != readings) fail($sformatf("%s: a reading came before the write", what));
+
+    // The old reading stands until the new one
+    register_expect(ADDRESS_SENSOR, sensor_shown, '1, what);
+    register_expect(ADDRESS_STATUS, old_status, STATUS_OVER_TEMPERATURE, what);
+
+    // Eight sensor cycles to take the value and sixteen more to the reading
+    while (thermal_monitor_stimulus::readings == readings && $realtime < deadline + 10.0) @(negedge sensor_clk);
+    if (thermal_monitor_stimulus::readings == readings)
+      fail($sformatf("%s: the monitor gave no reading within 24 sensor_clk cycles", what));
+
+    // The first reading after a sensor reset alone is ignored
+    if (!fabric) begin
+      set_codes(expected[11:0], expected[27:16]);
+      wait_reading(what);
+    end
+    sensor_expect(expected, what);
+    register_expect(ADDRESS_STATUS, new_status, STATUS_OVER_TEMPERATURE, what);
+    sensor_shown = expected;
+    register_write(ADDRESS_CONTROL, 32'd0);
+    control_sweeps++;
   endtask
