@@ -211,6 +211,7 @@ module ddp_header_align (
   logic [2:0]  kind_last;
   logic [2:0]  kind_taken;
   logic        fits_last;
+  logic        whole_last;
   logic        align_wait_last;
   logic        place_wait_last;
   logic        give_back_last;
@@ -228,7 +229,8 @@ module ddp_header_align (
 
   assign align_hold = beat_valid && (staging_full || (beat.first && !first_allowed));
   assign model_hold = align_hold || placement_hold;
-  assign kind_taken = kind_last == First && fits_last ? FirstFits : kind_last;
+  assign kind_taken = (kind_last == First || (kind_last == FirstStraddling && whole_last)) ? (fits_last ? FirstFits : First)
+                      : kind_last;
   assign last_step = advance(model_last, kind_taken, align_wait_last, place_wait_last, give_back_last, spare_older);
   assign model_now = last_step.state;
 
@@ -267,6 +269,13 @@ module ddp_header_align (
   assign port_tagged = port_twice[{1'b0, rx_offset, 3'd7}];
   assign port_lane = port_twice[{1'b0, rx_offset + 5'd13, 3'd0} +: 5];
   assign push_fits = !rx_last && port_tagged && {1'b0, rx_offset} + 6'd14 >= {1'b0, port_lane};
+
+  // The port counts every header from byte 15 on as straddling, but a
+  // tagged one up to byte 18 ends in the first beat, whose payload then
+  // needs its own reserve
+  logic push_whole;
+
+  assign push_whole = port_tagged && rx_offset <= 5'd18;
   assign push_mismatch = rx_last && {11'd0, rx_bytes} != (rx_first ? {1'b0, rx_length} : bytes_left);
 
   always_comb begin
@@ -285,6 +294,7 @@ module ddp_header_align (
       model_last <= '0;
       kind_last <= NoBeat;
       fits_last <= 1'b0;
+      whole_last <= 1'b0;
       align_wait_last <= 1'b0;
       place_wait_last <= 1'b0;
       give_back_last <= 1'b0;
@@ -292,6 +302,7 @@ module ddp_header_align (
       model_last <= model_now;
       kind_last <= arrival;
       fits_last <= push_fits;
+      whole_last <= push_whole;
       align_wait_last <= align_hold;
       place_wait_last <= model_hold;
       give_back_last <= refund;

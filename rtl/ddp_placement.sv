@@ -493,15 +493,27 @@ module ddp_placement (
   logic [13:0] applied_last_byte;
   logic [13:0] received_last_byte;
 
+  // A segment that starts with its mismatch known and not yet applied
+  // takes the cut in its first cycle, in which the mismatch holds its
+  // writes, so that the cut costs its first write no more than a finish
+  // ahead of it does.
+  logic        start_applying;
+  logic [13:0] base_length;
+  logic [13:0] base_last_byte;
+  logic [4:0]  base_lane;
+
   assign applying = active_valid && !active_drain && end_known && end_short && !active_applied;
+  assign start_applying = starting && !source_no_write && end_known && end_short && !source_applied;
+  assign base_length = starting ? source_length : active_length;
+  assign base_last_byte = starting ? source_last_byte : active_last_byte;
+  assign base_lane = starting ? source_lane : active_lane;
 
   // Form the cut last byte beside the comparison and choose between the two
-  // last. The active last byte already equals the lane plus the active
-  // length, less one.
-  assign applied_cut = end_bytes < active_length;
-  assign received_last_byte = {9'd0, active_lane} + end_bytes - 14'd1;
-  assign applied_length = applied_cut ? end_bytes : active_length;
-  assign applied_last_byte = applied_cut ? received_last_byte : active_last_byte;
+  // last. The last byte already equals the lane plus the length, less one.
+  assign applied_cut = end_bytes < base_length;
+  assign received_last_byte = {9'd0, base_lane} + end_bytes - 14'd1;
+  assign applied_length = applied_cut ? end_bytes : base_length;
+  assign applied_last_byte = applied_cut ? received_last_byte : base_last_byte;
 
   // Drain unplaced entries
   logic draining;
@@ -559,9 +571,9 @@ module ddp_placement (
     end else if (starting) begin
       active_valid <= !finish;
       active_first <= !write_issue;
-      active_drain <= source_no_write || write_drain;
-      active_applied <= source_applied;
-      active_cut <= source_cut;
+      active_drain <= source_no_write || write_drain || (start_applying && applied_length == 14'd0);
+      active_applied <= source_applied || start_applying;
+      active_cut <= start_applying ? applied_cut : source_cut;
       active_count <= {8'd0, write_issue};
       active_page_index <= '0;
     end else begin
@@ -597,12 +609,12 @@ module ddp_placement (
       active_lane <= source_lane;
       active_page <= source_page;
     end
-    if (starting) begin
-      active_last_byte <= source_last_byte;
-      active_length <= source_length;
-    end else if (applying) begin
+    if (start_applying || applying) begin
       active_last_byte <= applied_last_byte;
       active_length <= applied_length;
+    end else if (starting) begin
+      active_last_byte <= source_last_byte;
+      active_length <= source_length;
     end
     if (starting || write_issue) begin
       active_line <= write_line;
