@@ -62,7 +62,7 @@ check-crossing: cell-models
 # segment lists, and its receive rates
 ADMISSION_DIR   ?= $(CHECK_DIR)/admission
 ADMISSION_RTL   ?= rtl/ddp_header_align.sv rtl/ddp_placement.sv
-ADMISSION_SETS  ?= rate burst shapes errors gaps random pressure
+ADMISSION_SETS  ?= rate burst shapes errors gaps random stream pressure
 ADMISSION_LISTS ?= 200000
 ADMISSION_JOBS  ?= 8
 ADMISSION_SOURCES = $(SIM_CELLS) rtl/ddp_clock_gate.sv tb/models/fakeregfile_128x64.sv rtl/ddp_regfile_128x64.sv \
