@@ -58,18 +58,20 @@ module admission_tb;
   int       last_beat_cycle;
   bit       trace;
 
-  // Build a segment of a class: beats, header across the first two beats,
-  // host lane 31 or the payload's own lane, tagged, L, kind (0 passes,
+  // Build a segment of a class: beats, header place (0 at byte 0, 1 across
+  // the first two beats, 2 at byte 16, which the port takes for straddling
+  // although a tagged header ends in the first beat), host lane 31 or the
+  // payload's own lane, tagged, L, kind (0 passes,
   // 1 fails a check, 2 ends 40 bytes short of rx_length, 3 carries 3 bytes
   // more), a last beat with one byte, and idle cycles before it
-  function automatic segment_t shape(int beats, bit straddle, bit lane_high, bit is_tagged, bit last_flag,
+  function automatic segment_t shape(int beats, int straddle, bit lane_high, bit is_tagged, bit last_flag,
                                      int kind, bit partial, int gap);
     segment_t s;
     int header;
     int carried;
     header = is_tagged ? 14 : 18;
     s.beats = beats;
-    s.offset = straddle ? (is_tagged ? 20 : 16) : 0;
+    s.offset = straddle == 1 ? (is_tagged ? 20 : 16) : (straddle == 2 ? 16 : 0);
     carried = 32 * beats - s.offset - (partial ? 31 : 0);
     if (beats == 1 && partial) carried = header + 1;
     s.last_bytes = carried - (32 * (beats - 1) - s.offset);
@@ -242,8 +244,8 @@ module admission_tb;
         wr_ready = $urandom_range(0, 99) >= pressure;
         cpl_ready = $urandom_range(0, 99) >= pressure;
       end
-      if (cycle > 20000) begin
-        $display("no progress after 20000 cycles: %0d of %0d segments taken, %0d finished", next, segments.size(), finished);
+      if (cycle > 20000 + 1000 * segments.size()) begin
+        $display("no progress after %0d cycles: %0d of %0d segments taken, %0d finished", cycle, next, segments.size(), finished);
         failed = 1'b1;
         break;
       end
@@ -274,7 +276,7 @@ module admission_tb;
     alphabet.delete();
     if (set == "shapes")
       for (int beats = 1; beats <= 4; beats++)
-        for (int straddle = 0; straddle <= (beats > 1 ? 1 : 0); straddle++)
+        for (int straddle = 0; straddle <= (beats > 1 ? 2 : 0); straddle++)
           for (int lane_high = 0; lane_high <= 1; lane_high++)
             alphabet.push_back(shape(beats, straddle, lane_high, 1'b1, 1'b1, 0, 1'b0, 0));
     if (set == "errors")
@@ -311,24 +313,29 @@ module admission_tb;
   endtask
 
   // Lists of random classes, sizes and lanes
-  task automatic run_random(int count, int only);
+  task automatic run_random(int count, int only, int size);
     bit failed;
     for (int list = 0; list < count; list++) begin
       int length;
-      length = 2 + $urandom_range(0, 10);
+      length = size > 0 ? size : 2 + $urandom_range(0, 10);
       segments.delete();
       for (int i = 0; i < length; i++) begin
         segment_t s;
         int beats;
         beats = $urandom_range(0, 3) == 0 ? 1 : $urandom_range(1, 5);
-        s = shape(beats, beats > 1 && $urandom_range(0, 3) == 0, $urandom_range(0, 1), $urandom_range(0, 3) != 0,
+        if ($urandom_range(0, 15) == 0) beats = $urandom_range(6, 64);
+        s = shape(beats, beats > 1 && $urandom_range(0, 3) == 0 ? $urandom_range(1, 2) : 0, $urandom_range(0, 1), $urandom_range(0, 3) != 0,
                   $urandom_range(0, 1), $urandom_range(0, 7) == 0 ? $urandom_range(1, 3) : 0, $urandom_range(0, 1),
                   $urandom_range(0, 2) == 0 ? $urandom_range(1, 3) : 0);
         if ($urandom_range(0, 1)) s.lane = $urandom_range(0, 31);
         if (beats > 1 && $urandom_range(0, 1)) begin
+          s.offset = $urandom_range(0, 31);
           s.last_bytes = $urandom_range(1, 32);
           s.length = 32 * (beats - 1) - s.offset + s.last_bytes;
-          if (s.length < 19) s.length = 19;
+          if (s.length < 19) begin
+            s.length = 19;
+            s.last_bytes = s.length - 32 * (beats - 1) + s.offset;
+          end
         end
         segments.push_back(s);
       end
@@ -365,6 +372,7 @@ module admission_tb;
     int    count;
     int    seed;
     int    only;
+    int    size;
     bit    failed;
     check_pass = 1'b1;
     check_error = 4'd0;
@@ -382,12 +390,13 @@ module admission_tb;
     if (!$value$plusargs("count=%d", count)) count = 1000;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("only=%d", only)) only = -1;
+    if (!$value$plusargs("segments=%d", size)) size = 0;
     if (!$value$plusargs("pressure=%d", pressure)) pressure = 0;
     void'($urandom(seed));
 
     case (mode)
       "exhaustive": run_exhaustive(set, depth, part, parts);
-      "random": run_random(count, only);
+      "random": run_random(count, only, size);
       "rate": begin
         // One beat per cycle on tagged segments, one header per two cycles
         // on one-beat ones; untagged segments are reported

@@ -20,7 +20,7 @@ for set in "$@"; do
     rate|burst)
       echo "$set +mode=$set" >> "$runs" ;;
     shapes|errors|gaps)
-      case $set in shapes) depth=6 ;; errors) depth=4 ;; gaps) depth=5 ;; esac
+      case $set in shapes) depth=5 ;; errors) depth=4 ;; gaps) depth=5 ;; esac
       part=0
       while [ $part -lt "$jobs" ]; do
         echo "$set.$part +mode=exhaustive +alphabet=$set +depth=$depth +part=$part +parts=$jobs" >> "$runs"
@@ -29,7 +29,13 @@ for set in "$@"; do
     random)
       part=0
       while [ $part -lt "$jobs" ]; do
-        echo "random.$part +mode=random +count=$lists +seed=$((part + 1))" >> "$runs"
+        echo "random.$part +mode=random +count=$lists +seed=$((7919 * (part + 1)))" >> "$runs"
+        part=$((part + 1))
+      done ;;
+    stream)
+      part=0
+      while [ $part -lt "$jobs" ]; do
+        echo "stream.$part +mode=random +count=10 +segments=2000 +seed=$((104729 * (part + 1)))" >> "$runs"
         part=$((part + 1))
       done ;;
     pressure)
