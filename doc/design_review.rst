@@ -15,8 +15,8 @@ E1-1 and E1-2 were found in the same way in the plan of ECO 1 (release
 1.2), before its patches were written. S2-1 to S2-5 were raised in the
 review of the plan of release 2.0, which adds the spare cells and takes
 ECO 1 into the RTL. F2-1 to F2-3 were found in the signed-off RTL of
-release 2.0 by reading it against the specification, and each changed
-the RTL.
+release 2.0, and F3-1 to F3-4 in that of release 2.0.1, by reading it
+against the specification, and each changed the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -296,3 +296,59 @@ the RTL.
        value waits until the monitor side has taken the last one.
      - ``make check-crossing`` (each synchronizer bit resolving a cycle
        late at random)
+   * - F3-1
+     - ``CONTROL`` is written 0 to 5 ``hclk`` cycles after ``hresetn``
+       rises. The fabric side sent the value at once, before the monitor
+       side had left reset, and the monitor side then waited for a toggle
+       of 0 that never came, so the controls stayed locked until the next
+       reset.
+     - high
+     - The monitor side takes the held bits on every change of the toggle
+       once it has left reset, a change made before then included, and
+       the held bits have no reset. Each other handshake was checked for
+       ends that leave reset at different times (*Shinyanga-DDP
+       specification*, Clocks and resets).
+     - ``make check-crossing`` (``CONTROL`` written at each of the first
+       40 ``hclk`` cycles after each reset); ``+test=resets``
+   * - F3-2
+     - Five completions wait on ``cpl_ready`` and segments with ``L``
+       clear follow. The admission count stood still in every cycle
+       without completion room, so the port took no first beat although
+       placement was idle.
+     - high
+     - The count stands still only while a segment in placement is held
+       by the output stage, a done entry or, for a segment that needs
+       one, a completion.
+     - ``+test=short`` (four segments with ``L`` clear placed while five
+       completions wait)
+   * - F3-3
+     - One-beat segments behind a segment that needs one write more than
+       its beats. A spare write given back at a decision lowered the count
+       below the real backlog when a later segment's start had already
+       been bound by it, and a length mismatch decided behind a starting
+       segment cost a cycle before the first write, so a first write came
+       15 cycles after its first beat. Without placement's backlog limit,
+       a tagged header at byte 15 to 18, which the port counts as
+       straddling, lost its first beat's write from the count, so the
+       first write drifted to 23 cycles over long unaligned segments.
+     - high
+     - The count keeps every older spare write once a start leaves less
+       slack than the spares held before it, counts a tagged header up to
+       byte 18 in its first beat, and placement applies a known mismatch
+       at the decision when the decision's end is one of the two oldest,
+       and otherwise in the cycle in which the segment starts.
+     - ``make check-admission`` (every list of up to five segments over
+       20 classes, of four over 40 and of five over 24, random lists,
+       streams of 2,000 segments and backpressure); the burst case of
+       ``+test=short``; ``+test=unaligned``
+   * - F3-4
+     - Tagged segments of two to five beats that need one write per beat,
+       back to back. A backlog limit in placement and the spare write
+       reserved for every segment until its decision held the port, at
+       0.70 to 0.94 beats per cycle.
+     - medium
+     - The backlog limit is gone, and the port reads a tagged segment's
+       host lane from ``TO`` and reserves its spare write only when the
+       payload needs it.
+     - the short-segment phase of ``+test=workload``; the rates of
+       ``make check-admission``

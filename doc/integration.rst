@@ -14,10 +14,10 @@ Hand-off views
 
 The views are written from the routed layout by ``make handoff`` (the
 default target of ``make``), which builds the layout first if needed.
-It writes the views of release 2.0.1 into
-``build/flow/shinyanga_ddp/handoff/``. For the views of release 1.1, 1.2
-or 2.0, run ``make handoff`` in a clone of that release's own commit
-(``592c605``, ``ff4caea`` and ``19fd410``). The make targets are those of
+It writes the views of release 2.0.2 into
+``build/flow/shinyanga_ddp/handoff/``. For the views of release 1.1, 1.2,
+2.0 or 2.0.1, run ``make handoff`` in a clone of that release's own commit
+(``592c605``, ``ff4caea``, ``19fd410`` and ``a62a526``). The make targets are those of
 ``tools/flow.mk`` and ``tools/handoff.mk``, which *Flow tools* (in
 ``tools/``) describes with the tool that runs each step. Each timing model
 and each mode's constraints are written in a layout tool session of their
@@ -87,7 +87,7 @@ It compares them with ``views/release-1.1_abstract_pins.tsv``, a table
 that ``scripts/abstract_pins.py`` wrote from release 1.1's abstract and
 that is kept in the repository, so the check needs no rebuild of
 release 1.1. A top built on release 1.1 or 1.2 can therefore take the
-abstract of release 2.0 or 2.0.1 without a change to its floorplan or its routes
+abstract of release 2.0, 2.0.1 or 2.0.2 without a change to its floorplan or its routes
 to the block. Release 1.2 was a change on the routed layout of release
 1.1 and kept the same outline and pins. Its sign-off held the ports, the
 pins, the outline, the placement of every cell and the clock tree to

@@ -277,7 +277,7 @@ a value that a later write replaces before it is sent is skipped. This
 holds from the first cycle after any reset, and for a write recorded
 while the slave is still held in reset.
 
-The ``ID`` revision is 0x02 in releases 1.2, 2.0 and 2.0.1, which have the
+The ``ID`` revision is 0x02 in releases 1.2, 2.0, 2.0.1 and 2.0.2, which have the
 same ports and registers. Release 1.1 reads ``ID`` as 0x44445001 and has
 neither ``threshold`` nor ``over_temperature``. There ``CONTROL`` bits
 15:4 and ``STATUS`` bit 2 read 0 and ignore writes. From release 2.0 each

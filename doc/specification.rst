@@ -21,11 +21,13 @@ routed layout of release 1.1. Release 2.0 holds them in the RTL and is a
 new layout in release 1.1's outline, with the same pins, spare cells for
 later changes in metal (*Shinyanga-DDP floorplan and clocking*, Spare
 cells) and tie cells of its own for the revision field of ``ID``. This
-is release 2.0.1, which has the ports and registers of release 2.0 and
-the corrections of findings F2-1 to F2-3 (*Design review*): a context
-access waits for the arriving segment to end, a first beat is admitted
-only while its first write comes within 14 cycles, and the monitor's
-controls cross as held data with a toggle.
+is release 2.0.2, which has the ports and registers of release 2.0 and
+the corrections of findings F2-1 to F2-3 and F3-1 to F3-4 (*Design
+review*): a context access waits for the arriving segment to end, a
+first beat is admitted only while its first write comes within 14
+cycles, the monitor's controls cross as held data with a toggle that the
+monitor side takes after any reset, and segments that need no more
+writes than beats are taken at one beat per cycle.
 
 Segments
 --------
@@ -433,25 +435,41 @@ write. The count takes these rules.
 * Each beat reserves one write. A segment whose header ends in its first
   beat reserves one more, for a host line beyond its beats, and its
   decision gives it back when the payload needs no more writes than
-  beats. A one-beat segment reserves two, and a length mismatch, which
-  the port sees at the last beat, two more.
+  beats. A tagged header gives the host lane in ``TO``, so the port sees
+  at once whether that spare write is needed. The port reads a header
+  that starts at byte 15 or later as straddling until it knows the
+  header's kind, and a tagged one that starts by byte 18 is counted as
+  ending in the first beat from the next cycle on. A one-beat segment
+  reserves two, and a length mismatch, which the port sees at the last
+  beat, two more.
+* A spare write given back at a decision lowers the count only while no
+  later segment's start has been bound by the count. Once a start leaves
+  less slack than the spare writes held before it, those are kept until
+  their segments finish.
 * Placement finishes a segment at most every second cycle, the rate at
   which headers arrive, so completions never wait for room while
   ``cpl_ready`` is high. A write that ends a segment therefore waits a
-  cycle after the finish ahead of it.
-* The count stands still in a cycle in which backpressure, a full staging
-  buffer or a full tracker holds the aligner or placement.
+  cycle after the finish ahead of it. A length mismatch known when its
+  segment is decided, with at most one segment ahead of it, is applied
+  at the decision. One known later is applied in the cycle in which its
+  segment starts, so it delays the first write by at most that same
+  cycle.
+* The count stands still in a cycle in which a full staging buffer or a
+  full tracker holds the aligner, and in which a segment in placement is
+  held by a full output stage, by a full done queue or, when it needs a
+  completion, by the completion queue.
 
 A first beat is taken when it would issue within 3 cycles, which puts its
 decision at cycle 12 at the latest with a straddling header, and when
 placement has room for it by cycle 11. Its first write then comes by
 cycle 12, and ``wr_valid`` by cycle 14. One beat per cycle is sustained
-on long segments that need no more writes than beats, and one header
-every two cycles on one-beat segments. Short segments of several beats
-can be taken more slowly, because a spare write is given back only at
-the decision. A segment placed at a host offset beyond its payload's
-offset in the first beat needs one more write than it has beats, and that
-rate is reported on its own.
+while each segment needs no more writes than beats, and one header every
+two cycles on one-beat segments. An untagged segment's host lane is known
+only at its descriptor read, so its spare write is held until the
+decision, and untagged segments of two and three beats are taken more
+slowly. A segment placed at a host offset beyond its payload's offset in
+the first beat needs one more write than it has beats, and that rate is
+reported on its own.
 
 Memories
 --------
