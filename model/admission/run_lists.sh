@@ -12,32 +12,25 @@ if [ ! -x "$bench" ]; then
   exit 1
 fi
 
-# List the runs, one name and its plusargs a line
+# List the runs, one name and its plusargs a line. A set given as parts
+# is split over the jobs; each part gets the part number or a seed.
 runs=$dir/runs.txt
 : > "$runs"
+parts() {
+  part=0
+  while [ $part -lt "$jobs" ]; do
+    echo "$1.$part $2 $(echo "$3" | sed -e "s/PART/$part/" -e "s/SEED/$(( $4 * (part + 1) ))/")" >> "$runs"
+    part=$((part + 1))
+  done
+}
 for set in "$@"; do
   case $set in
-    rate|burst)
-      echo "$set +mode=$set" >> "$runs" ;;
-    shapes|errors|gaps)
-      case $set in shapes) depth=5 ;; errors) depth=4 ;; gaps) depth=5 ;; esac
-      part=0
-      while [ $part -lt "$jobs" ]; do
-        echo "$set.$part +mode=exhaustive +alphabet=$set +depth=$depth +part=$part +parts=$jobs" >> "$runs"
-        part=$((part + 1))
-      done ;;
-    random)
-      part=0
-      while [ $part -lt "$jobs" ]; do
-        echo "random.$part +mode=random +count=$lists +seed=$((7919 * (part + 1)))" >> "$runs"
-        part=$((part + 1))
-      done ;;
-    stream)
-      part=0
-      while [ $part -lt "$jobs" ]; do
-        echo "stream.$part +mode=random +count=10 +segments=2000 +seed=$((104729 * (part + 1)))" >> "$runs"
-        part=$((part + 1))
-      done ;;
+    rate|burst) echo "$set +mode=$set" >> "$runs" ;;
+    shapes) parts shapes "+mode=exhaustive +alphabet=shapes +depth=5" "+part=PART +parts=$jobs" 1 ;;
+    errors) parts errors "+mode=exhaustive +alphabet=errors +depth=4" "+part=PART +parts=$jobs" 1 ;;
+    gaps) parts gaps "+mode=exhaustive +alphabet=gaps +depth=5" "+part=PART +parts=$jobs" 1 ;;
+    random) parts random "+mode=random +count=$lists" "+seed=SEED" 7919 ;;
+    stream) parts stream "+mode=random +count=10 +segments=2000" "+seed=SEED" 104729 ;;
     pressure)
       for level in 30 70 95; do
         echo "pressure.$level +mode=random +count=5000 +seed=$level +pressure=$level" >> "$runs"
