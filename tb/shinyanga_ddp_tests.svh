@@ -1002,6 +1002,58 @@
     end
     note("errors: mismatched segments decided behind a held one");
 
+    // Hold a passing segment with wr_ready low, queue a second one behind it
+    // and decide a mismatched one behind both. With two segments ahead at its
+    // decision, its cut is applied only as it starts. Rounds 0 to 15 cut it
+    // after 1 to 64 payload bytes at host lanes 16 to 31, and the last four
+    // cut it at the end of its header, so that it places nothing.
+    for (int round = 0; round < 20; round++) begin
+      ddp_segment cut;
+      bit with_tag;
+      int lane;
+      int header;
+      int received;
+
+      // Shape the mismatched segment
+      with_tag = round % 2 == 0;
+      header = with_tag ? TAGGED_HEADER : UNTAGGED_HEADER;
+      lane = round < 16 ? 16 + round : $urandom_range(31);
+      received = round < 16 ? $urandom_range(64, 1) : 0;
+      payload = received + $urandom_range(200, 1);
+      if (with_tag) begin
+        open_tagged_stream(stream);
+        cut = tagged_segment(stream, good, pick_offset(good, payload, lane), payload, roll(50), $urandom_range(31));
+      end else begin
+        open_untagged_stream(2, stream);
+        post_head(stream, payload + $urandom_range(100), lane, 1'b1);
+        cut = untagged_segment(stream, payload, roll(50), $urandom_range(31), 0);
+        cut.after_post = posts_queued;
+      end
+      cut.carried = header + received;
+      cut.build();
+      wait_posts();
+
+      // Send the held segment, the queued one and the mismatched one
+      wr_ready_percent = 0;
+      payload = $urandom_range(160, 100);
+      send(tagged_segment(passing, good, pick_offset(good, payload, $urandom_range(31)), payload, roll(50),
+                          $urandom_range(31)));
+      payload = $urandom_range(18, 1);
+      send(tagged_segment(passing, good, pick_offset(good, payload, $urandom_range(31)), payload, roll(50),
+                          $urandom_range(18 - payload)));
+      send(cut);
+
+      // Check that the case was made: the mismatched segment arrived in full while wr_ready was low
+      start = cycle;
+      while (cut.last_beat_cycle < 0 && cycle - start < 300) @(posedge clk);
+      if (cut.last_beat_cycle < 0)
+        fail($sformatf("bench: %s was not taken while the segments ahead of it were held", cut.describe()));
+      wait_cycles(30);
+      wr_ready_percent = 100;
+      drain("errors, mismatched segments decided behind two held ones");
+    end
+    note("errors: mismatched segments decided behind two held ones");
+
     // Take long failing segments back to back at one beat per cycle
     measure_start();
     for (int i = 0; i < 40; i++) begin
