@@ -59,3 +59,4 @@ release-2.0.1-record,sign-off,53.2,0.0,7.4,0,0,32125,record: make signoff SIGNOF
 release-2.0.1,sign-off,53.2,0.0,7.4,0,0,32125,release: make signoff SIGNOFF_RELEASE=1 then make handoff in a fresh clone of a62a526; both exit 0; SIGNOFF PASS (30 passed; record 23 of 23; faults 12 of 12); own checks 8 of 8; hand-off checks 5 of 5; final DEF and netlist identical to the recording run; see release-2.0.1.rst
 fix-04,final,43.4,0.0,7.4,0,0,32043,trial of release 2.0.2's first RTL (admission by the model alone; tagged lanes at the port; refunds kept once a start is bound; hold only while a present segment is held; mismatch applied at the decision behind a starting segment); before the tagged header at byte 15 to 18 and the late mismatch cut were mended
 release-2.0.2-record,sign-off,57.8,0.0,7.5,0,0,32089,record: make signoff SIGNOFF_RECORD=1 then make handoff in a fresh clone of 0c09569; both exit 0; SIGNOFF PASS (29 passed; faults 12 of 12); own checks 8 of 8; hand-off checks 5 of 5, Liberty within 1.03 0.80 0.54 ps; final DEF equal to the runs from fcaa76a and 8cb7b0d; see release-2.0.2.rst
+release-2.0.2,sign-off,57.8,0.0,7.5,0,0,32089,release: make signoff SIGNOFF_RELEASE=1 then make handoff in a fresh clone of 4e5e1d7; both exit 0; SIGNOFF PASS (30 passed; record 32 of 32; faults 12 of 12); own checks 8 of 8; hand-off checks 5 of 5; final DEF and netlist identical to the recording run; see release-2.0.2.rst

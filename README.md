@@ -7,35 +7,38 @@ stream, region and page tables, and writes the payload to host memory at its
 final address. The block is flat in ASAP7 at 1.0 GHz, with 20 SRAM macros, a
 544-bit transmit feedthrough and the thermal monitor as a black box.
 
-![Macros (green), the thermal monitor (yellow), the placement unit's fence (cyan) and the feedthrough band with its stations (magenta), final layout of release 2.0.1](doc/layout_readme.png)
+![Macros (green), the thermal monitor (yellow), the placement unit's fence (cyan) and the feedthrough band with its stations (magenta), final layout of release 2.0.2](doc/layout_readme.png)
 
 ## Status
 
-**Release 2.0.1** is release 2.0 with three faults of its RTL mended
-(findings F2-1 to F2-3 in [doc/design_review.rst](doc/design_review.rst)).
-A context read no longer loses the length mismatch of the segment
-arriving under it, the port admits a first beat only while its first
-write comes within 14 cycles, also behind bursts of short segments, and
-the monitor's control bits cross to `sensor_clk` as held data with a
-toggle rather than bit by bit. It keeps release 2.0's ports, registers
-(`ID` still reads 0x44445002), outline, macros, pins and spare groups.
-The changes add about 70 registers with their logic, more than the spare
-groups near those units could give, so the layout was built again from
-synthesis instead of changed in metal
-([runs/release-2.0.1.rst](runs/release-2.0.1.rst)).
+**Release 2.0.2** is release 2.0.1 with four faults of its RTL mended
+(findings F3-1 to F3-4 in [doc/design_review.rst](doc/design_review.rst)).
+A `CONTROL` write in the first `hclk` cycles after a fabric reset no
+longer locks the monitor controls; the port keeps taking segments that
+need no completion while five completions wait; the first write comes
+within 14 cycles also behind short segments, by an admission count that
+the front-end bench checks over every list of up to five segments from
+reset; and tagged segments of two to five beats that need one write per
+beat are taken at one beat per cycle. It keeps release 2.0's ports,
+registers (`ID` still reads 0x44445002), outline, macros, pins and spare
+groups. The changes touch the admission logic, placement and the monitor
+crossing, more than the spare groups near those units could give, so the
+layout was built again from synthesis
+([runs/release-2.0.2.rst](runs/release-2.0.2.rst)).
 
-Release 2.0.1 is the layout of commit `bed7e54`, and it is signed off.
+Release 2.0.2 is the layout of commit `0c09569`, and it is signed off.
 `make signoff SIGNOFF_RECORD=1` and then `make handoff` in a fresh clone
 of that commit, with `build/` empty and an empty HOME, reusing no stage,
-both exited 0 (08:00 to 08:55 on 26 December 2026): SIGNOFF PASS with 29
-checks passed, among them `faults` (12 of 12), with nothing open; the
-own checks 8 of 8; and the hand-off checks 5 of 5. The run wrote its
-figures to `runs/signoff.csv`. `make signoff SIGNOFF_RELEASE=1` and then
-`make handoff` in a fresh clone of `a62a526`, which holds that record,
-also exited 0 (09:00 to 09:51): SIGNOFF PASS with 30 checks passed,
-`record` 23 of 23, own checks 8 of 8 and hand-off checks 5 of 5, with
-the same final DEF and netlist. The figures below come from the
-recording run, which the release run's `record` check matched.
+both exited 0 (14:15 to 15:02 on 26 December 2026): SIGNOFF PASS with 29 checks
+passed, among them `faults` (12 of 12); the own checks 8 of 8; and the
+hand-off checks 5 of 5. The run wrote its figures to
+`runs/signoff.csv`. `make signoff SIGNOFF_RELEASE=1` and then `make
+handoff` in a fresh clone of `4e5e1d7`, which holds that record, also
+exited 0 (15:04 to 15:46): SIGNOFF PASS with 30 checks passed, `record`
+32 of 32, own checks 8 of 8 and hand-off checks 5 of 5, with the same
+final DEF and netlist. The figures below come from the recording run,
+which the release run's `record` check matched. One item is open outside the sign-off command's checks:
+the rate of untagged short segments (below).
 
 **Release 2.0** (commit `19fd410`) wrote the function of release 1.2
 into the RTL: the temperature threshold in `CONTROL` bits 15:4, the
@@ -47,11 +50,13 @@ spare cells over the standard-cell area, 864 cells in all, so that a
 later fix can be made in the metal layers alone on the routed database
 ([doc/floorplan.rst](doc/floorplan.rst), Spare cells). The picture
 [doc/spares.png](doc/spares.png) shows the groups (green) in the final
-layout of release 2.0.1. Release 2.0 was signed off with the release
-bars; [runs/release-2.0.rst](runs/release-2.0.rst) gives its runs.
+layout of release 2.0.2. Release 2.0 was signed off with the release
+bars; [runs/release-2.0.rst](runs/release-2.0.rst) gives its runs, and
+[runs/release-2.0.1.rst](runs/release-2.0.1.rst) those of release 2.0.1.
 
 | Release | Commit | What it is | Rebuild |
 |---|---|---|---|
+| 2.0.2 | `4e5e1d7` (layout of `0c09569`) | release 2.0.1 with findings F3-1 to F3-4 mended in the RTL | `make signoff SIGNOFF_RELEASE=1`, then `make handoff` |
 | 2.0.1 | `a62a526` (layout of `bed7e54`) | release 2.0 with findings F2-1 to F2-3 mended in the RTL | `make signoff SIGNOFF_RELEASE=1`, then `make handoff` |
 | 2.0 | `19fd410` | ECO 1 in the RTL, 72 spare groups, release 1.1's outline | `make signoff SIGNOFF_RELEASE=1`, then `make handoff` |
 | 1.2 | `ff4caea` | the threshold as a functional ECO (118 cells) on release 1.1's routed database | `make signoff SIGNOFF_RELEASE=1` (both layouts, the ECO's is `make eco1`), then `make handoff` |
@@ -64,24 +69,35 @@ checkout ff4caea && make signoff SIGNOFF_RELEASE=1 && make handoff`. The
 release bars compare the run with the record that the commit holds in
 `runs/signoff.csv`.
 
-What is closed in release 2.0.1:
+What is closed in release 2.0.2:
 
-- A context read or write takes its tracker slot only after the segment
-  arriving at the port has issued its last beat, so it returns and keeps
-  the error of a length mismatch (`+test=errors` sweeps the read over
-  such a segment's beats).
-- The first write comes at most 14 cycles after the first beat over
-  long, short and burst traffic without backpressure, and every testbench
-  run judges the limit (`bench_first_write_latency_cycles` 14, 16 on the
-  RTL of release 2.0).
-- The monitor controls cross as held data with a toggle and an answer
-  (`make check-crossing`, which lets each synchronizer bit resolve a
-  cycle late at random).
+- The monitor side of the control crossing takes the held bits on every
+  change of the toggle once it has left reset, so a `CONTROL` write at
+  any `hclk` cycle after any reset reaches the monitor (`make
+  check-crossing` writes it at each of the first 40 `hclk` edges after
+  `hresetn`, `sensor_rst_n` and both; `+test=resets` writes it at edges 1
+  to 7).
+- While five completions wait on `cpl_ready`, segments that need no
+  completion are still taken and placed (`+test=short`).
+- The first write comes at most 14 cycles after the first beat on every
+  segment sent without backpressure, also near table commands; every
+  testbench run judges it, and `make check-admission` checks the
+  admission count over every list of up to five segments from reset in
+  three sets of classes, random lists, streams of 2,000 segments and the
+  burst case, with the tracker as a fixed delay
+  (`bench_first_write_latency_cycles` 14).
+- Tagged segments of two, three, four and five beats that need one
+  write per beat are taken at 1.0 beats per cycle, and the goal
+  `bench_rx_beats_per_cycle` is the lowest over those and the long
+  segments.
+- Release 2.0.1's closures hold: a context access takes its slot after
+  the arriving segment's last beat (`+test=errors`), and the monitor
+  controls cross as held data with a toggle (`make check-crossing`).
 - The threshold logic is ordinary RTL in `rtl/ddp_ahb.sv`, proved equal
   to release 1.2's patched RTL by the equivalence checker, and tested by
-  the main testbench (`+test=threshold`, 12 runs in all). Its 12 mutants
-  are planted faults of the sign-off configuration, each caught by the
-  threshold run (`faults` 12 of 12).
+  the main testbench (`+test=threshold`). Its 12 mutants are planted
+  faults of the sign-off configuration, each caught by the threshold run
+  (`faults` 12 of 12).
 - The outline is held in the flow settings rather than derived, and the
   abstract's outline and pins equal release 1.1's row for row
   (`check-abstract-release` against
@@ -93,9 +109,13 @@ What is closed in release 2.0.1:
 - The eight tie cells of `ID`'s revision byte are in place and
   do-not-touch.
 
-What is open in release 2.0.1: nothing of the sign-off. No top was
-routed against its abstract, and no metal-only fix was tried on its
-database. The weaknesses below remain.
+What is open in release 2.0.2: nothing of the sign-off command's
+checks. Untagged segments of two and three beats are taken at 0.71 and
+0.82 beats per cycle even when they need no more writes than beats,
+which misses the requirements' one beat per cycle for that traffic. It
+stands as an open row of the project's own in `signoff/pending`, in the
+table below and in the weaknesses. No top was routed against the
+abstract, and no metal-only fix was tried on the database.
 
 The RTL was frozen at commit `0833dbd`, and four changes followed, each
 with a reason from a report or a failing test: the reset synchronizers'
@@ -108,40 +128,43 @@ the RTL, because a full-layer base should carry its function as source,
 and the ECO's patches, gates and 20-cell word decode would otherwise stay
 a separate build that no later release could take further. Release
 2.0.1 changes the RTL after that freeze for findings F2-1 to F2-3
-(commits `16b1dcf` and `b0d15b0`), each with a test that failed before.
+(commits `16b1dcf` and `b0d15b0`), and release 2.0.2 for findings F3-1
+to F3-4 (commits `ff0f94d`, `c77fb8e` and `7be5a23`), each with a test
+that failed before.
 
-| Target | Limit | Measured in release 2.0.1 (recording run, fresh clone of `bed7e54`) | Verdict |
+| Target | Limit | Measured in release 2.0.2 (recording run, fresh clone of `0c09569`) | Verdict |
 |---|---|---|---|
-| Setup, `func` and `shift`, SS, TT and FF, 5% OCV, 30 ps uncertainty, extracted | slack >= 0 | +53.2 ps (func, SS, `rx_first` into `u_align.bytes_left[8]`; +62.0 ps in release 2.0) | pass |
-| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.4 ps (func, FF, the scan link `u_tx_station_west.held[225]` to `[233]`) | pass |
+| Setup, `func` and `shift`, SS, TT and FF, 5% OCV, 30 ps uncertainty, extracted | slack >= 0 | +57.8 ps (func, SS, `u_align.undecided[0]` into `u_align.spare_held[0]`; +53.2 ps in release 2.0.1) | pass |
+| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.5 ps (func, FF, `u_untagged.descriptor_address[4]` into the scan input of `u_untagged.table_rdata[66]`) | pass |
 | Clocks | `clk` 1.0 GHz; `hclk` 400 MHz and `sensor_clk` 50 MHz, asynchronous | timed in both modes at each corner; 9 of 9 crossing items | pass |
-| Scan shift | 100 MHz, 8 chains | chains of 1,088 and 2,060 to 2,065 flops, the 72 spare flops among them on chains 1, 3, 4, 5 and 7, shifted at 10 ns in simulation of the final netlist (`make check-scan`); shift mode timed at 10 ns | pass |
+| Scan shift | 100 MHz, 8 chains | chains of 1,088 and 2,059 to 2,064 flops, the 72 spare flops among them on chains 1, 3, 4, 5 and 7, shifted at 10 ns in simulation of the final netlist (`make check-scan`); shift mode timed at 10 ns | pass |
 | Port budgets | inputs 450, 400, 500 and 1,250 ps; outputs 500, 400, 500 and 1,250 ps | in `constraints/`, held to the specification by the `sdc` check | pass |
 | Pin edges | receive and receive-post north, placement south, completion and `ft_out` east, `ft_in` and AHB west | every port on its edge; the abstract's outline and pins equal release 1.1's (`make check-abstract-release`) | pass |
 | Outline | 5:2, wide side east-west; die at most 63,251 um2 | 395.712 x 159.840 um, 63,250.6 um2, held in the flow settings | pass |
-| Utilization | 48% at the start | 47.6% at the floorplan, 47.7% with the spare cells, 50.8% routed | pass |
+| Utilization | 48% at the start | 47.6% at the floorplan, 47.8% with the spare cells, 50.7% routed | pass |
 | Routing layers | signals on M1 to M7, M8 and M9 for supply | signal wires on M1 to M7 only; M8 and M9 hold the supply mesh | pass |
-| Static drop, VDD and VSS | 3% (21 mV) | 1.41% VDD (9.88 mV, at a staging register file), 1.54% VSS (10.8 mV) | pass |
-| Static drop at the monitor's supply pins | 2% (14 mV) | 1.33 mV VDD, 1.50 mV VSS (own check) | pass |
-| Monitor to `u_placement` cell centroid | <= 30 um | 6.7 um (own check) | pass |
+| Static drop, VDD and VSS | 3% (21 mV) | 1.41% VDD (9.87 mV, at a staging register file), 1.54% VSS (10.8 mV) | pass |
+| Static drop at the monitor's supply pins | 2% (14 mV) | 1.34 mV VDD, 1.51 mV VSS (own check) | pass |
+| Monitor to `u_placement` cell centroid | <= 30 um | 7.2 um (own check) | pass |
 | Monitor keep-out | no routing over it on M1 to M5, 2 um halo | clear apart from the stubs to its own pins (`make check-keepout`) | pass |
 | Transmit feedthrough | two stations, exactly two cycles, no logic, own chain | all 544 bits pass two flops on chain 0 with buffers alone (`make check-feedthrough`); every run checks `ft_out` two cycles after `ft_in` | pass |
-| SLVT share of cells | <= 35% | 7.6%, 5,201 of 68,148 (own check) | pass |
+| SLVT share of cells | <= 35% | 8.6%, 5,858 of 68,449 (own check) | pass |
 | Slew, capacitance, port buffers | Liberty and SDC limits | no pin over, every mode and corner; one buffer alone on every signal port's net (`make check-ports`) | pass |
-| Clock tree | 60 ps clock slew at TT; port-register skew 50 ps | clock slew 36.0 ps at TT; port-register skew 23.1, 24.2 and 25.9 ps at SS, TT and FF; `clk` insertion 267.8 ps mean, 39.8 ps spread over 15,081 registers at SS (own check) | pass |
+| Clock tree | 60 ps clock slew at TT; port-register skew 50 ps | clock slew 38.1 ps at TT; port-register skew 21.2, 19.2 and 22.2 ps at SS, TT and FF; `clk` insertion 227.2 to 266.6 ps, 39.4 ps spread, 245.2 ps mean over 15,070 registers at SS (own check) | pass |
 | Spare cells | 72 groups, every site within 30 um | 864 cells, 117.6 um2, fixed; worst site 29.916 um from a group (`make check-spares`) | pass |
 | Router rules, DRC, LVS | none | 0 router markers, DRC and LVS pass | pass |
 | Equivalence, RTL against the final netlist, gate-level simulation |  | pass | pass |
-| Receive beats per cycle, aligned | >= 1.0 | 1.0 (`+test=workload`) | pass |
+| Receive beats per cycle, aligned | >= 1.0 | 1.0 on long segments and on tagged segments of two, three, four and five beats that need one write per beat (`+test=workload`) | pass |
+| Receive beats per cycle, untagged short segments | >= 1.0 | 0.71 and 0.82 on untagged segments of two and three beats that need one write per beat, 1.0 on four and five (`+test=workload`, reported, not a sign-off goal) | miss |
 | Cycles per one-beat segment | <= 2.0 | 2.0 (`+test=short`) | pass |
-| First input beat to first write | <= 14 cycles | 14 over one-beat segments sent back to back behind short ones (`+test=short`, and the bursts that end `+test=workload`), 12 on long segments, 13 unaligned | pass |
+| First input beat to first write | <= 14 cycles | 14 over one-beat segments sent back to back behind short ones and in the burst case (`+test=short`, and the bursts that end `+test=workload`), 13 unaligned; every run judges it, also near table commands; `make check-admission` 14 over all its lists | pass |
 | Stream match across the in-flight slots | all 16 slots in one cycle | match at cycle 1 over every slot (`+test=untagged`, `+test=short`) | pass |
 | AHB table and context access | 40 and 64 cycles | 15 and 27 cycles at seed 1 | pass |
-| Coverage, mutants, planted faults | 90%; 26 of 30 and 14 of 20 | 99.8% of lines and branches; 29 of 30 and 19 of 20; the 12 faults of the threshold logic all caught | pass |
-| Cells after synthesis | about 50,000 | 49,505 at `SLOTS` = 16 (the sign-off command counts 49,484 logic and register cells) | reported |
-| Hold delay cells | about 2,000 planned | 4,422, of which 2,935 on input ports and 1,091 on scan links (4,378 in release 2.0) | reported |
-| Power on the workload |  | 172.7 mW over the workload run's long segments (172.5 mW in release 2.0) | reported |
-| Hand-off views | GDS, netlists, abstract, Liberty, SPEF, SDC, monitor views, note | written by `make handoff`; `make check-handoff` 5 of 5: abstract against the final DEF and equal to release 1.1's pin table, Liberty within 0.99, 0.89 and 0.63 ps of flat timing over 8,310 arcs at each corner, hand-off netlist equal to the RTL, netlist for LVS equal to the DEF | pass |
+| Coverage, mutants, planted faults | 90%; 26 of 30 and 14 of 20 | 99.8% of lines and of branches; 29 of 30 and 19 of 20 (28 of 30 by the main testbench alone, which is what binds at a release); the 12 faults of the threshold logic all caught | pass |
+| Cells after synthesis | about 50,000 | 50,607 at `SLOTS` = 16 (the sign-off command counts 50,491 logic and register cells) | reported |
+| Hold delay cells | about 2,000 planned | 3,835, of which 2,624 on input ports and 933 on scan links (4,422 in release 2.0.1) | reported |
+| Power on the workload |  | 172.8 mW over the workload run's long segments (172.7 mW in release 2.0.1) | reported |
+| Hand-off views | GDS, netlists, abstract, Liberty, SPEF, SDC, monitor views, note | written by `make handoff`; `make check-handoff` 5 of 5: abstract against the final DEF and equal to release 1.1's pin table, Liberty within 1.03, 0.80 and 0.54 ps of flat timing over 8,310 arcs at each corner, hand-off netlist equal to the RTL, netlist for LVS equal to the DEF | pass |
 
 ## Known weaknesses
 
@@ -151,7 +174,7 @@ These pass the checks but fall short of the plan, or rest on an assumption.
   30 um legs on M2 to M4, one x2 spare gate between a driver and its load
   costs 99 to 139 ps at SS, and 54 to 96 ps with 15 um legs (the
   floorplan document's fix-cost table, `scripts/fix_cost.py`), against a
-  worst setup slack of +53.2 ps. A fix on the slowest paths needs a group
+  worst setup slack of +57.8 ps. A fix on the slowest paths needs a group
   near both ends or an all-layer change.
 - The spare flops sit on `clk` leaves that the clock stage balances, as
   the plan asks, and the tree grows to reach them in corners where no
@@ -159,12 +182,12 @@ These pass the checks but fall short of the plan, or rest on an assumption.
   they cost about 29 ps of `clk` insertion, 11 ps of spread and 236 hold
   buffers at the layout tool's estimate (see
   [runs/release-2.0.rst](runs/release-2.0.rst)). Against release 1.2 the
-  port-register skew went from 12 to 26 ps in release 2.0.1 (29 ps in
-  release 2.0, limit 50) and the clock slew at TT from 31.3 to 36.0 ps
-  (42.5 ps in release 2.0, limit 60).
-- The flow adds 4,422 hold delay cells against a plan of about 2,000.
-  2,935 sit on input ports, which have a minimum input delay of 0 at the
-  mean clock arrival (1,554 of them on `ft_in`), and 1,091 on scan links,
+  port-register skew went from 12 to 22 ps in release 2.0.2 (26 ps in
+  release 2.0.1 and 29 ps in release 2.0, limit 50) and the clock slew at
+  TT from 31.3 to 38.1 ps (36.0 and 42.5 ps, limit 60).
+- The flow adds 3,835 hold delay cells against a plan of about 2,000.
+  2,624 sit on input ports, which have a minimum input delay of 0 at the
+  mean clock arrival (1,967 of them on `ft_in`), and 933 on scan links,
   nearly all between flops of the free branches on different leaves.
 - The worst site lies 29.916 um from a group, 0.084 um inside the reach.
   A group moved by two sites more would break it, which `make
@@ -195,27 +218,36 @@ These pass the checks but fall short of the plan, or rest on an assumption.
 - The requirements' statement that 8 tracker slots lower the short-segment
   rate to one per four cycles does not hold for this pipeline: the rate is
   2.0 cycles per segment at 8, 16 and 32 slots (see the specification).
-- The port admits a first beat by a model of the beats already taken,
-  checked by the testbench's latency check on every run and by a probe of
-  random bursts, not by a proof. It reserves a spare write for each
-  segment until the segment's decision, so short segments of two to five
-  beats are taken at 0.70 to 0.94 beats per cycle even when they need no
-  more writes than beats (0.67 to 0.94 in release 2.0, whose admission
-  throttled them as well). One beat per cycle holds on the workload's
-  long segments. The first write comes at 14 cycles, the limit, on the
-  worst bursts.
-- The worst setup path runs from the receive port into the byte count
-  that finds a length mismatch at the port, +53.2 ps at SS.
-- The monitor control crossing repeats the shape of the reading
-  crossing's toggle receiver rather than sharing one module with it.
-- Two mutants survive the main testbench in the present draw, and a
-  third in release 2.0's; the testbench notes give the reason that no
+- The port admits a first beat by a count of the beats already taken.
+  Its 14-cycle bound is checked by the front-end bench (`make
+  check-admission`) over every list of up to five segments from reset in
+  three sets of classes, 1.6 million random lists and 80 streams of
+  2,000 segments, not proved. That bench takes the tracker as a fixed
+  7-cycle decision, so slot and table-access stalls are covered only by
+  the main testbench. The first write comes at 14 cycles, the limit, on
+  the worst bursts.
+- An untagged segment's host lane is known only at its descriptor read,
+  so the count holds its spare write until the decision. Untagged
+  segments of two and three beats are taken at 0.71 and 0.82 beats per
+  cycle even when they need no more writes than beats, which misses the
+  requirements' one beat per cycle for that traffic; the testbench
+  reports these rates apart from the sign-off goal. With the 14-cycle
+  limit and the decision 9 cycles after the first beat, up to four
+  undecided two-beat segments can each need a write more, so one beat per
+  cycle cannot be promised for them without knowing the lane earlier.
+- The worst setup path runs inside the admission count, from the count
+  of undecided segments into the spare-write flags, +57.8 ps at SS.
+- Two mutants of the present draw survive both testbenches, one in the
+  draw over all modules and one in control logic, and a third survived
+  in release 2.0's draw. The testbench notes give the reason that no
   check the specification allows can see them.
 - The layout tool times the inputs of a gate that carry one signal as
   switching together, and OpenSTA times each on its own. On AO32 inputs
   the two differ by up to 15 ps, which may also sway the tool's hold
   repair. The hand-off models are written with inputs timed one by one.
-- The testbenches repeat their port lists; they are left as they are.
+- The testbenches repeat their port lists, and the front-end bench
+  repeats the top's instances of the aligner, placement and completion;
+  they are left as they are.
   The LEF readers of `scripts/check_lvs_netlist.py`,
   `scripts/hold_cells.py`, `scripts/layout_targets.py` and
   `scripts/check_spares.py` share their parsing loop, each keeping other
@@ -227,7 +259,7 @@ These pass the checks but fall short of the plan, or rest on an assumption.
 - The path-class report (`make timing-classes`) reads the netlist in
   OpenSTA, where the macros' clock pins enter the mean arrival that the
   port budgets count from, so its port paths at SS lie about 1 ps from
-  the sign-off command's. It was not run on releases 2.0 and 2.0.1.
+  the sign-off command's. It was not run on releases 2.0, 2.0.1 and 2.0.2.
 
 ## Using the repository
 
@@ -236,12 +268,12 @@ command's lock, design, bench, coverage, mutant and planted-fault checks,
 the flow through global placement with its own checks (the spare groups
 among them), equivalence of the placed netlist with the RTL, the sign-off
 command's early checks on the placed DEF, the reference model's tests, the monitor
-control crossing check (`make check-crossing`), the self-tests of the project's own checks and of the hand-off checks
+control crossing check (`make check-crossing`), the front-end bench (`make check-admission`), the self-tests of the project's own checks and of the hand-off checks
 (each must fail on a broken input) and the check that only `tools/` names
 the flow tools, and ends with a line `N passed, M failed`. Each step's log
 goes to `build/ci/`, and a failing step's last 200 lines are printed under
-its line. It took 699 s on a clean clone of `bed7e54` with an empty HOME
-(9 passed, 0 failed).
+its line. It took 635 s on a clean clone of `4e5e1d7` with an empty HOME
+(10 passed, 0 failed).
 
 | Target | What it does |
 |---|---|
@@ -250,6 +282,7 @@ its line. It took 699 s on a clean clone of `bed7e54` with an empty HOME
 | `make bench` | Every testbench run in the simulator |
 | `make bench-cases` | The protocol models' counterexamples as directed cases |
 | `make check-crossing` | `CONTROL` bits 2:0 into the monitor, each synchronizer bit resolving a cycle late at random, in the four-state simulator |
+| `make check-admission` | The front-end bench of `model/admission`: the first-write bound over exhaustive, random and stream lists of segments, the receive rates and backpressure, about five minutes on eight cores |
 | `make final` | Scan stitching, clock tree, routing, change stage and the GDS |
 | `make check-tool-names` | Fails on any file outside `tools/` that names a flow tool |
 | `make handoff` | GDS, LEF abstract, netlist with and without physical-only cells, SPEF per corner, SDC per mode, a Liberty model per corner and the monitor's views |
