@@ -304,6 +304,7 @@
     longint burst_latency;
     real lowest;
     real short_rate;
+    real figure;
     string slowest;
     string short_name;
 
@@ -397,17 +398,23 @@
       lowest = rate;
       slowest = "long_rx_beats_per_cycle";
 
-      // Short segments of two to five beats: the tagged ones count for the
-      // rate, the untagged ones are reported alone
+      // Short segments of two to five beats. The run fails when the long or
+      // tagged ones fall below one beat per cycle, and the figure takes the
+      // untagged ones too, so that the sign-off goal judges them.
       short_segment_rates(1'b1, short_rate, short_name);
       if (short_rate < lowest) begin
         lowest = short_rate;
         slowest = short_name;
       end
       short_segment_rates(1'b0, short_rate, short_name);
+      figure = lowest;
+      if (short_rate < figure) begin
+        figure = short_rate;
+        note($sformatf("workload: %s %0.4f is below 1.0", short_name, short_rate));
+      end
       if (scoreboard.latency_largest > latency) latency = scoreboard.latency_largest;
       note($sformatf("workload: short segments, largest first-write latency %0d", scoreboard.latency_largest));
-      $display("FIGURE rx_beats_per_cycle %0.4f", lowest);
+      $display("FIGURE rx_beats_per_cycle %0.4f", figure);
 
       // Bursts of one-beat segments behind short ones, for the latency alone
       send_burst_case("workload, burst case", burst_latency);

@@ -26,7 +26,10 @@ crossing, more than the spare groups near those units could give, so the
 layout was built again from synthesis
 ([runs/release-2.0.2.rst](runs/release-2.0.2.rst)).
 
-Release 2.0.2 is the layout of commit `0c09569`, and it is signed off.
+Release 2.0.2 is the layout of commit `0c09569`. It is open: the goal
+`bench_rx_beats_per_cycle` now takes untagged short segments too, and
+release 2.0.2 misses it (below). Its runs passed under the goal as it
+stood then, taken over long and tagged short segments alone.
 `make signoff SIGNOFF_RECORD=1` and then `make handoff` in a fresh clone
 of that commit, with `build/` empty and an empty HOME, reusing no stage,
 both exited 0 (14:15 to 15:02 on 26 December 2026): SIGNOFF PASS with 29 checks
@@ -37,8 +40,7 @@ handoff` in a fresh clone of `4e5e1d7`, which holds that record, also
 exited 0 (15:04 to 15:46): SIGNOFF PASS with 30 checks passed, `record`
 32 of 32, own checks 8 of 8 and hand-off checks 5 of 5, with the same
 final DEF and netlist. The figures below come from the recording run,
-which the release run's `record` check matched. One item is open outside the sign-off command's checks:
-the rate of untagged short segments (below).
+which the release run's `record` check matched.
 
 **Release 2.0** (commit `19fd410`) wrote the function of release 1.2
 into the RTL: the temperature threshold in `CONTROL` bits 15:4, the
@@ -109,12 +111,14 @@ What is closed in release 2.0.2:
 - The eight tie cells of `ID`'s revision byte are in place and
   do-not-touch.
 
-What is open in release 2.0.2: nothing of the sign-off command's
-checks. Untagged segments of two and three beats are taken at 0.71 and
-0.82 beats per cycle even when they need no more writes than beats,
-which misses the requirements' one beat per cycle for that traffic. It
-stands as an open row of the project's own in `signoff/pending`, in the
-table below and in the weaknesses. No top was routed against the
+What is open in release 2.0.2: untagged segments of two and three beats
+are taken at 0.71 and 0.82 beats per cycle even when they need no more
+writes than beats, which misses the requirements' one beat per cycle for
+that traffic. The goal `bench_rx_beats_per_cycle` takes the lowest rate
+over long, tagged short and untagged short segments, so it fails at
+0.7067 (recording run of `0c09569`), and it stands as the goal's row in
+`signoff/pending`. A sign-off run of this commit therefore reads SIGNOFF
+OPEN, and the release bars, which allow nothing open, fail. No top was routed against the
 abstract, and no metal-only fix was tried on the database.
 
 The RTL was frozen at commit `0833dbd`, and four changes followed, each
@@ -154,8 +158,7 @@ that failed before.
 | Spare cells | 72 groups, every site within 30 um | 864 cells, 117.6 um2, fixed; worst site 29.916 um from a group (`make check-spares`) | pass |
 | Router rules, DRC, LVS | none | 0 router markers, DRC and LVS pass | pass |
 | Equivalence, RTL against the final netlist, gate-level simulation |  | pass | pass |
-| Receive beats per cycle, aligned | >= 1.0 | 1.0 on long segments and on tagged segments of two, three, four and five beats that need one write per beat (`+test=workload`) | pass |
-| Receive beats per cycle, untagged short segments | >= 1.0 | 0.71 and 0.82 on untagged segments of two and three beats that need one write per beat, 1.0 on four and five (`+test=workload`, reported, not a sign-off goal) | miss |
+| Receive beats per cycle (goal `bench_rx_beats_per_cycle`) | >= 1.0 | 0.7067 and 0.8197 on untagged segments of two and three beats that need one write per beat; 1.0 on untagged four and five, on long segments and on tagged segments of two to five beats (`+test=workload`) | open (pending) |
 | Cycles per one-beat segment | <= 2.0 | 2.0 (`+test=short`) | pass |
 | First input beat to first write | <= 14 cycles | 14 over one-beat segments sent back to back behind short ones and in the burst case (`+test=short`, and the bursts that end `+test=workload`), 13 unaligned; every run judges it, also near table commands; `make check-admission` 14 over all its lists | pass |
 | Stream match across the in-flight slots | all 16 slots in one cycle | match at cycle 1 over every slot (`+test=untagged`, `+test=short`) | pass |
@@ -230,8 +233,8 @@ These pass the checks but fall short of the plan, or rest on an assumption.
   so the count holds its spare write until the decision. Untagged
   segments of two and three beats are taken at 0.71 and 0.82 beats per
   cycle even when they need no more writes than beats, which misses the
-  requirements' one beat per cycle for that traffic; the testbench
-  reports these rates apart from the sign-off goal. With the 14-cycle
+  requirements' one beat per cycle for that traffic, and the sign-off
+  goal `bench_rx_beats_per_cycle` fails on them (pending row). With the 14-cycle
   limit and the decision 9 cycles after the first beat, up to four
   undecided two-beat segments can each need a write more, so one beat per
   cycle cannot be promised for them without knowing the lane earlier.
