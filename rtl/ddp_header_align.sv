@@ -122,14 +122,18 @@ module ddp_header_align (
   // its first beat one more for a host line beyond its beats, which its
   // decision may give back, and a length mismatch two. A tagged header in
   // the first beat gives the host lane, so that spare write is reserved
-  // only when the payload needs it. A one-beat segment reserves two,
-  // because placement finishes a segment at most every second cycle. The
-  // counts stand still in a cycle in which the aligner or placement waits
-  // on backpressure, a full staging buffer or a full tracker.
+  // only when the payload needs it. The spare write comes after the
+  // segment's last beat, so it stays in the count above the later beats
+  // of its segment until that last beat is taken. A one-beat segment
+  // reserves two, because placement finishes a segment at most every
+  // second cycle. The counts stand still in a cycle in which the aligner
+  // or placement waits on backpressure, a full staging buffer or a full
+  // tracker.
   typedef struct packed {
     logic [2:0] issue;
     logic       header;
     logic       straddle;
+    logic       spare;
     logic [7:0] place;
   } model_t;
 
@@ -148,12 +152,13 @@ module ddp_header_align (
 
   // Advance the model over one cycle in which a beat of the given kind is
   // taken. A straddling first beat places nothing before its second beat,
-  // which carries its reserve. The step notes whether the beat's earliest
-  // start leaves less slack than the spare writes held before it. Giving
-  // those back later could then take the count below the real backlog, so
-  // they are kept.
-  function automatic step_t advance(model_t now, logic [2:0] kind, logic align_wait, logic place_wait,
-                                    logic give_back, logic [4:0] held);
+  // which carries its reserve. A beat's earliest start is set against the
+  // count below the spare write of its own segment, which still follows
+  // it. The step notes whether that start leaves less slack than the spare
+  // writes held before it. Giving those back later could then take the
+  // count below the real backlog, so they are kept.
+  function automatic step_t advance(model_t now, logic [2:0] kind, logic last, logic align_wait, logic place_wait,
+                                    logic give_back, logic give_back_own, logic [4:0] held);
     step_t      result;
     logic       first;
     logic       other;
@@ -162,12 +167,16 @@ module ddp_header_align (
     logic [7:0] start;
     logic [7:0] reserve;
     logic [7:0] place;
+    logic [7:0] base;
+    logic       spare;
     logic [8:0] after;
 
     first = kind == FirstStraddling || kind == First || kind == FirstMismatch || kind == FirstFits;
     other = kind == Other || kind == OtherMismatch;
     places = kind != NoBeat && kind != FirstStraddling;
     place = give_back && now.place != 8'd0 ? now.place - 8'd1 : now.place;
+    spare = now.spare && !give_back_own && place != 8'd0;
+    base = spare ? place - 8'd1 : place;
 
     if (first && now.header && now.issue != 3'd7)
       issue = now.issue + 3'd1;
@@ -184,16 +193,23 @@ module ddp_header_align (
       result.state.header = now.straddle;
     result.state.straddle = kind == NoBeat ? now.straddle : kind == FirstStraddling;
 
+    if (kind == NoBeat)
+      result.state.spare = spare;
+    else if (last || kind == FirstStraddling || kind == FirstFits)
+      result.state.spare = 1'b0;
+    else
+      result.state.spare = first || spare || now.straddle;
+
     reserve = (other && !now.straddle) || kind == FirstFits ? 8'd1 : 8'd2;
     if (kind == FirstMismatch || kind == OtherMismatch)
       reserve = reserve + 8'd2;
     start = {5'd0, issue} + (result.state.header ? 8'd8 : 8'd4);
-    result.absorbed = places && (start >= place || {3'd0, start} + {6'd0, held} > {3'd0, place});
-    after = places ? {1'b0, start >= place ? start : place} + {1'b0, reserve} : {1'b0, place};
+    result.absorbed = places && (start >= base || {3'd0, start} + {6'd0, held} > {3'd0, base});
+    after = places ? {1'b0, start >= base ? start : base} + {1'b0, reserve} + {8'd0, spare} : {1'b0, place};
 
     if (after[8])
       result.state.place = 8'hff;
-    else if (place_wait || after[7:0] == 8'd0)
+    else if (place_wait || after[7:0] == 8'd0 || (kind == NoBeat && spare && after[7:0] == 8'd1))
       result.state.place = after[7:0];
     else
       result.state.place = after[7:0] - 8'd1;
@@ -215,11 +231,14 @@ module ddp_header_align (
   logic        align_wait_last;
   logic        place_wait_last;
   logic        give_back_last;
+  logic        give_back_own_last;
+  logic        last_last;
   step_t       last_step;
   model_t      model_now;
   logic        align_hold;
   logic        model_hold;
   logic        refund;
+  logic        refund_own;
   logic [16:0] bytes_left;
   logic [15:0] spare_held;
   logic [15:0] spare_now;
@@ -231,7 +250,8 @@ module ddp_header_align (
   assign model_hold = align_hold || placement_hold;
   assign kind_taken = (kind_last == First || (kind_last == FirstStraddling && whole_last)) ? (fits_last ? FirstFits : First)
                       : kind_last;
-  assign last_step = advance(model_last, kind_taken, align_wait_last, place_wait_last, give_back_last, spare_older);
+  assign last_step = advance(model_last, kind_taken, last_last, align_wait_last, place_wait_last, give_back_last,
+                      give_back_own_last, spare_older);
   assign model_now = last_step.state;
 
   // Admit a first beat by the model after this cycle's beat. A first beat
@@ -245,7 +265,7 @@ module ddp_header_align (
   always_comb begin
     for (int kind = 0; kind < 6; kind++) begin
       step_t candidate;
-      candidate = advance(model_now, 3'(kind), align_hold, model_hold, 1'b0, 5'd0);
+      candidate = advance(model_now, 3'(kind), 1'b0, align_hold, model_hold, 1'b0, 1'b0, 5'd0);
       kind_admit[kind] = {1'b0, candidate.state.issue} + {3'd0, candidate.state.header} <= 4'd3
                          && candidate.state.place <= 8'd11;
     end
@@ -298,6 +318,8 @@ module ddp_header_align (
       align_wait_last <= 1'b0;
       place_wait_last <= 1'b0;
       give_back_last <= 1'b0;
+      give_back_own_last <= 1'b0;
+      last_last <= 1'b0;
     end else begin
       model_last <= model_now;
       kind_last <= arrival;
@@ -306,6 +328,8 @@ module ddp_header_align (
       align_wait_last <= align_hold;
       place_wait_last <= model_hold;
       give_back_last <= refund;
+      give_back_own_last <= refund_own;
+      last_last <= push && rx_last;
     end
   end
 
@@ -320,8 +344,8 @@ module ddp_header_align (
   // while its spare write still lies in the model. A segment beyond the
   // sixteenth gets no flag and keeps its spare write, and a tagged one that
   // fits its beats drops its flag in the next cycle. When the last step's
-  // start absorbed the reserves before it, only a flag that its own first
-  // beat set stays.
+  // start absorbed the reserves before it, only the flag of the segment
+  // that the beat belongs to stays.
   logic [15:0] spare_kept;
   logic [15:0] spare_shifted;
   logic [4:0]  undecided_popped;
@@ -333,10 +357,10 @@ module ddp_header_align (
     spare_older = '0;
     for (int flag = 0; flag < 16; flag++)
       spare_older = spare_older + {4'd0, spare_base[flag]};
-    if (kind_last == First && undecided != 5'd0 && !undecided[4] && spare_base[undecided[3:0] - 4'd1])
+    if (kind_last != NoBeat && undecided != 5'd0 && !undecided[4] && spare_base[undecided[3:0] - 4'd1])
       spare_older = spare_older - 5'd1;
     spare_kept = '0;
-    if ((kind_last == First || kind_last == FirstMismatch) && undecided != 5'd0 && !undecided[4])
+    if (kind_last != NoBeat && undecided != 5'd0 && !undecided[4])
       spare_kept[undecided[3:0] - 4'd1] = spare_base[undecided[3:0] - 4'd1];
     spare_now = last_step.absorbed ? spare_kept : spare_base;
     spare_shifted = decision_valid ? {1'b0, spare_now[15:1]} : spare_now;
@@ -345,6 +369,7 @@ module ddp_header_align (
 
   // Give back the spare write of a decided segment that fits its beats
   assign refund = decision_valid && spare_now[0] && decision_fits;
+  assign refund_own = refund && undecided == 5'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
