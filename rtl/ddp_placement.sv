@@ -419,7 +419,7 @@ module ddp_placement (
   logic [2:0]  write_needed;
   logic        write_candidate;
   logic        mismatch_hold;
-  logic        staged_beyond;
+  logic [7:0]  staged_count;
   logic        last_early;
   logic        last_ready;
   logic        write_issue;
@@ -462,20 +462,12 @@ module ddp_placement (
   // placed length final.
   assign mismatch_hold = end_known && end_short && !(starting ? source_applied : active_applied);
 
-  // Flag seven or more staged entries. One cycle pops at most three, so at
-  // least four are left, more than any last write takes.
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      staged_beyond <= 1'b0;
-    else
-      staged_beyond <= written_pointer - consumed_pointer > 8'd6;
-  end
-
-  // Issue the last write before the end when the segment has staged beats
-  // beyond it. Its beats then run past rx_length, so the placed length is
-  // final, and waiting for an end that the full staging buffer holds back
-  // would deadlock the port.
-  assign last_early = !end_known && staged_beyond;
+  // Issue the last write before the end when the segment has a staged beat
+  // beyond those the write reads. Its beats then run past rx_length, so the
+  // placed length is final, and waiting for an end that the full staging
+  // buffer holds back would deadlock the port.
+  assign staged_count = written_pointer - consumed_pointer;
+  assign last_early = !end_known && staged_count > {5'd0, write_needed};
   assign last_ready = !write_last || last_early || (end_known && !finish_recent && ((end_short && !write_cut) || (done_room && (!write_completion && !end_short || completion_room))));
 
   assign write_issue = write_candidate && stage_free && queue_count >= write_needed && !mismatch_hold && last_ready;
