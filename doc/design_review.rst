@@ -15,8 +15,10 @@ E1-1 and E1-2 were found in the same way in the plan of ECO 1 (release
 1.2), before its patches were written. S2-1 to S2-5 were raised in the
 review of the plan of release 2.0, which adds the spare cells and takes
 ECO 1 into the RTL. F2-1 to F2-3 were found in the signed-off RTL of
-release 2.0, and F3-1 to F3-4 in that of release 2.0.1, by reading it
-against the specification, and each changed the RTL.
+release 2.0, F3-1 to F3-4 in that of release 2.0.1 and F4-1 to F4-3 in
+that of release 2.0.2, by reading it against the specification. Each
+changed the RTL except F4-2, which needs a change of the architecture
+and is open.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +354,48 @@ against the specification, and each changed the RTL.
        payload needs it.
      - the short-segment phase of ``+test=workload``; the rates of
        ``make check-admission``
+   * - F4-1
+     - A tagged 100-beat segment at host lane 19, which needs one write
+       more than its beats, pauses for 6 cycles after its fourth beat, and
+       ``wr_ready`` is low from cycle 20 to 129. A one-beat segment offered
+       behind it was taken at cycle 210 and written 15 cycles later. The
+       first beat after the pause restarted the count at its own start and
+       dropped the spare write that its segment still owed.
+     - high
+     - A spare write stays in the count above the later beats of its
+       segment until the last beat is taken, also while placement is
+       idle in a pause, and the port holds the next segment a cycle
+       longer.
+     - the paused case of ``+test=short``; ``make check-admission``
+       (``paused`` mode, pauses inside segments and backlogs)
+   * - F4-2
+     - Untagged segments of two and three beats whose payload keeps its
+       offset in the beat, back to back on eight streams, are taken at
+       0.71 and 0.82 beats per cycle. Their host lane comes from the
+       descriptor, which is read 6 cycles after the header, so the port
+       counts each one's spare write until its decision.
+     - medium
+     - None in this release. The port sees the same beats whatever
+       the descriptor's address, and the first decision comes about 10
+       cycles after the first beat. Taking two-beat segments every second
+       cycle admits five before it. If each needed a write more,
+       placement would need three writes for every two cycles, and the
+       fifth would be written 15 cycles after its first beat. Meeting
+       both figures needs the lane before the port admits the next
+       segment, or placement that lets a first write pass a spare one,
+       which is a change of the architecture.
+     - the short-segment phase of ``+test=workload``; goal
+       ``bench_rx_beats_per_cycle`` (open)
+   * - F4-3
+     - A tagged segment with ``rx_offset`` 8 and ``rx_length`` 30 carries
+       152 bytes in five beats, with a pause of 6 cycles after beat 2. Its
+       one write waited for the segment's end and came at cycle 16,
+       although the beats had run past ``rx_length`` at beat 2, and the
+       mismatch, known only after the segment started, held it a cycle
+       more.
+     - high
+     - The last write issues before the end as soon as a beat of the
+       segment is staged beyond those it reads, so the placed length is
+       final.
+     - the run-past cases of ``+test=errors``; ``make check-admission``
+       (``overlong`` mode)

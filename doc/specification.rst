@@ -442,6 +442,9 @@ write. The count takes these rules.
   ending in the first beat from the next cycle on. A one-beat segment
   reserves two, and a length mismatch, which the port sees at the last
   beat, two more.
+* A spare write is placed after its segment's last beat, so it stays in
+  the count above every later beat of that segment until the last beat
+  is taken, also while a pause in the segment lets placement go idle.
 * A spare write given back at a decision lowers the count only while no
   later segment's start has been bound by the count. Once a start leaves
   less slack than the spare writes held before it, those are kept until
@@ -451,9 +454,14 @@ write. The count takes these rules.
   ``cpl_ready`` is high. A write that ends a segment therefore waits a
   cycle after the finish ahead of it. A length mismatch known when its
   segment is decided, with at most one segment ahead of it, is applied
-  at the decision. One known later is applied in the cycle in which its
-  segment starts, so it delays the first write by at most that same
-  cycle.
+  at the decision. One known later, but before its segment starts, is
+  applied in the cycle in which the segment starts, so it delays the
+  first write by at most that same cycle. One known only after the
+  segment starts is applied in the next cycle and holds the segment's
+  writes in that cycle. Once a segment's beats have run past
+  ``rx_length``, its placed length is final and its last write no longer
+  waits for the end, so such a mismatch can delay only a write that
+  waits for the segment's last beat.
 * The count stands still in a cycle in which a full staging buffer or a
   full tracker holds the aligner, and in which a segment in placement is
   held by a full output stage, by a full done queue or, when it needs a
