@@ -153,6 +153,7 @@ package ddp_tb_pkg;
     byte unsigned image[];
 
     int gap_before;
+    int pause_before[int];
     int after_post;
 
     longint accept_cycle;
@@ -166,6 +167,9 @@ package ddp_tb_pkg;
     context_t context_before;
     int gap_beat;
     longint offer_cycle;
+    longint offered_cycle;
+    longint beat_cycle[$];
+    bit latency_judged;
 
     function new();
       chosen = -1;
@@ -175,6 +179,7 @@ package ddp_tb_pkg;
       last_beat_cycle = -1;
       gap_beat = -1;
       offer_cycle = -1;
+      offered_cycle = -1;
     endfunction
 
     function bit is_tagged();

@@ -174,6 +174,7 @@ module shinyanga_ddp_tb;
   ddp_segment   rx_current;
   int           rx_beat = 0;
   int           rx_idle = 0;
+  int           rx_pause = 0;
   int           rx_gap_percent = 0;
   int           rx_beat_gap_percent = 0;
   bit           rx_hold = 1'b0;
@@ -181,6 +182,8 @@ module shinyanga_ddp_tb;
   int           posts_queued = 0;
   int           posts_accepted = 0;
   int           wr_ready_percent = 100;
+  longint       wr_ready_low_from = -1;
+  longint       wr_ready_low_to = -1;
   int           cpl_ready_percent = 100;
   int           wr_stall = 0;
   int           cpl_stall = 0;
@@ -313,6 +316,7 @@ module shinyanga_ddp_tb;
       beats_accepted++;
       if (beats_accepted == 100) hundredth_beat_cycle = cycle;
       last_beat_cycle = cycle;
+      rx_current.beat_cycle.push_back(cycle);
       if (rx_beat == 0) begin
         rx_current.accept_cycle = cycle;
         problem = model.predict(rx_current);
@@ -362,7 +366,8 @@ module shinyanga_ddp_tb;
     end else write_presented = 1'b0;
 
     // Drive the ready inputs
-    wr_ready <= ready_roll(wr_ready_percent, wr_stall);
+    if (cycle + 1 >= wr_ready_low_from && cycle + 1 <= wr_ready_low_to) wr_ready <= 1'b0;
+    else wr_ready <= ready_roll(wr_ready_percent, wr_stall);
     cpl_ready <= ready_roll(cpl_ready_percent, cpl_stall);
 
     drive_post();
@@ -400,6 +405,7 @@ module shinyanga_ddp_tb;
     if (!rst_n && rx_current != null && (rx_beat > 0 || rst_line[0])) begin
       if (rx_beat > 0) segments_abandoned++;
       rx_current = null;
+      rx_pause = 0;
       drive_idle_beat();
       return;
     end
@@ -413,11 +419,17 @@ module shinyanga_ddp_tb;
           rx_queue[0].gap_before = 0;
         end else if (!roll(rx_gap_percent)) begin
           rx_current = rx_queue.pop_front();
+          rx_current.offered_cycle = cycle + 1;
           rx_beat = 0;
         end
       end
     end
-    if (rx_current != null && (rx_beat == 0 || !roll(rx_beat_gap_percent))) begin
+    // Start a pause that the segment asks for ahead of its next beat
+    if (rx_current != null && rx_beat > 0 && rx_current.pause_before.exists(rx_beat)) begin
+      rx_pause = rx_current.pause_before[rx_beat];
+      rx_current.pause_before.delete(rx_beat);
+    end
+    if (rx_pause == 0 && rx_current != null && (rx_beat == 0 || !roll(rx_beat_gap_percent))) begin
       rx_valid <= 1'b1;
       rx_data <= rx_current.beat_data(rx_beat);
       rx_stream <= rx_current.stream;
@@ -427,6 +439,7 @@ module shinyanga_ddp_tb;
       rx_bytes <= 6'(rx_current.beat_bytes(rx_beat));
       rx_length <= rx_beat == 0 ? 16'(rx_current.length) : 16'($urandom);
     end else begin
+      if (rx_pause > 0) rx_pause--;
       if (rx_current != null && rx_current.gap_beat < 0) rx_current.gap_beat = rx_beat;
       drive_idle_beat();
     end
@@ -841,6 +854,7 @@ module shinyanga_ddp_tb;
   task automatic judge_latency(ddp_segment s, longint presented);
     if (ready_low_cycle >= s.accept_cycle - READY_SETTLE_CYCLES) return;
     if (s.gap_beat >= 0 && s.gap_beat <= s.first_write_beat()) return;
+    s.latency_judged = 1'b1;
     latency_judged++;
     if (presented - s.accept_cycle > latency_worst) begin
       latency_worst = presented - s.accept_cycle;

@@ -530,6 +530,17 @@
     drain("short, under backpressure");
     if (latency > FIRST_WRITE_CYCLES)
       fail($sformatf("first write came %0d cycles after the first beat, limit %0d", latency, FIRST_WRITE_CYCLES));
+    wr_ready_percent = 100;
+    cpl_ready_percent = 100;
+    backlogs_behind_pause();
+  endtask
+
+  // Judge B's first write behind A with the pause, then without it
+  task automatic backlogs_behind_pause();
+    string misses[$];
+    backlog_behind_pause(1'b1, misses);
+    backlog_behind_pause(1'b0, misses);
+    fail_on_misses(misses);
   endtask
 
   bit reads_beside = 1'b0;
@@ -614,6 +625,96 @@
     drain(what);
     foreach (waiting[i])
       if (!waiting[i].completion_seen) fail($sformatf("%s: no completion for %s", what, waiting[i].describe()));
+  endtask
+
+  //--------------------------------------------------------------------------
+  // First writes judged one segment at a time
+  //--------------------------------------------------------------------------
+
+  // List the cycles in which a segment's beats were taken, counted from origin
+  function automatic string beat_runs(ddp_segment s, longint origin);
+    string text;
+    int first;
+    text = "";
+    first = 0;
+    foreach (s.beat_cycle[i])
+      if (i == s.beat_cycle.size() - 1 || s.beat_cycle[i + 1] != s.beat_cycle[i] + 1) begin
+        if (first > 0) text = {text, ","};
+        if (i == first) text = {text, $sformatf(" %0d", s.beat_cycle[i] - origin)};
+        else text = {text, $sformatf(" %0d to %0d", s.beat_cycle[first] - origin, s.beat_cycle[i] - origin)};
+        first = i + 1;
+      end
+    return text;
+  endfunction
+
+  // Print when a segment's first beat was taken and when its first wr_valid
+  // came, counted from origin, and add a miss of the 14-cycle limit to misses
+  task automatic first_write_verdict(string what, ddp_segment s, longint origin, ref string misses[$]);
+    longint latency;
+    string judge;
+    latency = s.first_write_cycle - s.accept_cycle;
+    judge = s.latency_judged ? "judged" : "left out";
+    note($sformatf("%s: first beat taken at cycle %0d, first wr_valid at cycle %0d, %0d cycles (limit %0d, %s by the run's latency judge)",
+                   what, s.accept_cycle - origin, s.first_write_cycle - origin, latency, FIRST_WRITE_CYCLES, judge));
+    if (s.first_write_cycle < 0 || latency > FIRST_WRITE_CYCLES)
+      misses.push_back($sformatf("%s: first beat taken at cycle %0d, first wr_valid at cycle %0d, %0d cycles, limit %0d (cycle 0 is core cycle %0d)",
+                                 what, s.accept_cycle - origin, s.first_write_cycle - origin, latency,
+                                 FIRST_WRITE_CYCLES, origin));
+  endtask
+
+  // Fail on every miss of a case at once, after its writes and completions were checked
+  task automatic fail_on_misses(string misses[$]);
+    string text;
+    if (misses.size() == 0) return;
+    text = misses[0];
+    for (int i = 1; i < misses.size(); i++) text = {text, "; ", misses[i]};
+    fail(text);
+  endtask
+
+  // Send A, 100 beats with its header at byte 0 and 3,186 payload bytes at
+  // host lane 19, so 101 writes, with or without a pause of six cycles
+  // after beat 3. B, one beat with 8 payload bytes from byte 2 at host lane
+  // 0 to 24, waits from the cycle after A's last beat. wr_ready is low over
+  // cycles 20 to 129, counted from A's first beat.
+  task automatic backlog_behind_pause(bit pause, ref string misses[$]);
+    ddp_segment first;
+    ddp_segment second;
+    region_info_t info;
+    int streams[2];
+    int lane;
+    longint start;
+    string what;
+
+    what = pause ? "short, backlog behind a paused segment" : "short, backlog behind an unpaused segment";
+    info = regions[0];
+    lane = $urandom_range(24);
+    open_tagged_stream(streams[0]);
+    open_tagged_stream(streams[1]);
+    first = tagged_segment(streams[0], info, pick_offset(info, 3186, 19), 3186, 1'b1, 0);
+    second = tagged_segment(streams[1], info, pick_offset(info, 8, lane), 8, 1'b1, 2);
+    if (first.beats() != 100 || first.beat_bytes(99) != 32 || lines(19, 3186) != 101 || second.beats() != 1 ||
+        lines(lane, 8) != 1)
+      fail($sformatf("bench: %s is not 100 full beats of 101 writes, or %s not one beat of one write", first.describe(),
+                     second.describe()));
+    if (pause) first.pause_before[4] = 6;
+    drain(what);
+
+    // Offer A from a quiet pipeline and hold wr_ready low under its beats
+    start = cycle + 10;
+    first.offer_cycle = start;
+    wr_ready_low_from = start + 20;
+    wr_ready_low_to = start + 129;
+    send(first);
+    send(second);
+    drain(what);
+    wr_ready_low_from = -1;
+    wr_ready_low_to = -1;
+    if (first.accept_cycle != start)
+      fail($sformatf("bench: %s: A was offered at core cycle %0d but taken at %0d", what, start, first.accept_cycle));
+
+    note($sformatf("%s: A's beats taken at cycles%s, B offered at cycle %0d", what, beat_runs(first, start),
+                   second.offered_cycle - start));
+    first_write_verdict($sformatf("%s, B at host lane %0d", what, lane), second, start, misses);
   endtask
 
   //--------------------------------------------------------------------------
@@ -1082,6 +1183,8 @@
       open_stream(failed[i + 1], domain, 0, 0, 1'b1, -1);
       send(tagged_segment(failed[i + 1], good, pick_offset(good, 500, 0), 500, 1'b1, $urandom_range(31)));
     end
+
+    mismatches_behind_pause(good);
   endtask
 
   // A context read whose request reaches the core while a segment of its
@@ -1198,6 +1301,61 @@
     if (early == 0 || during == 0 || !last_hit || !after_hit)
       fail($sformatf("bench: the context reads missed a moment of the segment (last beat %0d, the cycle after %0d)",
                      last_hit, after_hit));
+  endtask
+
+  // Send a segment whose five beats carry 152 bytes from rx_offset 8 while
+  // its rx_length ends in beat 1, with its source paused after beat 2:
+  // tagged, 16 payload bytes, beats at cycles 0, 1, 2, 9 and 10, or
+  // untagged, 20 payload bytes, beats at cycles 0, 1, 2, 6 and 10. The
+  // payload lands in one host line.
+  task automatic mismatch_behind_pause(bit with_tag, region_info_t good, ref string misses[$]);
+    ddp_segment s;
+    int stream;
+    int lane;
+    longint start;
+    string what;
+
+    if (with_tag) begin
+      what = "errors, tagged segment past rx_length with a pause";
+      open_tagged_stream(stream);
+      lane = $urandom_range(16);
+      s = tagged_segment(stream, good, pick_offset(good, 16, lane), 16, 1'b1, 8);
+      s.pause_before[3] = 6;
+    end else begin
+      what = "errors, untagged segment past rx_length with pauses";
+      open_untagged_stream(2, stream);
+      lane = $urandom_range(12);
+      post_head(stream, 20 + $urandom_range(64), lane, 1'b1);
+      s = untagged_segment(stream, 20, 1'b1, 8, 0);
+      s.after_post = posts_queued;
+      s.pause_before[3] = 3;
+      s.pause_before[4] = 3;
+    end
+    s.carried = 152;
+    s.build();
+    if (s.beats() != 5 || lines(lane, s.payload_length()) != 1)
+      fail($sformatf("bench: %s is not five beats with one write at host lane %0d", s.describe(), lane));
+    wait_posts();
+    drain(what);
+
+    // Offer it from a quiet pipeline
+    start = cycle + 10;
+    s.offer_cycle = start;
+    send(s);
+    drain(what);
+    if (s.accept_cycle != start)
+      fail($sformatf("bench: %s: offered at core cycle %0d but taken at %0d", what, start, s.accept_cycle));
+
+    note($sformatf("%s: beats taken at cycles%s", what, beat_runs(s, start)));
+    first_write_verdict($sformatf("%s, host lane %0d", what, lane), s, start, misses);
+  endtask
+
+  // Judge the first write of each kind
+  task automatic mismatches_behind_pause(region_info_t good);
+    string misses[$];
+    mismatch_behind_pause(1'b1, good, misses);
+    mismatch_behind_pause(1'b0, good, misses);
+    fail_on_misses(misses);
   endtask
 
   //--------------------------------------------------------------------------
