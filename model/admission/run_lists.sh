@@ -25,11 +25,14 @@ parts() {
 }
 for set in "$@"; do
   case $set in
-    rate|burst) echo "$set +mode=$set" >> "$runs" ;;
+    rate|burst|paused|overlong) echo "$set +mode=$set" >> "$runs" ;;
     shapes) parts shapes "+mode=exhaustive +alphabet=shapes +depth=5" "+part=PART +parts=$jobs" 1 ;;
     errors) parts errors "+mode=exhaustive +alphabet=errors +depth=4" "+part=PART +parts=$jobs" 1 ;;
     gaps) parts gaps "+mode=exhaustive +alphabet=gaps +depth=5" "+part=PART +parts=$jobs" 1 ;;
+    pauses) parts pauses "+mode=exhaustive +alphabet=pauses +depth=4" "+part=PART +parts=$jobs" 1 ;;
     random) parts random "+mode=random +count=$lists" "+seed=SEED" 7919 ;;
+    random-pauses) parts random-pauses "+mode=random +count=$((lists / 10)) +pauses" "+seed=SEED" 6007 ;;
+    backlog) parts backlog "+mode=random +count=$((lists / 10)) +pauses +backlogs" "+seed=SEED" 5003 ;;
     stream) parts stream "+mode=random +count=10 +segments=2000" "+seed=SEED" 104729 ;;
     pressure)
       for level in 30 70 95; do
@@ -51,7 +54,7 @@ done < "$runs" | xargs -P "$jobs" -I {} sh -c {}
 failed=0
 while read -r name args; do
   log=$dir/$name.log
-  summary=$(grep -E '^(rate|exhaustive|random|burst|rate):|^rate ' "$log" | tr '\n' ' ')
+  summary=$(grep -E '^(rate|exhaustive|random|burst|paused|overlong):|^rate ' "$log" | tr '\n' ' ')
   if grep -qx 'ADMISSION PASS' "$log" && ! grep -q 'ADMISSION FAIL' "$log"; then
     echo "PASS  $name  $summary"
   else
