@@ -58,11 +58,11 @@ check-crossing: cell-models
 	  echo "CROSSING PASS ($(CROSSING_DIR)/rtl.log)"; \
 	else echo "CROSSING FAIL: exit $$status ($(CROSSING_DIR)/rtl.log)"; exit 1; fi
 
-# First-write bound of the receive front end over exhaustive and random
-# segment lists, and its receive rates
+# First-write bound of the receive front end over directed, exhaustive and
+# random segment lists, with source pauses and backlogs, and its receive rates
 ADMISSION_DIR   ?= $(CHECK_DIR)/admission
 ADMISSION_RTL   ?= rtl/ddp_header_align.sv rtl/ddp_placement.sv
-ADMISSION_SETS  ?= rate burst shapes errors gaps random stream pressure
+ADMISSION_SETS  ?= rate burst paused overlong shapes errors gaps pauses random random-pauses backlog stream pressure
 ADMISSION_LISTS ?= 200000
 ADMISSION_JOBS  ?= 8
 ADMISSION_SOURCES = $(SIM_CELLS) rtl/ddp_clock_gate.sv tb/models/fakeregfile_128x64.sv rtl/ddp_regfile_128x64.sv \
