@@ -10,6 +10,8 @@ their queues allow. Each model compares the design against the rules of
 Memories) and *Shinyanga-DDP interface* (sections Receive-post and AHB
 registers). A Python reference model gives the expected writes,
 completions and tables for the testbench, and the tracker's throughput.
+A bench of the receive front end checks the first-write limit over lists
+of segments in the simulator.
 
 Pipeline model
 --------------
@@ -398,6 +400,151 @@ flip, no MSN check, no ring check, the whole payload placed on a
 mismatch, one page per segment, a completion without ``L``, a later
 first write, a header spacing of one, a completion queue of eight) were
 each seen to fail at least one test.
+
+Front-end bench
+---------------
+
+The front-end bench in ``model/admission`` checks the first-write limit
+of *Shinyanga-DDP specification*, Pipeline: at most 14 cycles from a
+segment's first input beat to its first placement write, without
+backpressure. It holds the RTL's header aligner, placement unit and
+completion unit, with the tracker replaced by a decision 7 cycles after
+each header. Each list of segments is sent from reset, and each beat is
+offered as soon as the one before it is taken, unless the list gives a
+gap before the segment or a source pause before the beat. You run it
+with ``make check-admission``, which builds the bench in the simulator's
+compiled mode and runs its sets side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Default
+     - Meaning
+   * - ``ADMISSION_SETS``
+     - every set below
+     - Sets to run
+   * - ``ADMISSION_LISTS``
+     - 200,000
+     - Random lists per job in ``random``, a tenth of that in
+       ``random-pauses`` and ``backlog``
+   * - ``ADMISSION_JOBS``
+     - 8
+     - Runs at once, and the number of parts of each split set
+   * - ``ADMISSION_DIR``
+     - ``build/checks/admission``
+     - The bench, one log per run and the list of runs
+   * - ``ADMISSION_RTL``
+     - the aligner and placement unit of ``rtl/``
+     - Sources under test
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Lists
+   * - ``rate``
+     - 120 segments of one size back to back, one to five beats. Tagged
+       segments must reach one beat per cycle (one-beat ones one header
+       per two cycles). Untagged rates are reported, not judged.
+   * - ``burst``
+     - One-beat segments behind a segment that needs one write more than
+       it has beats
+   * - ``paused``
+     - A 100-beat tagged segment at host lane 19 (101 writes) with a
+       6-cycle pause before beat 4 and ``wr_ready`` low in its cycles 20
+       to 129, then a one-beat segment; the same without the pause
+   * - ``overlong``
+     - A five-beat segment at byte 8 whose ``rx_length`` ends in beat 1,
+       with a pause after beat 2, tagged (16 payload bytes) and untagged
+       (20)
+   * - ``shapes``, ``errors``, ``gaps``
+     - Every list of five, four and five segments over 20, 40 and 24
+       classes of size, header place, host lane, check result, length
+       mismatch and gap before the first beat
+   * - ``pauses``
+     - Every list of four segments over 32 classes: the ``gaps`` classes
+       with no pause, a 1-cycle pause before beat 1 or a 4-cycle pause
+       before the last beat, and the two ``overlong`` segments
+   * - ``random``
+     - Random lists of 2 to 12 segments of up to 64 beats at any offset
+   * - ``random-pauses``
+     - The same with pauses inside half the multi-beat segments, and
+       ``rx_length`` ending well before the last byte carried in one in
+       eight segments of three beats or more (``+pauses``)
+   * - ``backlog``
+     - As ``random-pauses``, with ``wr_ready``, ``cpl_ready`` or both low
+       for one to four stretches of 1 to 150 cycles in each list
+       (``+pauses +backlogs``)
+   * - ``stream``
+     - Ten random lists of 2,000 segments per job
+   * - ``pressure``
+     - Random lists with ``wr_ready`` and ``cpl_ready`` low in 30, 70 or
+       95 percent of cycles, checked for overruns and progress only
+
+The bench times each first write at ``wr_valid`` itself and follows the
+writes in the order they issue. A segment is judged unless one of these
+holds:
+
+- A source pause came before the beat that holds the last byte of its
+  first write, because that write cannot leave before its bytes arrive.
+  The beat follows from the segment's offset, its header size (14 bytes
+  tagged, 18 untagged), its payload up to the shorter of ``rx_length``
+  and the bytes carried, and its host lane, which leaves ``32 - lane``
+  bytes for the first write.
+- ``wr_ready`` or ``cpl_ready`` was low in a cycle from the one in which
+  its first beat was taken up to its first ``wr_valid``. Backpressure
+  before the first beat is not excused, because the port must account
+  for it before it takes the beat.
+
+Every run also fails on a queue overrun, on a list that makes no
+progress, on a segment with neither a first write nor a drop, and on a
+write that never reaches ``wr_valid``. A run's log ends with its lists,
+first writes, judged first writes, worst judged and worst excused first
+write and failed lists, and shows the first three failed lists. To run
+one list again with its events cycle by cycle, you give the failing
+run's arguments with ``+only=N +trace``, for example::
+
+   build/checks/admission/obj/bench +mode=random +backlogs +seed=93 +count=11829 +only=11828 +trace
+
+On the present RTL the sets without source pauses or backlogs pass with
+14 cycles at worst. The others fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Lists
+     - Worst judged first write
+     - Failed lists
+   * - ``paused``
+     - 2
+     - 15 cycles (the list with the pause)
+     - 1
+   * - ``overlong``
+     - 2
+     - 16 cycles, tagged and untagged
+     - 2
+   * - ``pauses``
+     - 1,048,576
+     - 18 cycles
+     - 238,576, each holding an ``overlong`` segment
+   * - ``random-pauses``
+     - 160,000
+     - 112 cycles
+     - 4,490
+   * - ``backlog``
+     - 160,000
+     - 112 cycles
+     - 2,117
+
+Nearly every failure is a segment that carries more than ``rx_length``
+and pauses after its first write's bytes. Its only write is its last, so
+it waits for the segment's end. The rest are segments taken after a
+backlog drains, 15 cycles after their first beat. They follow a paused
+long segment as in ``paused``, or short ``wr_ready`` stretches with no
+pause at all, which 8 of 200,000 random lists with ``+backlogs`` alone
+show.
 
 What the models leave out
 -------------------------

@@ -82,7 +82,8 @@ What is closed in release 2.0.2:
 - While five completions wait on `cpl_ready`, segments that need no
   completion are still taken and placed (`+test=short`).
 - The first write comes at most 14 cycles after the first beat on every
-  segment sent without backpressure, also near table commands; every
+  segment whose beats come back to back without backpressure, also near
+  table commands; every
   testbench run judges it, and `make check-admission` checks the
   admission count over every list of up to five segments from reset in
   three sets of classes, random lists, streams of 2,000 segments and the
@@ -160,7 +161,7 @@ that failed before.
 | Equivalence, RTL against the final netlist, gate-level simulation |  | pass | pass |
 | Receive beats per cycle (goal `bench_rx_beats_per_cycle`) | >= 1.0 | 0.7067 and 0.8197 on untagged segments of two and three beats that need one write per beat; 1.0 on untagged four and five, on long segments and on tagged segments of two to five beats (`+test=workload`) | open (pending) |
 | Cycles per one-beat segment | <= 2.0 | 2.0 (`+test=short`) | pass |
-| First input beat to first write | <= 14 cycles | 14 over one-beat segments sent back to back behind short ones and in the burst case (`+test=short`, and the bursts that end `+test=workload`), 13 unaligned; every run judges it, also near table commands; `make check-admission` 14 over all its lists | pass |
+| First input beat to first write | <= 14 cycles | 14 over one-beat segments sent back to back behind short ones and in the burst case (`+test=short`, and the bursts that end `+test=workload`), 13 unaligned; every run judges it, also near table commands; `make check-admission` 14 over its lists without source pauses or backlogs, 15 to 112 with them | open |
 | Stream match across the in-flight slots | all 16 slots in one cycle | match at cycle 1 over every slot (`+test=untagged`, `+test=short`) | pass |
 | AHB table and context access | 40 and 64 cycles | 15 and 27 cycles at seed 1 | pass |
 | Coverage, mutants, planted faults | 90%; 26 of 30 and 14 of 20 | 99.8% of lines and of branches; 29 of 30 and 19 of 20 (28 of 30 by the main testbench alone, which is what binds at a release); the 12 faults of the threshold logic all caught | pass |
@@ -223,12 +224,20 @@ These pass the checks but fall short of the plan, or rest on an assumption.
   2.0 cycles per segment at 8, 16 and 32 slots (see the specification).
 - The port admits a first beat by a count of the beats already taken.
   Its 14-cycle bound is checked by the front-end bench (`make
-  check-admission`) over every list of up to five segments from reset in
-  three sets of classes, 1.6 million random lists and 80 streams of
-  2,000 segments, not proved. That bench takes the tracker as a fixed
+  check-admission`), not proved. That bench takes the tracker as a fixed
   7-cycle decision, so slot and table-access stalls are covered only by
-  the main testbench. The first write comes at 14 cycles, the limit, on
-  the worst bursts.
+  the main testbench. Over every list of up to five segments from reset
+  in three sets of classes, 1.6 million random lists and 80 streams of
+  2,000 segments, all sent back to back with the ready inputs high, the
+  first write comes at 14 cycles, the limit, on the worst bursts.
+- With source pauses inside segments and with `wr_ready` and
+  `cpl_ready` backlogs, the bench finds later first writes on the
+  present RTL. A segment that carries more than `rx_length` and pauses
+  after its first write's bytes waits for its end, 16 cycles on five
+  beats and up to 112 on long segments. A segment taken after a backlog
+  drains can come 15 cycles after its first beat. The bench's sets, its
+  rules for excusing a segment and these results are given in
+  *Protocol and reference models*, Front-end bench.
 - An untagged segment's host lane is known only at its descriptor read,
   so the count holds its spare write until the decision. Untagged
   segments of two and three beats are taken at 0.71 and 0.82 beats per
@@ -285,7 +294,7 @@ its line. It took 635 s on a clean clone of `4e5e1d7` with an empty HOME
 | `make bench` | Every testbench run in the simulator |
 | `make bench-cases` | The protocol models' counterexamples as directed cases |
 | `make check-crossing` | `CONTROL` bits 2:0 into the monitor, each synchronizer bit resolving a cycle late at random, in the four-state simulator |
-| `make check-admission` | The front-end bench of `model/admission`: the first-write bound over exhaustive, random and stream lists of segments, the receive rates and backpressure, about five minutes on eight cores |
+| `make check-admission` | The front-end bench of `model/admission`: the first-write bound over directed, exhaustive, random and stream lists of segments, with source pauses and backlogs, the receive rates and backpressure, about four minutes on eight cores |
 | `make final` | Scan stitching, clock tree, routing, change stage and the GDS |
 | `make check-tool-names` | Fails on any file outside `tools/` that names a flow tool |
 | `make handoff` | GDS, LEF abstract, netlist with and without physical-only cells, SPEF per corner, SDC per mode, a Liberty model per corner and the monitor's views |
@@ -312,5 +321,5 @@ commits (see the table of releases above).
 | [doc/floorplan.rst](doc/floorplan.rst) | Floorplan, power grid, clock structure and scan as built |
 | [doc/integration.rst](doc/integration.rst) | Integration notes and the hand-off views |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings and the runs that cover them |
-| [doc/models.rst](doc/models.rst) | The protocol models and the reference model |
+| [doc/models.rst](doc/models.rst) | The protocol models, the reference model and the front-end bench |
 | [runs/](runs/) | The table of flow runs and a record of each run that decided something |
