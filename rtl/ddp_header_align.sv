@@ -259,15 +259,21 @@ module ddp_header_align (
   // after that if its header straddles. Placement must have room for its
   // first write by then, and one cycle more, because a write that ends a
   // segment waits a cycle after the finish ahead of it. Its own tagged
-  // lane is not known yet, so its spare write counts here.
+  // lane is not known yet, so its spare write counts here. A placement
+  // held in this cycle can stay held in the next, because its output stage
+  // or queue frees a place only a cycle after backpressure ends, so the
+  // first beat then needs one cycle more of room.
   logic [5:0] kind_admit;
+  logic [7:0] place_limit;
+
+  assign place_limit = placement_hold ? 8'd10 : 8'd11;
 
   always_comb begin
     for (int kind = 0; kind < 6; kind++) begin
       step_t candidate;
       candidate = advance(model_now, 3'(kind), 1'b0, align_hold, model_hold, 1'b0, 1'b0, 5'd0);
       kind_admit[kind] = {1'b0, candidate.state.issue} + {3'd0, candidate.state.header} <= 4'd3
-                         && candidate.state.place <= 8'd11;
+                         && candidate.state.place <= place_limit;
     end
   end
 
