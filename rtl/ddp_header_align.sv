@@ -43,7 +43,8 @@ module ddp_header_align (
   output logic         end_valid,
   output logic [6:0]   end_entry,
   output logic [13:0]  end_received,
-  output logic         end_mismatch
+  output logic         end_mismatch,
+  output logic         length_passed
 );
 
   typedef struct packed {
@@ -504,6 +505,15 @@ module ddp_header_align (
     end else begin
       end_valid <= issue && beat.last;
     end
+  end
+
+  // Flag a segment whose beats have run past its length, which makes its
+  // placed length final before its end
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      length_passed <= 1'b0;
+    else if (issue)
+      length_passed <= beat_total > {1'b0, current_length};
   end
 
   // Clamp the received payload to 0 below the header and to 14 bits above

@@ -29,6 +29,7 @@ module ddp_placement (
   input  logic [6:0]        end_entry,
   input  logic [13:0]       end_received,
   input  logic              end_mismatch,
+  input  logic              length_passed,
 
   // progress to the front
   output logic              retire,
@@ -419,7 +420,6 @@ module ddp_placement (
   logic [2:0]  write_needed;
   logic        write_candidate;
   logic        mismatch_hold;
-  logic [7:0]  staged_count;
   logic        last_early;
   logic        last_ready;
   logic        write_issue;
@@ -462,12 +462,12 @@ module ddp_placement (
   // placed length final.
   assign mismatch_hold = end_known && end_short && !(starting ? source_applied : active_applied);
 
-  // Issue the last write before the end when the segment has a staged beat
-  // beyond those the write reads. Its beats then run past rx_length, so the
-  // placed length is final, and waiting for an end that the full staging
-  // buffer holds back would deadlock the port.
-  assign staged_count = written_pointer - consumed_pointer;
-  assign last_early = !end_known && staged_count > {5'd0, write_needed};
+  // Issue the last write before the end once the segment's beats have run
+  // past rx_length, which makes the placed length final. Without an end,
+  // the segment in placement is the one arriving at the aligner. Waiting
+  // for an end that the full staging buffer holds back would also
+  // deadlock the port.
+  assign last_early = !end_known && length_passed;
   assign last_ready = !write_last || last_early || (end_known && !finish_recent && ((end_short && !write_cut) || (done_room && (!write_completion && !end_short || completion_room))));
 
   assign write_issue = write_candidate && stage_free && queue_count >= write_needed && !mismatch_hold && last_ready;

@@ -115,6 +115,7 @@ module shinyanga_ddp #(
   logic [6:0]        end_entry;
   logic [13:0]       end_received;
   logic              end_mismatch;
+  logic              length_passed;
   logic              retire;
   logic              segment_done;
   logic              placement_hold;
@@ -209,7 +210,8 @@ module shinyanga_ddp #(
     .end_valid             (end_valid),
     .end_entry             (end_entry),
     .end_received          (end_received),
-    .end_mismatch          (end_mismatch)
+    .end_mismatch          (end_mismatch),
+    .length_passed         (length_passed)
   );
 
   ddp_segment_tracker #(
@@ -390,6 +392,7 @@ module shinyanga_ddp #(
     .end_entry               (end_entry),
     .end_received            (end_received),
     .end_mismatch            (end_mismatch),
+    .length_passed            (length_passed),
     .retire                  (retire),
     .segment_done            (segment_done),
     .placement_hold          (placement_hold),

@@ -47,6 +47,7 @@ module admission_cluster (
   logic [6:0]   end_entry;
   logic [13:0]  end_received;
   logic         end_mismatch;
+  logic         length_passed;
 
   ddp_header_align u_align (
     .clk                   (clk),
@@ -81,7 +82,8 @@ module admission_cluster (
     .end_valid             (end_valid),
     .end_entry             (end_entry),
     .end_received          (end_received),
-    .end_mismatch          (end_mismatch)
+    .end_mismatch          (end_mismatch),
+    .length_passed         (length_passed)
   );
 
   // Decide each header seven cycles after it, as the tracker does without
@@ -161,6 +163,7 @@ module admission_cluster (
     .end_entry               (end_entry),
     .end_received            (end_received),
     .end_mismatch            (end_mismatch),
+    .length_passed            (length_passed),
     .retire                  (retire),
     .segment_done            (segment_done),
     .placement_hold          (placement_hold),
