@@ -16,9 +16,10 @@ E1-1 and E1-2 were found in the same way in the plan of ECO 1 (release
 review of the plan of release 2.0, which adds the spare cells and takes
 ECO 1 into the RTL. F2-1 to F2-3 were found in the signed-off RTL of
 release 2.0, F3-1 to F3-4 in that of release 2.0.1 and F4-1 to F4-3 in
-that of release 2.0.2, by reading it against the specification. Each
-changed the RTL except F4-2, which needs a change of the architecture
-and is open.
+that of release 2.0.2, by reading it against the specification. F4-4 was
+found in release 2.0.2 by the front-end bench once its lists had
+backlogs. Each changed the RTL except F4-2, which needs a change of the
+architecture and is open.
 
 .. list-table::
    :header-rows: 1
@@ -394,8 +395,20 @@ and is open.
        mismatch, known only after the segment started, held it a cycle
        more.
      - high
-     - The last write issues before the end as soon as a beat of the
-       segment is staged beyond those it reads, so the placed length is
-       final.
+     - The aligner flags a segment whose beats have run past
+       ``rx_length``, and placement then issues its last write without
+       waiting for the end, because the placed length is final.
      - the run-past cases of ``+test=errors``; ``make check-admission``
        (``overlong`` mode)
+   * - F4-4
+     - ``wr_ready`` is low in cycles 17 to 20 behind a 17-beat segment, and
+       a two-beat segment is taken at cycle 21. Its first ``wr_valid``
+       came at cycle 36, 15 cycles after its first beat. The full output
+       stage frees a place only in the cycle after ``wr_ready`` rises, so
+       placement stayed held at cycle 21, which the count, taken a cycle
+       earlier, had counted as a cycle of progress.
+     - high
+     - While placement is held, the port takes a first beat only with one
+       cycle more of room.
+     - ``make check-admission`` (``backlog`` set, list 11,828 of seed 93
+       and the rest)

@@ -465,7 +465,9 @@ write. The count takes these rules.
 * The count stands still in a cycle in which a full staging buffer or a
   full tracker holds the aligner, and in which a segment in placement is
   held by a full output stage, by a full done queue or, when it needs a
-  completion, by the completion queue.
+  completion, by the completion queue. Such a stage or queue frees a
+  place only in the cycle after backpressure ends, so while placement is
+  held, a first beat needs one cycle more of room.
 
 A first beat is taken when it would issue within 3 cycles, which puts its
 decision at cycle 12 at the latest with a straddling header, and when
