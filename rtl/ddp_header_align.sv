@@ -507,13 +507,14 @@ module ddp_header_align (
     end
   end
 
-  // Flag a segment whose beats have run past its length, which makes its
-  // placed length final before its end
+  // Flag a segment whose beats run past its length, which makes its placed
+  // length final before its end. A beat that reaches the length and is not
+  // the last one is passed already, because every beat carries a byte.
   always_ff @(posedge clk) begin
     if (!rst_n)
       length_passed <= 1'b0;
     else if (issue)
-      length_passed <= beat_total > {1'b0, current_length};
+      length_passed <= beat_total > {1'b0, current_length} || (!beat.last && beat_total == {1'b0, current_length});
   end
 
   // Clamp the received payload to 0 below the header and to 14 bits above
