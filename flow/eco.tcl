@@ -1,4 +1,4 @@
-# Engineering change on the routed layout: hold repair on extracted routes
+# Engineering change on the routed layout: slew and hold repair on extracted routes
 
 source flow/load.tcl
 source flow/reports.tcl
@@ -33,9 +33,42 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 report_corners "routed change, extracted"
-set existing [dict create]
-foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
-global_route -start_incremental
+
+# Place the cells that a repair added, and route their nets again with the
+# placed cells held where they are
+proc route_added {existing out label} {
+    global route_time_limit locked
+    set block [ord::get_db_block]
+    set touched {}
+    set added 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $existing [$inst getName]]} continue
+        incr added
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
+        }
+    }
+    puts "Buffers added by the $label: $added"
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {![dict exists $existing [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental
+    if {$added} {
+        detailed_route -output_drc $out/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+        puts "Detailed route after the $label: [route_violations $out/eco_drc.rpt] violations left"
+    }
+}
+
+# Hold every placed cell in place and as it is, since a moved or resized cell
+# would leave its wires behind
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -43,30 +76,55 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+proc hold_cells {} {
+    global held
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held $inst
+        }
+    }
+}
+set held {}
+hold_cells
+
+set existing [dict create]
+foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use [get_lib_cells $hold_delay_cells]
-set touched {}
-set added 0
-foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]]} continue
-    incr added
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
+route_added $existing $out "hold repair"
+
+# Repair slew and setup on the extracted routes with buffers, until neither misses.
+# The detailed router's detours into the macro channels left a 150 um net of the
+# AHB table read data at 429 ps against the 320 ps limit at SS in build r35, after
+# the global route had passed it. Routing a repair's own nets again can detour
+# others, and one repair's buffers took 24 ps from the untagged address into the
+# tracker in trial eco_try2, so both are measured again after every pass.
+for {set pass 0} {1} {incr pass} {
+    read_extracted $out
+    set slew_misses [sta::max_slew_violation_count]
+    set setup_slack [worst_slack -max]
+    puts [format "Extracted routes after %d repairs: %d pins over the slew limit, setup %.1f ps" \
+        $pass $slew_misses $setup_slack]
+    if {($slew_misses == 0 && $setup_slack >= 0) || $pass == $eco_repair_passes} break
+    set existing [dict create]
+    foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+    hold_cells
+    global_route -start_incremental
+    if {$slew_misses > 0} {
+        unset_case_analysis [get_ports $test_controls]
+        repair_design -slew_margin $route_slew_margin
+        set_case_analysis 0 [get_ports $test_controls]
     }
+    if {$setup_slack < 0} {
+        repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_last_gasp
+    }
+    route_added $existing $out "repair pass [expr {$pass + 1}]"
 }
-puts "Hold buffers on the extracted routes: $added"
-detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
-foreach net [lsort -unique $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental
-if {$added} {
-    detailed_route -output_drc $out/eco_hold_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-    puts "Detailed route after the hold repair: [route_violations $out/eco_hold_drc.rpt] violations left"
-}
+foreach inst $held { $inst setDoNotTouch 0 }
 
 # Fill the rows again and write the final layout ahead of extraction
 filler_placement $fill_cells
@@ -93,4 +151,5 @@ if {[catch {read_extracted $out} message]} {
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 report_corners "final" $out/final_summary.rpt
+report_check_types -max_slew -max_capacitance -violators > $out/final_electrical.rpt
 report_clock_tree $out/final_clocks.rpt

@@ -89,6 +89,7 @@ set route_setup_margin 25
 set route_hold_margin 5
 set route_slew_margin 30
 set route_time_limit 4800
+set eco_repair_passes 3
 set fill_cells {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # Port buffers, on every port but the clocks and the inputs that the design leaves
