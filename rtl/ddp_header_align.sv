@@ -19,8 +19,10 @@ module ddp_header_align (
   input  logic         first_allowed,
   input  logic         table_hold,
   input  logic         placement_hold,
+  input  logic         placement_backed,
   input  logic         decision_valid,
   input  logic         decision_fits,
+  input  logic         decision_shifted,
   input  logic [7:0]   stage_read_pointer,
   output logic         issue_first,
   output logic [9:0]   issue_stream,
@@ -124,8 +126,10 @@ module ddp_header_align (
   // decision may give back, and a length mismatch two. A tagged header in
   // the first beat gives the host lane, so that spare write is reserved
   // only when the payload needs it. The spare write comes after the
-  // segment's last beat, so it stays in the count above the later beats
-  // of its segment until that last beat is taken. A one-beat segment
+  // segment's last beat, and a payload that lies further into its beat
+  // than into its host line owes each write until the next beat brings
+  // the rest of its bytes. Either write stays in the count above the later
+  // beats of its segment until the last beat is taken. A one-beat segment
   // reserves two, because placement finishes a segment at most every
   // second cycle. The counts stand still in a cycle in which the aligner
   // or placement waits on backpressure, a full staging buffer or a full
@@ -150,6 +154,7 @@ module ddp_header_align (
   localparam logic [2:0] Other = 3'd4;
   localparam logic [2:0] OtherMismatch = 3'd5;
   localparam logic [2:0] FirstFits = 3'd6;
+  localparam logic [2:0] FirstShifted = 3'd7;
 
   // Advance the model over one cycle in which a beat of the given kind is
   // taken. A straddling first beat places nothing before its second beat,
@@ -172,7 +177,7 @@ module ddp_header_align (
     logic       spare;
     logic [8:0] after;
 
-    first = kind == FirstStraddling || kind == First || kind == FirstMismatch || kind == FirstFits;
+    first = kind == FirstStraddling || kind == First || kind == FirstMismatch || kind == FirstFits || kind == FirstShifted;
     other = kind == Other || kind == OtherMismatch;
     places = kind != NoBeat && kind != FirstStraddling;
     place = give_back && now.place != 8'd0 ? now.place - 8'd1 : now.place;
@@ -201,7 +206,7 @@ module ddp_header_align (
     else
       result.state.spare = first || spare || now.straddle;
 
-    reserve = (other && !now.straddle) || kind == FirstFits ? 8'd1 : 8'd2;
+    reserve = (other && !now.straddle) || kind == FirstFits || kind == FirstShifted ? 8'd1 : 8'd2;
     if (kind == FirstMismatch || kind == OtherMismatch)
       reserve = reserve + 8'd2;
     start = {5'd0, issue} + (result.state.header ? 8'd8 : 8'd4);
@@ -228,6 +233,7 @@ module ddp_header_align (
   logic [2:0]  kind_last;
   logic [2:0]  kind_taken;
   logic        fits_last;
+  logic        shifted_last;
   logic        whole_last;
   logic        align_wait_last;
   logic        place_wait_last;
@@ -249,8 +255,8 @@ module ddp_header_align (
 
   assign align_hold = beat_valid && (staging_full || (beat.first && !first_allowed));
   assign model_hold = align_hold || placement_hold;
-  assign kind_taken = (kind_last == First || (kind_last == FirstStraddling && whole_last)) ? (fits_last ? FirstFits : First)
-                      : kind_last;
+  assign kind_taken = (kind_last == First || (kind_last == FirstStraddling && whole_last))
+                      ? (fits_last ? (shifted_last ? FirstShifted : FirstFits) : First) : kind_last;
   assign last_step = advance(model_last, kind_taken, last_last, align_wait_last, place_wait_last, give_back_last,
                       give_back_own_last, spare_older);
   assign model_now = last_step.state;
@@ -267,7 +273,7 @@ module ddp_header_align (
   logic [5:0] kind_admit;
   logic [7:0] place_limit;
 
-  assign place_limit = placement_hold ? 8'd10 : 8'd11;
+  assign place_limit = placement_backed ? 8'd10 : 8'd11;
 
   always_comb begin
     for (int kind = 0; kind < 6; kind++) begin
@@ -291,11 +297,13 @@ module ddp_header_align (
   logic         port_tagged;
   logic [4:0]   port_lane;
   logic         push_fits;
+  logic         push_shifted;
 
   assign port_twice = {rx_data, rx_data};
   assign port_tagged = port_twice[{1'b0, rx_offset, 3'd7}];
   assign port_lane = port_twice[{1'b0, rx_offset + 5'd13, 3'd0} +: 5];
   assign push_fits = !rx_last && port_tagged && {1'b0, rx_offset} + 6'd14 >= {1'b0, port_lane};
+  assign push_shifted = {1'b0, rx_offset} + 6'd14 > {1'b0, port_lane};
 
   // The port counts every header from byte 15 on as straddling, but a
   // tagged one up to byte 18 ends in the first beat, whose payload then
@@ -321,6 +329,7 @@ module ddp_header_align (
       model_last <= '0;
       kind_last <= NoBeat;
       fits_last <= 1'b0;
+      shifted_last <= 1'b0;
       whole_last <= 1'b0;
       align_wait_last <= 1'b0;
       place_wait_last <= 1'b0;
@@ -331,6 +340,7 @@ module ddp_header_align (
       model_last <= model_now;
       kind_last <= arrival;
       fits_last <= push_fits;
+      shifted_last <= push_shifted;
       whole_last <= push_whole;
       align_wait_last <= align_hold;
       place_wait_last <= model_hold;
@@ -359,7 +369,7 @@ module ddp_header_align (
 
   always_comb begin
     spare_base = spare_held;
-    if (kind_taken == FirstFits && undecided != 5'd0 && !undecided[4])
+    if ((kind_taken == FirstFits || kind_taken == FirstShifted) && undecided != 5'd0 && !undecided[4])
       spare_base[undecided[3:0] - 4'd1] = 1'b0;
     spare_older = '0;
     for (int flag = 0; flag < 16; flag++)
@@ -374,9 +384,11 @@ module ddp_header_align (
     undecided_popped = undecided - {4'd0, decision_valid};
   end
 
-  // Give back the spare write of a decided segment that fits its beats
+  // Give back the spare write of a decided segment that fits its beats. A
+  // shifted payload of the segment arriving at the port still owes a write
+  // to its next beat.
   assign refund = decision_valid && spare_now[0] && decision_fits;
-  assign refund_own = refund && undecided == 5'd1;
+  assign refund_own = refund && undecided == 5'd1 && !decision_shifted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -35,7 +35,9 @@ module ddp_placement (
   output logic              retire,
   output logic              segment_done,
   output logic              placement_hold,
+  output logic              placement_backed,
   output logic              decision_fits,
+  output logic              decision_shifted,
 
   // completion unit
   output logic              segment_finish,
@@ -275,9 +277,11 @@ module ddp_placement (
   assign incoming_high = incoming_borrow || (incoming_offset > incoming_lane && (incoming_cut ? cut_reach : full_reach) > 15'd32);
   assign incoming_no_write = !decision_pass || incoming_length == 14'd0;
 
-  // Tell the port whether the segment needs no more writes than beats. A
-  // payload that starts in the second beat never does.
+  // Tell the port whether the segment needs no more writes than beats, and
+  // whether each write waits for the next beat. A payload that starts in
+  // the second beat needs no more writes, and its first beat has none.
   assign decision_fits = decision_payload_offset[5] || !incoming_borrow;
+  assign decision_shifted = decision_payload_offset[5] || incoming_offset > incoming_lane;
 
   // Queue waiting decisions
   // Each entry is a packed vector, because entries have clock gates of their
@@ -789,6 +793,10 @@ module ddp_placement (
   assign present = source_valid || active_valid;
   assign completion_needed = end_short || (active_valid ? active_last_flag || !active_pass : source_last_flag || !source_pass);
   assign placement_hold = present && (!stage_free || !done_room || (completion_needed && !completion_room));
+
+  // Tell the port when placement is held or a write or queue still holds
+  // backpressure that can hold it in the next cycle
+  assign placement_backed = placement_hold || (wr_valid && !wr_ready) || !done_room || !completion_room;
 
   always_ff @(posedge clk) begin
     if (finish) begin

@@ -119,7 +119,9 @@ module shinyanga_ddp #(
   logic              retire;
   logic              segment_done;
   logic              placement_hold;
+  logic              placement_backed;
   logic              decision_fits;
+  logic              decision_shifted;
 
   // aligner to tracker and paths
   logic              first_allowed;
@@ -192,8 +194,10 @@ module shinyanga_ddp #(
     .first_allowed         (first_allowed),
     .table_hold            (table_hold),
     .placement_hold        (placement_hold),
+    .placement_backed      (placement_backed),
     .decision_valid        (decision_valid),
     .decision_fits         (decision_fits),
+    .decision_shifted      (decision_shifted),
     .stage_read_pointer    (stage_read_pointer),
     .issue_first           (issue_first),
     .issue_stream          (issue_stream),
@@ -396,7 +400,9 @@ module shinyanga_ddp #(
     .retire                  (retire),
     .segment_done            (segment_done),
     .placement_hold          (placement_hold),
+    .placement_backed        (placement_backed),
     .decision_fits           (decision_fits),
+    .decision_shifted        (decision_shifted),
     .segment_finish          (segment_finish),
     .segment_finish_mismatch (segment_finish_mismatch),
     .segment_finish_placed   (segment_finish_placed),

@@ -28,8 +28,10 @@ module admission_cluster (
 
   // Front end and placement
   logic         placement_hold;
+  logic         placement_backed;
   logic         decision_valid;
   logic         decision_fits;
+  logic         decision_shifted;
   logic [7:0]   stage_read_pointer;
   logic         issue_first;
   logic [9:0]   issue_stream;
@@ -64,8 +66,10 @@ module admission_cluster (
     .first_allowed         (1'b1),
     .table_hold            (1'b0),
     .placement_hold        (placement_hold),
+    .placement_backed      (placement_backed),
     .decision_valid        (decision_valid),
     .decision_fits         (decision_fits),
+    .decision_shifted      (decision_shifted),
     .stage_read_pointer    (stage_read_pointer),
     .issue_first           (issue_first),
     .issue_stream          (issue_stream),
@@ -167,7 +171,9 @@ module admission_cluster (
     .retire                  (retire),
     .segment_done            (segment_done),
     .placement_hold          (placement_hold),
+    .placement_backed        (placement_backed),
     .decision_fits           (decision_fits),
+    .decision_shifted        (decision_shifted),
     .segment_finish          (segment_finish),
     .segment_finish_mismatch (segment_finish_mismatch),
     .segment_finish_placed   (segment_finish_placed),
