@@ -363,10 +363,11 @@ architecture and is open.
        first beat after the pause restarted the count at its own start and
        dropped the spare write that its segment still owed.
      - high
-     - A spare write stays in the count above the later beats of its
-       segment until the last beat is taken, also while placement is
-       idle in a pause, and the port holds the next segment a cycle
-       longer.
+     - A spare write, and a write that waits for the next beat's bytes
+       when the payload lies further into its beat than into its host
+       line, stays in the count above the later beats of its segment
+       until the last beat is taken, also while placement is idle in a
+       pause. The port holds the next segment a cycle longer.
      - the paused case of ``+test=short``; ``make check-admission``
        (``paused`` mode, pauses inside segments and backlogs)
    * - F4-2
@@ -408,7 +409,8 @@ architecture and is open.
        placement stayed held at cycle 21, which the count, taken a cycle
        earlier, had counted as a cycle of progress.
      - high
-     - While placement is held, the port takes a first beat only with one
-       cycle more of room.
+     - While placement is held, a write waits at the placement port, or
+       the done or completion queue is full, the port takes a first beat
+       only with one cycle more of room.
      - ``make check-admission`` (``backlog`` set, list 11,828 of seed 93
        and the rest)

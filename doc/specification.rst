@@ -442,9 +442,14 @@ write. The count takes these rules.
   ending in the first beat from the next cycle on. A one-beat segment
   reserves two, and a length mismatch, which the port sees at the last
   beat, two more.
-* A spare write is placed after its segment's last beat, so it stays in
-  the count above every later beat of that segment until the last beat
-  is taken, also while a pause in the segment lets placement go idle.
+* A spare write is placed after its segment's last beat. A payload that
+  lies further into its beat than into its host line, or that starts in
+  the second beat, has every write take bytes from the next beat, so one
+  reserved write always waits for that beat. Either write stays in the
+  count above every later beat of its segment until the last beat is
+  taken, also while a pause in the segment lets placement go idle. The
+  port reads the case from ``TO`` for a tagged segment, and placement
+  reports it at an untagged segment's decision.
 * A spare write given back at a decision lowers the count only while no
   later segment's start has been bound by the count. Once a start leaves
   less slack than the spare writes held before it, those are kept until
@@ -466,8 +471,9 @@ write. The count takes these rules.
   full tracker holds the aligner, and in which a segment in placement is
   held by a full output stage, by a full done queue or, when it needs a
   completion, by the completion queue. Such a stage or queue frees a
-  place only in the cycle after backpressure ends, so while placement is
-  held, a first beat needs one cycle more of room.
+  place only in the cycle after backpressure ends, so a first beat needs
+  one cycle more of room while placement is held, while a write waits at
+  the placement port, and while the done or completion queue is full.
 
 A first beat is taken when it would issue within 3 cycles, which puts its
 decision at cycle 12 at the latest with a straddling header, and when
