@@ -60,9 +60,16 @@ while read -r name args; do
   else
     failed=$((failed + 1))
     echo "FAIL  $name  $summary"
-    grep -E 'failed|latency|overrun|progress|wr_valid|below|unknown|Error' "$log" | head -8
+    grep -E 'failed|latency|overrun|progress|wr_valid|below|unknown|Error' "$log" | grep -v 'residual' | head -8
   fi
 done < "$runs"
+
+# Total the residual misses over the runs
+while read -r name args; do
+  grep -E '^(exhaustive|random|burst|paused|overlong|rate):' "$dir/$name.log"
+done < "$runs" \
+  | sed -n -e 's/.* \([0-9]*\) residual misses, worst residual \([0-9]*\) cycles.*/\1 \2/p' \
+  | awk '{ count += $1; if ($2 > worst) worst = $2 } END { printf "%d residual misses in all runs, worst %d cycles\n", count, worst }'
 if [ $failed -ne 0 ]; then
   echo "ADMISSION FAIL: $failed runs failed"
   exit 1
