@@ -500,12 +500,13 @@ holds:
 A judged first write later than 14 cycles is a miss and fails the run,
 unless it is a residual miss. A residual miss is one whose segment's
 first beat was taken within 8 cycles (``SETTLE``) after the last cycle
-with ``wr_ready`` or ``cpl_ready`` low. The output stage and the
+with ``wr_ready`` or ``cpl_ready`` low, and whose first write comes at
+most 2 cycles late (``RESIDUAL_MARGIN``). The output stage and the
 completion queue can take that long to drain once both inputs are high
-again, and a segment taken meanwhile can wait one cycle more behind
-them. Residual misses are printed and counted but do not fail the run.
-Note that the class has no latency bound of its own, so you should read
-the worst residual latency of every run.
+again, and a segment taken meanwhile can wait behind them for as many
+cycles as the completion queue stands above its room threshold, at most
+two. Residual misses are printed and counted but do not fail the run,
+and they stand as a known weakness of the design.
 
 Every run also fails on a queue overrun, on a list that makes no
 progress, on a segment with neither a first write nor a drop, and on a

@@ -34,6 +34,10 @@ module admission_tb;
   // once wr_ready and cpl_ready are both high again
   localparam int SETTLE = 8;
 
+  // A residual miss may pass the limit by at most the two entries by which
+  // the completion queue can stand above its room threshold
+  localparam int RESIDUAL_MARGIN = 2;
+
   // Segments as sent
   typedef struct {
     int beats;
@@ -385,7 +389,7 @@ module admission_tb;
             judged[owner] = 1'b1;
             judged_count++;
             if (latency > worst) worst = latency;
-            if (latency > 14 && last_low >= 0 && accepted_at[owner] - last_low <= SETTLE) begin
+            if (latency > 14 && latency <= 14 + RESIDUAL_MARGIN && last_low >= 0 && accepted_at[owner] - last_low <= SETTLE) begin
               residual[owner] = 1'b1;
               list_residual = 1'b1;
               residual_count++;
