@@ -17,9 +17,9 @@ review of the plan of release 2.0, which adds the spare cells and takes
 ECO 1 into the RTL. F2-1 to F2-3 were found in the signed-off RTL of
 release 2.0, F3-1 to F3-4 in that of release 2.0.1 and F4-1 to F4-3 in
 that of release 2.0.2, by reading it against the specification. F4-4 was
-found in release 2.0.2 by the front-end bench once its lists had
-backlogs. Each changed the RTL except F4-2, which needs a change of the
-architecture and is open.
+found in release 2.0.2, and F4-5 in its mended RTL, by the front-end
+bench once its lists had backlogs. Each changed the RTL except F4-2,
+which needs a change of the architecture, and F4-5, which is open.
 
 .. list-table::
    :header-rows: 1
@@ -412,5 +412,20 @@ architecture and is open.
      - While placement is held, a write waits at the placement port, or
        the done or completion queue is full, the port takes a first beat
        only with one cycle more of room.
-     - ``make check-admission`` (``backlog`` set, list 11,828 of seed 93
-       and the rest)
+     - ``make check-admission`` (``backlog`` set)
+   * - F4-5
+     - ``cpl_ready`` is low for 136 cycles while one-beat segments with
+       ``L`` set fill the completion queue, and rises at cycle 178. A
+       one-beat segment with ``L`` set taken at cycle 181 is written 15
+       cycles after its first beat, because its finishing write waits two
+       cycles for completion room while the queue drains. Two of the
+       backlog set's 160,000 lists show it, each with the first beat taken
+       4 cycles after backpressure ended.
+     - low
+     - None in this release. The count does not follow the completion
+       queue's drain, which depends on when the tracker releases each
+       completion. The front-end bench reports such a first write as a
+       residual miss when its first beat comes within 8 cycles after
+       backpressure and the write at most 2 cycles late, and fails on any
+       other.
+     - ``make check-admission`` (``backlog`` set, residual misses)
