@@ -409,23 +409,26 @@ which needs a change of the architecture, and F4-5, which is open.
        placement stayed held at cycle 21, which the count, taken a cycle
        earlier, had counted as a cycle of progress.
      - high
-     - While placement is held, a write waits at the placement port, or
-       the done or completion queue is full, the port takes a first beat
-       only with one cycle more of room.
+     - While placement is held or the done or completion queue is full,
+       the port takes a first beat only with one cycle more of room.
      - ``make check-admission`` (``backlog`` set)
    * - F4-5
      - ``cpl_ready`` is low for 136 cycles while one-beat segments with
        ``L`` set fill the completion queue, and rises at cycle 178. A
        one-beat segment with ``L`` set taken at cycle 181 is written 15
        cycles after its first beat, because its finishing write waits two
-       cycles for completion room while the queue drains. Two of the
-       backlog set's 160,000 lists show it, each with the first beat taken
-       4 cycles after backpressure ended.
+       cycles for completion room while the queue drains. A segment taken
+       in the cycle after a single cycle of ``wr_ready`` low is also
+       written after 15 cycles, because the stall reaches placement only
+       after the port has decided. Three of the backlog set's 160,000
+       lists show it, with the first beat taken 1 to 4 cycles after
+       backpressure ended.
      - low
      - None in this release. The count does not follow the completion
        queue's drain, which depends on when the tracker releases each
-       completion. The front-end bench reports such a first write as a
-       residual miss when its first beat comes within 8 cycles after
-       backpressure and the write at most 2 cycles late, and fails on any
-       other.
+       completion, and ``wr_ready`` is kept off the port's decision, which
+       would otherwise cross the die within a cycle. The front-end bench
+       reports such a first write as a residual miss when its first beat
+       comes within 8 cycles after backpressure and the write at most 2
+       cycles late, and fails on any other.
      - ``make check-admission`` (``backlog`` set, residual misses)

@@ -472,8 +472,10 @@ write. The count takes these rules.
   held by a full output stage, by a full done queue or, when it needs a
   completion, by the completion queue. Such a stage or queue frees a
   place only in the cycle after backpressure ends, so a first beat needs
-  one cycle more of room while placement is held, while a write waits at
-  the placement port, and while the done or completion queue is full.
+  one cycle more of room while placement is held and while the done or
+  completion queue is full. A first beat taken within a few cycles after
+  backpressure ends can still see its first write a cycle or two late
+  while the completion queue drains.
 
 A first beat is taken when it would issue within 3 cycles, which puts its
 decision at cycle 12 at the latest with a straddling header, and when

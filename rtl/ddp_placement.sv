@@ -794,9 +794,9 @@ module ddp_placement (
   assign completion_needed = end_short || (active_valid ? active_last_flag || !active_pass : source_last_flag || !source_pass);
   assign placement_hold = present && (!stage_free || !done_room || (completion_needed && !completion_room));
 
-  // Tell the port when placement is held or a write or queue still holds
+  // Tell the port when placement is held or a queue still holds
   // backpressure that can hold it in the next cycle
-  assign placement_backed = placement_hold || (wr_valid && !wr_ready) || !done_room || !completion_room;
+  assign placement_backed = placement_hold || !done_room || !completion_room;
 
   always_ff @(posedge clk) begin
     if (finish) begin
