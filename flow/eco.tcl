@@ -34,48 +34,47 @@ read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 report_corners "routed change, extracted"
 
-# Place the cells that a repair added, and route their nets again with the
-# placed cells held where they are
-proc route_added {existing out label} {
-    global route_time_limit locked
+# Place the cells that a repair added or resized, and route their nets again with
+# every other placed cell held where it is
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    return $masters
+}
+proc route_changed {before out label} {
+    global route_time_limit
     set block [ord::get_db_block]
+    set changed {}
     set touched {}
-    set added 0
     foreach inst [$block getInsts] {
-        if {[dict exists $existing [$inst getName]]} continue
-        incr added
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+            continue
+        }
+        lappend changed $inst
+        $inst setPlacementStatus PLACED
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched $net }
         }
     }
-    puts "Buffers added by the $label: $added"
+    puts "Cells added or resized by the $label: [llength $changed]"
     detailed_placement
-    foreach inst [$block getInsts] {
-        if {![dict exists $existing [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
+    foreach inst $changed { $inst setPlacementStatus LOCKED }
     foreach net [lsort -unique $touched] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
-    if {$added} {
+    if {[llength $changed]} {
         detailed_route -output_drc $out/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
         puts "Detailed route after the $label: [route_violations $out/eco_drc.rpt] violations left"
     }
 }
 
-# Hold every placed cell in place and as it is, since a moved or resized cell
-# would leave its wires behind
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
+# Hold every placed cell in place. Hold and slew repair add buffers alone, so
+# the cells are also held as they are; setup repair may resize a cell, which is
+# then placed and routed again.
 proc hold_cells {} {
     global held
     foreach inst [[ord::get_db_block] getInsts] {
@@ -85,23 +84,28 @@ proc hold_cells {} {
         }
     }
 }
+proc release_cells {} {
+    global held
+    foreach inst $held { $inst setDoNotTouch 0 }
+    set held {}
+}
 set held {}
-hold_cells
 
-set existing [dict create]
-foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
+set before [cell_masters]
+hold_cells
 global_route -start_incremental
 unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use [get_lib_cells $hold_delay_cells]
-route_added $existing $out "hold repair"
+release_cells
+route_changed $before $out "hold repair"
 
-# Repair slew and setup on the extracted routes with buffers, until neither misses.
-# The detailed router's detours into the macro channels left a 150 um net of the
-# AHB table read data at 429 ps against the 320 ps limit at SS in build r35, after
-# the global route had passed it. Routing a repair's own nets again can detour
-# others, and one repair's buffers took 24 ps from the untagged address into the
-# tracker in trial eco_try2, so both are measured again after every pass.
+# Repair slew and setup on the extracted routes until neither misses. The
+# detailed router's detours into the macro channels left a 150 um net of the
+# AHB table read data at 429 ps against the 320 ps limit at SS in build r35,
+# after the global route had passed it. Routing a repair's own nets again can
+# detour others, and slew buffers can cost setup, so both are measured again
+# after every pass.
 for {set pass 0} {1} {incr pass} {
     read_extracted $out
     set slew_misses [sta::max_slew_violation_count]
@@ -109,22 +113,26 @@ for {set pass 0} {1} {incr pass} {
     puts [format "Extracted routes after %d repairs: %d pins over the slew limit, setup %.1f ps" \
         $pass $slew_misses $setup_slack]
     if {($slew_misses == 0 && $setup_slack >= 0) || $pass == $eco_repair_passes} break
-    set existing [dict create]
-    foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
-    hold_cells
+    set before [cell_masters]
     global_route -start_incremental
     if {$slew_misses > 0} {
+        hold_cells
         unset_case_analysis [get_ports $test_controls]
         repair_design -slew_margin $route_slew_margin
         set_case_analysis 0 [get_ports $test_controls]
+        release_cells
     }
     if {$setup_slack < 0} {
-        repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_last_gasp
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        }
+        repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_last_gasp -skip_pin_swap -skip_gate_cloning
     }
-    route_added $existing $out "repair pass [expr {$pass + 1}]"
+    route_changed $before $out "repair pass [expr {$pass + 1}]"
 }
-foreach inst $locked { $inst setPlacementStatus PLACED }
-foreach inst $held { $inst setDoNotTouch 0 }
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 
 # Fill the rows again and write the final layout ahead of extraction
 filler_placement $fill_cells
