@@ -185,7 +185,7 @@ check-selftest: cell-models
 	@sed -e '/^NETS /,/^END NETS/d' $(CASES)/spares_small.def > $(SELFTEST)/spares_no_nets.def
 	@sed -e 's/ ( u_ahb.read_id_reg CLK )//' -e 's/^\(    - hsel ( PIN hsel )\)/\1 ( u_ahb.read_id_reg CLK )/' $(CASES)/spares_small.def \
 	  > $(SELFTEST)/spares_foreign_neighbour.def
-	@sed -e "s/candidate.state.place <= 8'd11/candidate.state.place <= 8'd13/" rtl/ddp_header_align.sv > $(SELFTEST)/admission_late.sv
+	@sed -e "s/placement_backed ? 8'd10 : 8'd11/placement_backed ? 8'd12 : 8'd13/" rtl/ddp_header_align.sv > $(SELFTEST)/admission_late.sv
 	@if cmp -s $(SELFTEST)/admission_late.sv rtl/ddp_header_align.sv; then echo "FAIL the broken copy admission_late.sv is unchanged"; exit 1; fi
 	@for copy in ports_output_load.v ports_assign_load.v ports_input_load.v ports_inverter.v ports_garbled.v; do \
 	  if cmp -s $(SELFTEST)/$$copy $(CASES)/ports_small.v; then echo "FAIL the broken copy $$copy is unchanged"; exit 1; fi; \
