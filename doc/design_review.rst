@@ -420,7 +420,7 @@ which needs a change of the architecture, and F4-5, which is open.
        cycles for completion room while the queue drains. A segment taken
        in the cycle after a single cycle of ``wr_ready`` low is also
        written after 15 cycles, because the stall reaches placement only
-       after the port has decided. Three of the backlog set's 160,000
+       after the port has decided. Five of the backlog set's 160,000
        lists show it, with the first beat taken 1 to 4 cycles after
        backpressure ended.
      - low

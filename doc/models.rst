@@ -548,17 +548,19 @@ On the present RTL every set passes at the default 8 jobs:
    * - ``backlog``
      - 160,000
      - 15 cycles
-     - 2, at 15 cycles
+     - 5, at 15 cycles
    * - ``stream``
      - 80
      - 14 cycles
      - 0
 
-Both residual misses are in ``backlog.4`` (lists 1155 and 7083). Each
-segment was taken 4 cycles after a ``wr_ready`` or ``cpl_ready``
-stretch ended, while the completion queue or the output stage still
-drained from it. At 4 jobs (80,000 ``backlog`` lists) there are none.
-The ``pressure`` set is not judged for latency.
+The residual misses are in ``backlog.0`` (list 5307), ``backlog.4``
+(lists 1155 and 7083) and ``backlog.6`` (lists 2879 and 4172). Three
+segments were taken in the cycle after a single cycle of ``wr_ready``
+low, and two 4 cycles after a ``cpl_ready`` or ``wr_ready`` stretch
+ended, while the completion queue still drained from it. The
+design review lists them as finding F4-5. The split sets depend on the
+number of jobs, so fewer jobs run fewer ``backlog`` lists.
 
 What the models leave out
 -------------------------

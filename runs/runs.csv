@@ -60,3 +60,9 @@ release-2.0.1,sign-off,53.2,0.0,7.4,0,0,32125,release: make signoff SIGNOFF_RELE
 fix-04,final,43.4,0.0,7.4,0,0,32043,trial of release 2.0.2's first RTL (admission by the model alone; tagged lanes at the port; refunds kept once a start is bound; hold only while a present segment is held; mismatch applied at the decision behind a starting segment); before the tagged header at byte 15 to 18 and the late mismatch cut were mended
 release-2.0.2-record,sign-off,57.8,0.0,7.5,0,0,32089,record: make signoff SIGNOFF_RECORD=1 then make handoff in a fresh clone of 0c09569; both exit 0; SIGNOFF PASS (29 passed; faults 12 of 12); own checks 8 of 8; hand-off checks 5 of 5, Liberty within 1.03 0.80 0.54 ps; final DEF equal to the runs from fcaa76a and 8cb7b0d; see release-2.0.2.rst
 release-2.0.2,sign-off,57.8,0.0,7.5,0,0,32089,release: make signoff SIGNOFF_RELEASE=1 then make handoff in a fresh clone of 4e5e1d7; both exit 0; SIGNOFF PASS (30 passed; record 32 of 32; faults 12 of 12); own checks 8 of 8; hand-off checks 5 of 5; final DEF and netlist identical to the recording run; see release-2.0.2.rst
+r35-1,final,5.9,0.0,7.5,0,0,32139,build r35 of release 2.0.3's first RTL (spare write kept across pauses; last write after a beat staged past its reads); flow's own final timing; sign-off timing check: slack 36 of 36 but electrical failed on 3 pins over the slew limit at SS (429 ps on a 150 um AHB read-data net detoured into a macro channel)
+eco_try2,final,-19.2,-19.2,7.5,0,0,32146,change stage of r35-1's routed layout with repeated slew repair on extracted routes: slew met after two passes; a slew buffer cost 24 ps on the untagged address into the tracker; trial only
+r35-3,final,34.1,0.0,7.5,0,0,32155,build r35 with the hold margin of the admission count (F4-4); sign-off timing check: electrical 13 of 13 and slack 36 of 36
+r35-5,final,-74.2,,,0,0,,build r35 with the length flag and the write owed to the next beat and wr_ready in the admission margin; placement -85.1 ps (SRAM read into a 48-bit compare) and -24 ps on wr_ready and rx_offset port paths; route -56.1 ps with 30 pins over the slew limit; the change stage's three passes did not converge
+eco_try5,final,-31.4,-66.2,8.0,0,0,32160,change stage of r35-5's routed layout with setup repair allowed to resize: -121.4 then -31.1 ps with 5 pins over the slew limit after three passes; trial only
+r35-6,final,57.4,0.0,7.0,0,0,32219,build r35 with wr_ready kept off the admission decision: placement +18.0 ps; routed +57.6 ps with no slew misses; change stage ran the hold repair only (245 cells); sign-off timing check: electrical 13 of 13 and slack 36 of 36
