@@ -66,3 +66,4 @@ r35-3,final,34.1,0.0,7.5,0,0,32155,build r35 with the hold margin of the admissi
 r35-5,final,-74.2,,,0,0,,build r35 with the length flag and the write owed to the next beat and wr_ready in the admission margin; placement -85.1 ps (SRAM read into a 48-bit compare) and -24 ps on wr_ready and rx_offset port paths; route -56.1 ps with 30 pins over the slew limit; the change stage's three passes did not converge
 eco_try5,final,-31.4,-66.2,8.0,0,0,32160,change stage of r35-5's routed layout with setup repair allowed to resize: -121.4 then -31.1 ps with 5 pins over the slew limit after three passes; trial only
 r35-6,final,57.4,0.0,7.0,0,0,32219,build r35 with wr_ready kept off the admission decision: placement +18.0 ps; routed +57.6 ps with no slew misses; change stage ran the hold repair only (245 cells); sign-off timing check: electrical 13 of 13 and slack 36 of 36
+release-2.0.3-record,sign-off,64.6,0.0,7.1,0,0,32219,record: make signoff SIGNOFF_RECORD=1 then make handoff in a fresh clone of f0d4672 with build/ empty and an empty HOME; both exit 0; SIGNOFF OPEN (28 passed; open: goals, bench_rx_beats_per_cycle 0.7067 on its pending row; faults 12 of 12); own checks 8 of 8; hand-off checks 5 of 5, Liberty within 1.01 0.84 0.52 ps; final DEF and netlist equal to build r35-6; see release-2.0.3.rst
