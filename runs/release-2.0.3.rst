@@ -147,7 +147,9 @@ are the count's ceiling at lines 216 and 217 of ``ddp_header_align.sv``.
 outside 5.0 ps, the worst 1.01 ps at SS, 0.84 ps at TT and 0.52 ps at
 FF. The netlist for LVS matches the final DEF in 281,909 pins on 70,928
 nets. ``make check-spares`` passed 22 of 22, with the worst site 29.916
-um from a group. No release run was made.
+um from a group. No release run was made. CI (``.ci/run``) passed on a
+clean clone of ``097714b`` with an empty HOME: 10 passed, 0 failed, in
+745 s.
 
 Figures
 -------

@@ -319,8 +319,9 @@ control crossing check (`make check-crossing`), the front-end bench (`make check
 (each must fail on a broken input) and the check that only `tools/` names
 the flow tools, and ends with a line `N passed, M failed`. Each step's log
 goes to `build/ci/`, and a failing step's last 200 lines are printed under
-its line. It took 635 s on a clean clone of `4e5e1d7` with an empty HOME
-(10 passed, 0 failed).
+its line. It took 745 s on a clean clone of `097714b` with an empty HOME
+(10 passed, 0 failed); the front-end bench step reported its 5 residual
+misses at 15 cycles.
 
 | Target | What it does |
 |---|---|
