@@ -351,7 +351,7 @@ Same entry, same cycle
    * - AHB descriptor write and receive-post to one entry
      - Performed in the order accepted at the two ports' crossings; the order between a post and an AHB write that arrive in the same core cycle is free.
    * - Receive-post and untagged read of one bank
-     - The read goes first; the post waits, within the N + 4 bound.
+     - The read goes first; the post waits, within the N + 4 bound. An untagged segment with ``L`` set reads two banks, its ring head and the next one.
    * - Context write-back and context read of one bank
      - The read goes first; the write-back waits in its slot, which stays in the match.
 

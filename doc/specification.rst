@@ -121,6 +121,12 @@ entry.
    * - 103:96
      - ``qn``
      - Queue number that untagged segments must carry
+   * - 108:104
+     - ``head_lane``
+     - Bits 4:0 of ``address`` in the descriptor at the ring head, kept by the engine
+   * - 109
+     - ``head_lane_known``
+     - ``head_lane`` holds the lane of a posted descriptor at the current head; kept by the engine
    * - others
      - reserved
      - Written as given, read back as written
@@ -319,6 +325,15 @@ A passing untagged segment with ``L`` set adds 1 to ``msn`` and moves
 when the head wraps to 0. A passing tagged segment leaves the context
 unchanged.
 
+The engine keeps ``head_lane`` and ``head_lane_known`` for its admission
+count (Pipeline). An untagged segment that passes the check stage sets
+``head_lane`` to bits 4:0 of the ``address`` of the descriptor at the
+head that it leaves behind, which is the next head when ``L`` is set, and
+sets ``head_lane_known`` to 1 when that descriptor carries the phase that
+the ring expects there and to 0 when it does not. A context write through
+AHB stores 0 in ``head_lane_known`` whatever it is given, and the fields
+are undefined while the stream is in error. Software needs neither field.
+
 Completions
 -----------
 
@@ -371,7 +386,7 @@ accepted at the port.
    * - 1
      - Stream match over all slots, and context read on a miss; aligner rotate; payload write to staging
    * - 2
-     - Header fields and context data registered
+     - Header fields and context data registered; lane hint formed (untagged)
    * - 3
      - Region read issued (tagged)
    * - 4
@@ -379,7 +394,7 @@ accepted at the port.
    * - 5
      - Check stage; slot context updated
    * - 6
-     - Page-list reads (tagged) or descriptor read at the new head (untagged); staging reads start
+     - Page-list reads (tagged), or descriptor read at the head and, with ``L`` set, at the next head (untagged); staging reads start
    * - 7
      - Page or descriptor data registered
    * - 8
@@ -436,7 +451,9 @@ write. The count takes these rules.
   beat reserves one more, for a host line beyond its beats, and its
   decision gives it back when the payload needs no more writes than
   beats. A tagged header gives the host lane in ``TO``, so the port sees
-  at once whether that spare write is needed. The port reads a header
+  at once whether that spare write is needed. An untagged segment's lane
+  comes as a hint from the tracker at cycle 3 (below), which gives the
+  spare write back when it is not needed. The port reads a header
   that starts at byte 15 or later as straddling until it knows the
   header's kind, and a tagged one that starts by byte 18 is counted as
   ending in the first beat from the next cycle on. A one-beat segment
@@ -448,9 +465,9 @@ write. The count takes these rules.
   reserved write always waits for that beat. Either write stays in the
   count above every later beat of its segment until the last beat is
   taken, also while a pause in the segment lets placement go idle. The
-  port reads the case from ``TO`` for a tagged segment, and placement
-  reports it at an untagged segment's decision.
-* A spare write given back at a decision lowers the count only while no
+  port reads the case from ``TO`` for a tagged segment, and from the lane
+  hint or, without one, the decision for an untagged segment.
+* A spare write given back at a hint or a decision lowers the count only while no
   later segment's start has been bound by the count. Once a start leaves
   less slack than the spare writes held before it, those are kept until
   their segments finish.
@@ -482,12 +499,31 @@ decision at cycle 12 at the latest with a straddling header, and when
 placement has room for it by cycle 11. Its first write then comes by
 cycle 12, and ``wr_valid`` by cycle 14. One beat per cycle is sustained
 while each segment needs no more writes than beats, and one header every
-two cycles on one-beat segments. An untagged segment's host lane is known
-only at its descriptor read, so its spare write is held until the
-decision, and untagged segments of two and three beats are taken more
-slowly. A segment placed at a host offset beyond its payload's offset in
-the first beat needs one more write than it has beats, and that rate is
-reported on its own.
+two cycles on one-beat segments. A segment placed at a host offset beyond
+its payload's offset in the first beat needs one more write than it has
+beats, and that rate is reported on its own.
+
+An untagged segment's host lane is ``address + MO`` of the descriptor at
+its ring head, which is read only at cycle 6. To take untagged segments
+as fast as tagged ones, the tracker hints the lane to the port at cycle
+3, from ``head_lane`` of the context that the segment sees at cycle 2 and
+the low bits of ``MO``. That context is the SRAM data read at cycle 1, or
+the youngest older slot of the stream. A slot holds ``head_lane_known``
+at 0 from the cycle it is taken until its own segment has passed its
+final stage, if untagged, or its check stage, if tagged, so a segment
+never takes the lane of a head that an older segment is still to move.
+Without a known lane the spare write is held until the decision, as
+before. Untagged segments on streams whose last segment passed its
+final stage before the new one's cycle 2 are then taken at one beat per
+cycle. An untagged segment whose first beat comes less than seven cycles
+after that of an untagged segment of its own stream (eight after a
+straddling header) gets no hint, so short untagged segments sent back
+to back on one stream are still taken more slowly.
+
+The hint is exact while software keeps to the ring rules: a posted
+descriptor is not rewritten before the engine has taken it. A descriptor
+posted after the read that found its head empty gives no hint until the
+next untagged segment of the stream reads it.
 
 Memories
 --------

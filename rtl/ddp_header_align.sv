@@ -23,6 +23,9 @@ module ddp_header_align (
   input  logic         decision_valid,
   input  logic         decision_fits,
   input  logic         decision_shifted,
+  input  logic         lane_hint_valid,
+  input  logic         lane_hint_fits,
+  input  logic         lane_hint_shifted,
   input  logic [7:0]   stage_read_pointer,
   output logic         issue_first,
   output logic [9:0]   issue_stream,
@@ -164,7 +167,7 @@ module ddp_header_align (
   // writes held before it. Giving those back later could then take the
   // count below the real backlog, so they are kept.
   function automatic step_t advance(model_t now, logic [2:0] kind, logic last, logic align_wait, logic place_wait,
-                                    logic give_back, logic give_back_own, logic [4:0] held);
+                                    logic [1:0] give_back, logic give_back_own, logic [4:0] held);
     step_t      result;
     logic       first;
     logic       other;
@@ -180,7 +183,7 @@ module ddp_header_align (
     first = kind == FirstStraddling || kind == First || kind == FirstMismatch || kind == FirstFits || kind == FirstShifted;
     other = kind == Other || kind == OtherMismatch;
     places = kind != NoBeat && kind != FirstStraddling;
-    place = give_back && now.place != 8'd0 ? now.place - 8'd1 : now.place;
+    place = now.place > {6'd0, give_back} ? now.place - {6'd0, give_back} : 8'd0;
     spare = now.spare && !give_back_own && place != 8'd0;
     base = spare ? place - 8'd1 : place;
 
@@ -237,7 +240,7 @@ module ddp_header_align (
   logic        whole_last;
   logic        align_wait_last;
   logic        place_wait_last;
-  logic        give_back_last;
+  logic [1:0]  give_back_last;
   logic        give_back_own_last;
   logic        last_last;
   step_t       last_step;
@@ -278,7 +281,7 @@ module ddp_header_align (
   always_comb begin
     for (int kind = 0; kind < 6; kind++) begin
       step_t candidate;
-      candidate = advance(model_now, 3'(kind), 1'b0, align_hold, model_hold, 1'b0, 1'b0, 5'd0);
+      candidate = advance(model_now, 3'(kind), 1'b0, align_hold, model_hold, 2'd0, 1'b0, 5'd0);
       kind_admit[kind] = {1'b0, candidate.state.issue} + {3'd0, candidate.state.header} <= 4'd3
                          && candidate.state.place <= place_limit;
     end
@@ -333,7 +336,7 @@ module ddp_header_align (
       whole_last <= 1'b0;
       align_wait_last <= 1'b0;
       place_wait_last <= 1'b0;
-      give_back_last <= 1'b0;
+      give_back_last <= 2'd0;
       give_back_own_last <= 1'b0;
       last_last <= 1'b0;
     end else begin
@@ -344,8 +347,8 @@ module ddp_header_align (
       whole_last <= push_whole;
       align_wait_last <= align_hold;
       place_wait_last <= model_hold;
-      give_back_last <= refund;
-      give_back_own_last <= refund_own;
+      give_back_last <= {1'b0, refund} + {1'b0, hint_refund};
+      give_back_own_last <= refund_own || hint_refund_own;
       last_last <= push && rx_last;
     end
   end
@@ -366,6 +369,10 @@ module ddp_header_align (
   logic [15:0] spare_kept;
   logic [15:0] spare_shifted;
   logic [4:0]  undecided_popped;
+  logic [4:0]  hinted;
+  logic        hint_refund;
+  logic        hint_refund_own;
+  logic [15:0] spare_hinted;
 
   always_comb begin
     spare_base = spare_held;
@@ -380,22 +387,29 @@ module ddp_header_align (
     if (kind_last != NoBeat && undecided != 5'd0 && !undecided[4])
       spare_kept[undecided[3:0] - 4'd1] = spare_base[undecided[3:0] - 4'd1];
     spare_now = last_step.absorbed ? spare_kept : spare_base;
-    spare_shifted = decision_valid ? {1'b0, spare_now[15:1]} : spare_now;
+    hint_refund = lane_hint_valid && lane_hint_fits && !hinted[4] && hinted < undecided && spare_now[hinted[3:0]];
+    spare_hinted = spare_now;
+    if (hint_refund)
+      spare_hinted[hinted[3:0]] = 1'b0;
+    spare_shifted = decision_valid ? {1'b0, spare_hinted[15:1]} : spare_hinted;
     undecided_popped = undecided - {4'd0, decision_valid};
   end
 
-  // Give back the spare write of a decided segment that fits its beats. A
-  // shifted payload of the segment arriving at the port still owes a write
-  // to its next beat.
-  assign refund = decision_valid && spare_now[0] && decision_fits;
+  // Give back the spare write of a segment that fits its beats, when the
+  // tracker's lane hint shows it or else at its decision. A shifted payload
+  // of the segment arriving at the port still owes a write to its next beat.
+  assign hint_refund_own = hint_refund && hinted == undecided - 5'd1 && !lane_hint_shifted;
+  assign refund = decision_valid && spare_hinted[0] && decision_fits;
   assign refund_own = refund && undecided == 5'd1 && !decision_shifted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spare_held <= '0;
       undecided <= '0;
+      hinted <= '0;
     end else begin
       spare_held <= spare_shifted;
+      hinted <= hinted + {4'd0, lane_hint_valid} - {4'd0, decision_valid && (hinted != 5'd0 || lane_hint_valid)};
       undecided <= undecided_popped + {4'd0, push && rx_first};
       if (push && rx_first && !rx_last && !push_straddles && !undecided_popped[4]) begin
         spare_held[undecided_popped[3:0]] <= 1'b1;

@@ -21,6 +21,12 @@ module ddp_segment_tracker #(
   input  logic [13:0]  header_payload_length,
   input  logic         header_length_error,
   input  logic [5:0]   header_payload_offset,
+  input  logic [4:0]   header_mo_lane,
+
+  // lane hint for the port's admission count
+  output logic         lane_hint_valid,
+  output logic         lane_hint_fits,
+  output logic         lane_hint_shifted,
 
   // segment end
   input  logic         end_valid,
@@ -33,6 +39,8 @@ module ddp_segment_tracker #(
   output logic [9:0]   check_ring_base,
   output logic [9:0]   check_ring_head,
   output logic         check_ring_phase,
+  output logic [9:0]   check_next_head,
+  output logic         check_next_phase,
   input  logic [3:0]   tagged_code,
   input  logic [3:0]   untagged_code,
   output logic         lookup_read,
@@ -44,6 +52,8 @@ module ddp_segment_tracker #(
   input  logic [3:0]   untagged_final_code,
   input  logic [63:0]  untagged_address,
   input  logic [63:0]  untagged_completion_word,
+  input  logic [4:0]   untagged_next_lane,
+  input  logic         untagged_next_known,
 
   // segment decision
   output logic         decision_valid,
@@ -79,7 +89,9 @@ module ddp_segment_tracker #(
   localparam logic [CountBits-1:0] SlotTotal = CountBits'(SLOTS);
 
   typedef struct packed {
-    logic [23:0] reserved_top;
+    logic [17:0] reserved_top;
+    logic        head_lane_known;
+    logic [4:0]  head_lane;
     logic [7:0]  qn;
     logic [6:0]  reserved_ring;
     logic        ring_phase;
@@ -370,6 +382,30 @@ module ddp_segment_tracker #(
     stage3_context <= context_fresh ? fresh_context : context_hold;
   end
 
+  // Hint the host lane of an untagged segment to the port from the lane of
+  // its ring head. The context keeps that lane once a descriptor read has
+  // found the head posted, and a slot holds it as unknown until its own
+  // segment has passed its descriptor read, so that a segment behind it in
+  // the same stream never takes a head that is about to move.
+  context_t   hint_source;
+  logic [4:0] hint_lane;
+
+  assign hint_source = pending_hit ? slot_context[pending_source] : (context_fresh ? fresh_context : context_hold);
+  assign hint_lane = hint_source.head_lane + header_mo_lane;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lane_hint_valid <= 1'b0;
+    else
+      lane_hint_valid <= header_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    lane_hint_fits <= !header_control[7] && hint_source.head_lane_known
+                      && (header_payload_offset[5] || header_payload_offset[4:0] >= hint_lane);
+    lane_hint_shifted <= header_payload_offset[5] || header_payload_offset[4:0] > hint_lane;
+  end
+
   // cycle 3
   always_ff @(posedge clk) begin
     stage4_table <= stage3_table;
@@ -458,6 +494,8 @@ module ddp_segment_tracker #(
                          && !stage5_header_error && !stage5_length_error && untagged_code == 4'd0;
   assign ring_mask = ~(10'h3ff << stage5_context.ring_size_log2);
   assign head_next = (stage5_context.ring_head + 10'd1) & ring_mask;
+  assign check_next_head = head_next;
+  assign check_next_phase = stage5_context.ring_phase ^ (head_next == 10'd0);
   assign check_merge = final_broadcast && stage5_valid && stage5_stream == stage8_stream && !(stage5_table && table_write);
 
   always_comb begin
@@ -471,8 +509,12 @@ module ddp_segment_tracker #(
       written_context.error = 1'b1;
       written_context.last_error = check_code;
     end
+    if (!stage5_table && !stage5_tagged && check_code == 4'd0) begin
+      written_context.head_lane_known = 1'b0;
+    end
     if (stage5_table && table_write) begin
       written_context = table_wdata;
+      written_context.head_lane_known = 1'b0;
     end
     if (check_merge) begin
       written_context.error = 1'b1;
@@ -591,13 +633,27 @@ module ddp_segment_tracker #(
   end
 
   // slot contexts
+  // An untagged segment that passed its checks takes the lane of the head
+  // that it leaves behind from its descriptor read, in its final stage
+  logic lane_update;
+
+  assign lane_update = stage8_valid && !stage8_table && !stage8_tagged && stage8_code == 4'd0;
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < SLOTS; i++) begin
-      if (stage5_valid && stage5_slot == IndexBits'(i)) begin
+      if (allocate && tail == IndexBits'(i)) begin
+        slot_context[i].head_lane_known <= 1'b0;
+      end else if (stage5_valid && stage5_slot == IndexBits'(i)) begin
         slot_context[i] <= written_context;
-      end else if ((final_broadcast && stage8_slot == IndexBits'(i)) || (stage6_merge && stage6_slot == IndexBits'(i))) begin
-        slot_context[i].error <= 1'b1;
-        slot_context[i].last_error <= final_code;
+      end else begin
+        if ((final_broadcast && stage8_slot == IndexBits'(i)) || (stage6_merge && stage6_slot == IndexBits'(i))) begin
+          slot_context[i].error <= 1'b1;
+          slot_context[i].last_error <= final_code;
+        end
+        if (lane_update && stage8_slot == IndexBits'(i)) begin
+          slot_context[i].head_lane <= untagged_next_lane;
+          slot_context[i].head_lane_known <= untagged_next_known;
+        end
       end
     end
   end

@@ -16,6 +16,8 @@ module ddp_untagged_path (
   input  logic [9:0]   check_ring_base,
   input  logic [9:0]   check_ring_head,
   input  logic         check_ring_phase,
+  input  logic [9:0]   check_next_head,
+  input  logic         check_next_phase,
   output logic [3:0]   untagged_code,
   input  logic         lookup_read,
 
@@ -24,6 +26,8 @@ module ddp_untagged_path (
   output logic [63:0]  untagged_address,
   output logic [63:0]  untagged_completion_word,
   output logic [15:0]  decision_wr_id,
+  output logic [4:0]   untagged_next_lane,
+  output logic         untagged_next_known,
 
   // descriptor writes and AHB access, in arrival order
   input  logic         descriptor_request,
@@ -51,6 +55,9 @@ module ddp_untagged_path (
 
   // cycles 2 to 4
   logic        stage3_valid;
+  logic        stage3_last;
+  logic        stage4_last;
+  logic        stage5_last;
   logic [31:0] stage3_qn;
   logic [31:0] stage3_msn;
   logic [31:0] stage3_mo;
@@ -79,6 +86,9 @@ module ddp_untagged_path (
   end
 
   always_ff @(posedge clk) begin
+    stage3_last <= header_data[6];
+    stage4_last <= stage3_last;
+    stage5_last <= stage4_last;
     stage3_qn <= header_qn;
     stage3_msn <= header_msn;
     stage3_mo <= header_mo;
@@ -109,6 +119,9 @@ module ddp_untagged_path (
   logic        stage6_valid;
   logic [9:0]  stage6_index;
   logic        stage6_phase;
+  logic        stage6_last;
+  logic [9:0]  stage6_next_index;
+  logic        stage6_next_phase;
   logic [31:0] stage6_msn;
   logic [31:0] stage6_mo;
   logic [32:0] stage6_end;
@@ -124,28 +137,40 @@ module ddp_untagged_path (
   always_ff @(posedge clk) begin
     stage6_index <= check_ring_base + check_ring_head;
     stage6_phase <= check_ring_phase;
+    stage6_last <= stage5_last;
+    stage6_next_index <= check_ring_base + check_next_head;
+    stage6_next_phase <= check_next_phase;
     stage6_msn <= stage5_msn;
     stage6_mo <= stage5_mo;
     stage6_end <= {1'b0, stage5_mo} + {19'd0, stage5_length};
   end
 
   // cycle 6: descriptor read at the ring head
+  // A segment with L set also reads the next head, which always lies in
+  // another bank unless the ring holds one descriptor, to find the lane of
+  // the next message's buffer.
   logic       descriptor_read;
+  logic       next_read;
   logic [1:0] read_bank;
+  logic [1:0] next_bank;
   logic [1:0] request_bank;
   logic [3:0] bank_read;
+  logic [3:0] bank_next;
   logic [3:0] bank_post;
 
   assign descriptor_read = stage6_valid && lookup_read;
   assign read_bank = stage6_index[1:0];
+  assign next_bank = stage6_next_index[1:0];
+  assign next_read = descriptor_read && stage6_last && next_bank != read_bank;
   assign request_bank = descriptor_index[1:0];
 
   // Let a post or AHB access wait while its bank is read
-  assign descriptor_grant = descriptor_request && !(descriptor_read && read_bank == request_bank);
+  assign descriptor_grant = descriptor_request && !bank_read[request_bank];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      bank_read[b] = descriptor_read && read_bank == 2'(b);
+      bank_next[b] = next_read && next_bank == 2'(b);
+      bank_read[b] = (descriptor_read && read_bank == 2'(b)) || bank_next[b];
       bank_post[b] = descriptor_grant && request_bank == 2'(b);
     end
   end
@@ -154,6 +179,10 @@ module ddp_untagged_path (
   logic        stage7_read;
   logic [1:0]  stage7_bank;
   logic        stage7_phase;
+  logic        stage7_last;
+  logic        stage7_next_read;
+  logic [1:0]  stage7_next_bank;
+  logic        stage7_next_phase;
   logic [31:0] stage7_msn;
   logic [31:0] stage7_mo;
   logic [32:0] stage7_end;
@@ -171,6 +200,10 @@ module ddp_untagged_path (
   always_ff @(posedge clk) begin
     stage7_bank <= read_bank;
     stage7_phase <= stage6_phase;
+    stage7_last <= stage6_last;
+    stage7_next_read <= next_read;
+    stage7_next_bank <= next_bank;
+    stage7_next_phase <= stage6_next_phase;
     stage7_msn <= stage6_msn;
     stage7_mo <= stage6_mo;
     stage7_end <= stage6_end;
@@ -185,12 +218,14 @@ module ddp_untagged_path (
   logic [31:0]  stage8_mo;
   logic [32:0]  stage8_end;
   logic [127:0] descriptor_entry;
+  logic [127:0] next_entry;
   logic [63:0]  descriptor_address;
   logic [31:0]  descriptor_length;
   logic [15:0]  descriptor_wr_id;
   logic         descriptor_phase;
 
   assign descriptor_entry = descriptor_data_out[stage7_bank];
+  assign next_entry = descriptor_data_out[stage7_next_bank];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -211,6 +246,18 @@ module ddp_untagged_path (
     descriptor_length <= descriptor_entry[95:64];
     descriptor_wr_id <= descriptor_entry[111:96];
     descriptor_phase <= descriptor_entry[127];
+  end
+
+  // Lane of the head that the segment leaves, known once that descriptor
+  // is posted
+  always_ff @(posedge clk) begin
+    if (stage7_last) begin
+      untagged_next_lane <= next_entry[4:0];
+      untagged_next_known <= stage7_next_read && next_entry[127] == stage7_next_phase;
+    end else begin
+      untagged_next_lane <= descriptor_entry[4:0];
+      untagged_next_known <= stage7_read && descriptor_entry[127] == stage7_phase;
+    end
   end
 
   // cycle 8: ring and buffer checks, host address
@@ -270,7 +317,7 @@ module ddp_untagged_path (
     .test_mode  (test_mode),
     .select     (bank_read[0] || bank_post[0]),
     .write      (!bank_read[0] && descriptor_write),
-    .address    (bank_read[0] ? stage6_index[9:2] : descriptor_index[9:2]),
+    .address    (bank_next[0] ? stage6_next_index[9:2] : (bank_read[0] ? stage6_index[9:2] : descriptor_index[9:2])),
     .write_data (descriptor_data),
     .read_data  (descriptor_data_out[0])
   );
@@ -280,7 +327,7 @@ module ddp_untagged_path (
     .test_mode  (test_mode),
     .select     (bank_read[1] || bank_post[1]),
     .write      (!bank_read[1] && descriptor_write),
-    .address    (bank_read[1] ? stage6_index[9:2] : descriptor_index[9:2]),
+    .address    (bank_next[1] ? stage6_next_index[9:2] : (bank_read[1] ? stage6_index[9:2] : descriptor_index[9:2])),
     .write_data (descriptor_data),
     .read_data  (descriptor_data_out[1])
   );
@@ -290,7 +337,7 @@ module ddp_untagged_path (
     .test_mode  (test_mode),
     .select     (bank_read[2] || bank_post[2]),
     .write      (!bank_read[2] && descriptor_write),
-    .address    (bank_read[2] ? stage6_index[9:2] : descriptor_index[9:2]),
+    .address    (bank_next[2] ? stage6_next_index[9:2] : (bank_read[2] ? stage6_index[9:2] : descriptor_index[9:2])),
     .write_data (descriptor_data),
     .read_data  (descriptor_data_out[2])
   );
@@ -300,7 +347,7 @@ module ddp_untagged_path (
     .test_mode  (test_mode),
     .select     (bank_read[3] || bank_post[3]),
     .write      (!bank_read[3] && descriptor_write),
-    .address    (bank_read[3] ? stage6_index[9:2] : descriptor_index[9:2]),
+    .address    (bank_next[3] ? stage6_next_index[9:2] : (bank_read[3] ? stage6_index[9:2] : descriptor_index[9:2])),
     .write_data (descriptor_data),
     .read_data  (descriptor_data_out[3])
   );

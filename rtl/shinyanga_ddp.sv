@@ -122,6 +122,9 @@ module shinyanga_ddp #(
   logic              placement_backed;
   logic              decision_fits;
   logic              decision_shifted;
+  logic              lane_hint_valid;
+  logic              lane_hint_fits;
+  logic              lane_hint_shifted;
 
   // aligner to tracker and paths
   logic              first_allowed;
@@ -143,6 +146,8 @@ module shinyanga_ddp #(
   logic [9:0]        check_ring_base;
   logic [9:0]        check_ring_head;
   logic              check_ring_phase;
+  logic [9:0]        check_next_head;
+  logic              check_next_phase;
   logic [3:0]        tagged_code;
   logic [3:0]        untagged_code;
   logic              lookup_read;
@@ -152,6 +157,8 @@ module shinyanga_ddp #(
   logic [3:0]        untagged_final_code;
   logic [63:0]       untagged_address;
   logic [63:0]       untagged_completion_word;
+  logic [4:0]        untagged_next_lane;
+  logic              untagged_next_known;
 
   // table access
   logic              table_request;
@@ -198,6 +205,9 @@ module shinyanga_ddp #(
     .decision_valid        (decision_valid),
     .decision_fits         (decision_fits),
     .decision_shifted      (decision_shifted),
+    .lane_hint_valid       (lane_hint_valid),
+    .lane_hint_fits        (lane_hint_fits),
+    .lane_hint_shifted     (lane_hint_shifted),
     .stage_read_pointer    (stage_read_pointer),
     .issue_first           (issue_first),
     .issue_stream          (issue_stream),
@@ -235,6 +245,10 @@ module shinyanga_ddp #(
     .header_payload_length    (header_payload_length),
     .header_length_error      (header_length_error),
     .header_payload_offset    (header_payload_offset),
+    .header_mo_lane           (header_data[140:136]),
+    .lane_hint_valid          (lane_hint_valid),
+    .lane_hint_fits           (lane_hint_fits),
+    .lane_hint_shifted        (lane_hint_shifted),
     .end_valid                (end_valid),
     .end_mismatch             (end_mismatch),
     .check_pd                 (check_pd),
@@ -243,6 +257,8 @@ module shinyanga_ddp #(
     .check_ring_base          (check_ring_base),
     .check_ring_head          (check_ring_head),
     .check_ring_phase         (check_ring_phase),
+    .check_next_head          (check_next_head),
+    .check_next_phase         (check_next_phase),
     .tagged_code              (tagged_code),
     .untagged_code            (untagged_code),
     .lookup_read              (lookup_read),
@@ -252,6 +268,8 @@ module shinyanga_ddp #(
     .untagged_final_code      (untagged_final_code),
     .untagged_address         (untagged_address),
     .untagged_completion_word (untagged_completion_word),
+    .untagged_next_lane       (untagged_next_lane),
+    .untagged_next_known      (untagged_next_known),
     .decision_valid           (decision_valid),
     .decision_pass            (decision_pass),
     .decision_error           (decision_error),
@@ -311,12 +329,16 @@ module shinyanga_ddp #(
     .check_ring_base          (check_ring_base),
     .check_ring_head          (check_ring_head),
     .check_ring_phase         (check_ring_phase),
+    .check_next_head          (check_next_head),
+    .check_next_phase         (check_next_phase),
     .untagged_code            (untagged_code),
     .lookup_read              (lookup_read),
     .untagged_final_code      (untagged_final_code),
     .untagged_address         (untagged_address),
     .untagged_completion_word (untagged_completion_word),
     .decision_wr_id           (decision_wr_id),
+    .untagged_next_lane       (untagged_next_lane),
+    .untagged_next_known      (untagged_next_known),
     .descriptor_request       (descriptor_request),
     .descriptor_write         (descriptor_write),
     .descriptor_table         (descriptor_table),

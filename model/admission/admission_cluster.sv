@@ -14,6 +14,7 @@ module admission_cluster (
   input  logic         check_pass,
   input  logic [3:0]   check_error,
   input  logic [4:0]   descriptor_lane,
+  input  logic         lane_known,
   input  logic         cpl_ready,
   input  logic         wr_ready,
   output logic         rx_ready,
@@ -32,6 +33,9 @@ module admission_cluster (
   logic         decision_valid;
   logic         decision_fits;
   logic         decision_shifted;
+  logic         lane_hint_valid;
+  logic         lane_hint_fits;
+  logic         lane_hint_shifted;
   logic [7:0]   stage_read_pointer;
   logic         issue_first;
   logic [9:0]   issue_stream;
@@ -70,6 +74,9 @@ module admission_cluster (
     .decision_valid        (decision_valid),
     .decision_fits         (decision_fits),
     .decision_shifted      (decision_shifted),
+    .lane_hint_valid       (lane_hint_valid),
+    .lane_hint_fits        (lane_hint_fits),
+    .lane_hint_shifted     (lane_hint_shifted),
     .stage_read_pointer    (stage_read_pointer),
     .issue_first           (issue_first),
     .issue_stream          (issue_stream),
@@ -126,6 +133,21 @@ module admission_cluster (
       decision_line[0] <= header_decision;
       for (int stage = 1; stage < 7; stage++) decision_line[stage] <= decision_line[stage - 1];
     end
+  end
+
+  // Hint an untagged segment's lane in the cycle after its header, as the
+  // tracker does from the context, when the bench makes it known
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lane_hint_valid <= 1'b0;
+    else
+      lane_hint_valid <= header_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    lane_hint_fits <= !header_tagged && lane_known
+                      && (header_payload_offset[5] || header_payload_offset[4:0] >= descriptor_lane);
+    lane_hint_shifted <= header_payload_offset[5] || header_payload_offset[4:0] > descriptor_lane;
   end
 
   decision_t decision;
