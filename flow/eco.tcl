@@ -66,10 +66,12 @@ proc route_changed {before out label} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
-    if {[llength $changed]} {
-        detailed_route -output_drc $out/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
-        puts "Detailed route after the $label: [route_violations $out/eco_drc.rpt] violations left"
-    }
+
+    # A repair can take the wires off nets that it tried and left as they were,
+    # so route again even when no cell changed
+    detailed_route -output_drc $out/eco_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+    puts "Detailed route after the $label: [route_violations $out/eco_drc.rpt] violations left"
+    return [llength $changed]
 }
 
 # Hold every placed cell in place. Hold and slew repair add buffers alone, so
@@ -128,7 +130,11 @@ for {set pass 0} {1} {incr pass} {
         }
         repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_last_gasp -skip_pin_swap -skip_gate_cloning
     }
-    route_changed $before $out "repair pass [expr {$pass + 1}]"
+    if {[route_changed $before $out "repair pass [expr {$pass + 1}]"] == 0} {
+        read_extracted $out
+        puts [format "Repair pass %d changed no cell, setup %.1f ps" [expr {$pass + 1}] [worst_slack -max]]
+        break
+    }
 }
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }

@@ -220,6 +220,7 @@ module ddp_untagged_path (
   logic [127:0] descriptor_entry;
   logic [127:0] next_entry;
   logic [63:0]  descriptor_address;
+  logic [31:0]  descriptor_high_next;
   logic [31:0]  descriptor_length;
   logic [15:0]  descriptor_wr_id;
   logic         descriptor_phase;
@@ -243,6 +244,7 @@ module ddp_untagged_path (
     stage8_mo <= stage7_mo;
     stage8_end <= stage7_end;
     descriptor_address <= descriptor_entry[63:0];
+    descriptor_high_next <= descriptor_entry[63:32] + 32'd1;
     descriptor_length <= descriptor_entry[95:64];
     descriptor_wr_id <= descriptor_entry[111:96];
     descriptor_phase <= descriptor_entry[127];
@@ -279,7 +281,13 @@ module ddp_untagged_path (
     end
   end
 
-  assign untagged_address = descriptor_address + {32'd0, stage8_mo};
+  // Add MO to the low half alone and take the upper half, or the upper half
+  // plus one formed a cycle earlier, by its carry, to keep the final stage
+  // short
+  logic [32:0] address_low;
+
+  assign address_low = {1'b0, descriptor_address[31:0]} + {1'b0, stage8_mo};
+  assign untagged_address = {address_low[32] ? descriptor_high_next : descriptor_address[63:32], address_low[31:0]};
   assign untagged_completion_word = {stage8_end[31:0], stage8_msn};
 
   // Return wr_id 0 unless the descriptor at the head was read, because a
