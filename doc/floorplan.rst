@@ -83,8 +83,12 @@ the left one in MY and the right one in R0, with their pins toward a
 common channel of 15 um. A narrower channel would hold rows too short to
 receive well taps (about 14 um), and the pins need the room to escape.
 The backs of neighbouring pairs abut. During global placement the cell
-density in each channel is capped at 40%, to keep the pins' wires clear
-(run place-07 in *Routability at placement*).
+density in each channel is capped at 30%, to keep the pins' wires clear
+(run place-07 in *Routability at placement*). The cap was 40% up to
+release 2.0.3. The lane hint of release 2.0.4 added logic between the
+context banks, and the detailed router then left 147 shorts at the pins
+of the context banks' channel in the west wing, where the global route
+asked for 143% of the tracks. At 30% the same RTL routes clean.
 
 .. list-table::
    :header-rows: 1

@@ -104,6 +104,13 @@ check_placement -verbose
 # Route in detail
 detailed_route -output_drc $out/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
 puts "Detailed route: [route_violations $out/route_drc.rpt] violations left"
+
+# Go on from the wires where the count stopped falling. The lane-hint build
+# left 147 shorts, most on wires over a context bank, after ten rounds.
+if {[route_violations $out/route_drc.rpt] > 0} {
+    detailed_route -output_drc $out/route_drc.rpt -droute_time_limit $route_time_limit -verbose 1
+    puts "Detailed route, second call: [route_violations $out/route_drc.rpt] violations left"
+}
 set antennas [check_antennas -report_file $out/antenna.rpt]
 puts "Antenna violations after detailed route: $antennas"
 

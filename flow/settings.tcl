@@ -13,7 +13,7 @@ set utilization_tolerance 1.5
 set macro_channel 15.0
 set macro_row_halo_x 0.5
 set macro_row_halo_y 1.08
-set channel_density 40
+set channel_density 30
 set band_low 84.0
 set tap_distance 25
 set tap_master TAPCELL_ASAP7_75t_R
