@@ -18,8 +18,11 @@ ECO 1 into the RTL. F2-1 to F2-3 were found in the signed-off RTL of
 release 2.0, F3-1 to F3-4 in that of release 2.0.1 and F4-1 to F4-3 in
 that of release 2.0.2, by reading it against the specification. F4-4 was
 found in release 2.0.2, and F4-5 in its mended RTL, by the front-end
-bench once its lists had backlogs. Each changed the RTL except F4-2,
-which needs a change of the architecture, and F4-5, which is open.
+bench once its lists had backlogs. Each changed the RTL except F4-5,
+which is open. F4-2 needed a change of the architecture, the lane hint
+of release 2.0.4 (*Shinyanga-DDP specification*, Pipeline), and F5-1 to
+F5-5 were raised in the review of that change, from the requirements and
+the plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -377,17 +380,17 @@ which needs a change of the architecture, and F4-5, which is open.
        descriptor, which is read 6 cycles after the header, so the port
        counts each one's spare write until its decision.
      - medium
-     - None in this release. The port sees the same beats whatever
-       the descriptor's address, and the first decision comes about 10
-       cycles after the first beat. Taking two-beat segments every second
-       cycle admits five before it. If each needed a write more,
-       placement would need three writes for every two cycles, and the
-       fifth would be written 15 cycles after its first beat. Meeting
-       both figures needs the lane before the port admits the next
-       segment, or placement that lets a first write pass a spare one,
-       which is a change of the architecture.
+     - The port sees the same beats whatever the descriptor's address,
+       and the decision comes about 10 cycles after the first beat, so the
+       lane must reach the port earlier. The context keeps the lane of
+       the descriptor at the ring head, which the read of the head before
+       it finds, and the tracker hints each untagged segment's lane to
+       the port at cycle 3. The spare write is given back at the hint.
+       A lane known within 4 cycles of the first beat was found to be
+       enough in the front-end bench, and 5 cycles too late.
      - the short-segment phase of ``+test=workload``; goal
-       ``bench_rx_beats_per_cycle`` (open)
+       ``bench_rx_beats_per_cycle``; ``make check-admission`` (``rate``
+       set, untagged segments)
    * - F4-3
      - A tagged segment with ``rx_offset`` 8 and ``rx_length`` 30 carries
        152 bytes in five beats, with a pause of 6 cycles after beat 2. Its
@@ -432,3 +435,56 @@ which needs a change of the architecture, and F4-5, which is open.
        comes within 8 cycles after backpressure and the write at most 2
        cycles late, and fails on any other.
      - ``make check-admission`` (``backlog`` set, residual misses)
+   * - F5-1
+     - An AHB context read of stream S takes a slot at cycle 3 behind an
+       untagged one-beat segment U0 with ``L`` set, and an untagged
+       segment U1 of S takes its slot at cycle 5. At U1's cycle 2 the
+       youngest older slot of S is the read's, which has not passed its
+       check stage. If it showed the lane of the head before U0 moved it,
+       U1's spare write would be given back, and a segment taken behind
+       U1 with no slack would be written at cycle 15.
+     - medium
+     - Every slot, an AHB access's included, holds ``head_lane_known``
+       at 0 from the cycle it is taken until its check stage, or its
+       final stage for an untagged segment.
+     - pipeline model (lane hint property and its variants);
+       ``+test=ahb``
+   * - F5-2
+     - Short untagged segments get no hint when they come less than
+       seven cycles apart on one stream, after a tagged segment that
+       copied an unknown lane, after a context write, or when the next
+       descriptor was not posted when the segment before read it (always
+       so in a ring of one descriptor). They are then taken at 0.71 and
+       0.82 beats per cycle, as before the change, which the plan's first
+       text did not state in full.
+     - medium
+     - The specification lists every case. A lane broadcast to younger
+       tagged slots would remove one of them, and no cheap fix removes
+       the others, so they are a stated limit.
+     - single-stream rates in ``+test=workload``
+   * - F5-3
+     - Context bits 109:104 read back as written in releases 2.0 to
+       2.0.3 and as the engine left them in release 2.0.4, under the
+       same ``ID``.
+     - low
+     - The interface states the change and that software needs neither
+       field.
+     - ``+test=ahb`` (context reads)
+   * - F5-4
+     - Software posts descriptor D1 again with another buffer after the
+       segment before it recorded D1's lane. The next segment's hint then
+       gives back a spare write that it needs, and a later first write
+       comes at cycle 15.
+     - low
+     - The interface forbids writing a posted descriptor again before
+       its message completes, and states the cost if it is done.
+       Placement itself uses the descriptor as read.
+     - none; the rule is software's
+   * - F5-5
+     - The hint takes context data from both wings of context banks and
+       is used by the aligner at the north edge a cycle later, and the
+       plan gave no timing budget for either cycle.
+     - low
+     - The hint is registered in the tracker and taken by the aligner in
+       the next cycle. The layout's timing reports give both paths.
+     - ``make signoff`` (timing)

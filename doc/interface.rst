@@ -204,7 +204,12 @@ A descriptor accepted at cycle N is written to the descriptor table by
 cycle N + 4. It is seen by every segment whose first beat is accepted at
 cycle N or later. Software posts a descriptor before it can be needed, so
 which of a post and a descriptor read in one cycle goes first is free
-only for a descriptor that no message of its ring can reach yet.
+only for a descriptor that no message of its ring can reach yet. A
+posted descriptor must not be written again before the message that
+takes it has completed. Placement still follows the descriptor as read
+at the segment's check stage if it is, but the first-write limit can be
+missed by a cycle, because the admission count took the old buffer's
+lane (*Shinyanga-DDP specification*, Pipeline).
 
 AHB registers
 -------------
@@ -277,8 +282,11 @@ a value that a later write replaces before it is sent is skipped. This
 holds from the first cycle after any reset, and for a write recorded
 while the slave is still held in reset.
 
-The ``ID`` revision is 0x02 in releases 1.2, 2.0, 2.0.1 and 2.0.2, which have the
-same ports and registers. Release 1.1 reads ``ID`` as 0x44445001 and has
+The ``ID`` revision is 0x02 in releases 1.2 to 2.0.4, which have the
+same ports and registers. From release 2.0.4 the engine keeps bits 109:104
+of each stream context (``head_lane`` and ``head_lane_known``), which
+earlier releases read back as written. Software needs neither, and a
+context read returns them as the engine left them. Release 1.1 reads ``ID`` as 0x44445001 and has
 neither ``threshold`` nor ``over_temperature``. There ``CONTROL`` bits
 15:4 and ``STATUS`` bit 2 read 0 and ignore writes. From release 2.0 each
 bit of the revision comes from a tie cell of its own, so that a later
@@ -351,7 +359,7 @@ Same entry, same cycle
    * - AHB descriptor write and receive-post to one entry
      - Performed in the order accepted at the two ports' crossings; the order between a post and an AHB write that arrive in the same core cycle is free.
    * - Receive-post and untagged read of one bank
-     - The read goes first; the post waits, within the N + 4 bound. An untagged segment with ``L`` set reads two banks, its ring head and the next one.
+     - The read goes first; the post waits, within the N + 4 bound. An untagged segment with ``L`` set reads two banks, its ring head and the next one, unless the ring holds one descriptor.
    * - Context write-back and context read of one bank
      - The read goes first; the write-back waits in its slot, which stays in the match.
 

@@ -508,22 +508,37 @@ its ring head, which is read only at cycle 6. To take untagged segments
 as fast as tagged ones, the tracker hints the lane to the port at cycle
 3, from ``head_lane`` of the context that the segment sees at cycle 2 and
 the low bits of ``MO``. That context is the SRAM data read at cycle 1, or
-the youngest older slot of the stream. A slot holds ``head_lane_known``
-at 0 from the cycle it is taken until its own segment has passed its
-final stage, if untagged, or its check stage, if tagged, so a segment
-never takes the lane of a head that an older segment is still to move.
-Without a known lane the spare write is held until the decision, as
-before. Untagged segments on streams whose last segment passed its
-final stage before the new one's cycle 2 are then taken at one beat per
-cycle. An untagged segment whose first beat comes less than seven cycles
-after that of an untagged segment of its own stream (eight after a
-straddling header) gets no hint, so short untagged segments sent back
-to back on one stream are still taken more slowly.
+the slot of the youngest older segment or AHB context access of the
+stream. Every slot holds ``head_lane_known`` at 0 from the cycle it is
+taken until its own untagged segment has passed its final stage, or its
+tagged segment or AHB access has passed its check stage, so a segment
+never takes the lane of a head that an older one is still to move.
+Without a known lane the spare write is held until the decision.
+
+Untagged segments are taken at one beat per cycle while their hints are
+known. Short untagged segments without one are taken as tagged segments
+would be whose spare writes all count until the decision: two-beat
+segments at 0.71 beats per cycle and three-beat segments at 0.82. An
+untagged segment gets no hint when:
+
+* its first beat issues less than seven cycles after the first beat of an
+  untagged segment of its own stream, or less than four cycles after that
+  of a tagged one (one cycle more after a straddling header), so short
+  untagged segments sent round robin over fewer than four streams are
+  taken more slowly;
+* an AHB context access of its stream is between taking its slot and its
+  check stage;
+* a tagged segment or AHB context read of its stream took the context
+  less than five cycles after an untagged segment, and no untagged
+  segment of the stream has passed its final stage since;
+* the descriptor at its head was not yet posted when the segment before
+  it read it, which is always so in a ring of one descriptor;
+* it is the first untagged segment of its stream after a context write.
 
 The hint is exact while software keeps to the ring rules: a posted
-descriptor is not rewritten before the engine has taken it. A descriptor
-posted after the read that found its head empty gives no hint until the
-next untagged segment of the stream reads it.
+descriptor is not rewritten before the message that takes it completes.
+If one is, placement still uses the descriptor read at cycle 6, but a
+first write can come a cycle late for each rewritten descriptor.
 
 Memories
 --------
