@@ -30,9 +30,12 @@ model-variants:
 	$(MODEL_RUN) ddp_pipeline 3 "table state matches arrival order when idle"
 	$(MODEL_RUN) ddp_pipeline 4 "placement write after its region invalidation was fenced"
 	$(MODEL_RUN) ddp_pipeline 5 "slot context differs from arrival order"
-	$(MODEL_RUN) ddp_pipeline 6 "untagged decision differs from arrival order"
+	$(MODEL_RUN) ddp_pipeline 6 "untagged decision differs from arrival order" 2000
 	$(MODEL_RUN) ddp_pipeline 7 "context read returned a stale value"
 	$(MODEL_RUN) ddp_pipeline 8 "completion before every earlier placement was accepted"
-	$(MODEL_RUN) ddp_pipeline 9 "untagged decision differs from arrival order"
+	$(MODEL_RUN) ddp_pipeline 9 "untagged decision differs from arrival order" 2000
 	$(MODEL_RUN) ddp_pipeline 10 "placement out of order" 2000
 	$(MODEL_RUN) ddp_pipeline 11 "slot context differs from arrival order"
+	$(MODEL_RUN) ddp_pipeline 12 "lane hint differs from the descriptor read"
+	$(MODEL_RUN) ddp_pipeline 13 "lane hint differs from the descriptor read"
+	$(MODEL_RUN) ddp_pipeline 14 "lane hint differs from the descriptor read"

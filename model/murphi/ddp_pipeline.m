@@ -13,6 +13,9 @@
 --   9  slot leaves the match on retiring, before its write-back
 --  10  untagged decision at cycle 5, read out in decision order
 --  11  ring head and phase of a stream in error compared as well
+--  12  slot taken with the head lane its last occupant left known
+--  13  untagged check stage keeps the lane of the head it took as known
+--  14  AHB context write stores head_lane_known as given
 const
   VARIANT: 0;
   SLOTS: 2;
@@ -27,12 +30,20 @@ type
   Seq: 0..HEADERS;
   Epoch: 0..1;
   Age: 1..9;
+  Lane: scalarset(2);
   Kind: enum { UNTAGGED, TAGGED, CONTEXT_WRITE, CONTEXT_READ };
 
   Context: record
     head: Entry;
     phase: boolean;
     inError: boolean;
+    laneKnown: boolean;
+    headLane: Lane;
+  end;
+
+  Descriptor: record
+    phase: boolean;
+    lane: Lane;
   end;
 
   -- fetched is the SRAM data carried down the pipeline, context is the
@@ -52,10 +63,14 @@ type
     regionValid: boolean;
     regionEpoch: Epoch;
     poisoned: boolean;
+    hintKnown: boolean;
+    hintLane: Lane;
     checkPass: boolean;
     descIndex: Entry;
     expectPhase: boolean;
     descPhase: boolean;
+    leaveKnown: boolean;
+    leaveLane: Lane;
     pageValid: boolean;
     decided: boolean;
     final: boolean;
@@ -77,6 +92,8 @@ var
   slots: array[Slot] of SlotState;
   sram: array[Stream] of Context;
   reference: array[Stream] of Context;
+  -- descriptors found posted and not yet taken in arrival order
+  ring: array[Stream] of array[Entry] of Descriptor;
   regionValid: boolean;
   pageValid: boolean;
   tableWrites: Epoch;
@@ -119,6 +136,54 @@ begin
   return next;
 end;
 
+procedure Forget(var ctx: Context);
+begin
+  ctx.laneKnown := false;
+  undefine ctx.headLane;
+end;
+
+-- Descriptor ring
+
+function expectedPhase(ctx: Context; e: Entry): boolean;
+begin
+  if e >= ctx.head then
+    return ctx.phase;
+  else
+    return !ctx.phase;
+  end;
+end;
+
+-- Software may post an entry again once the arrival-order head has left it
+procedure Release(stream: Stream);
+begin
+  for e: Entry do
+    if !isundefined(ring[stream][e].phase) then
+      if ring[stream][e].phase != expectedPhase(reference[stream], e) then
+        undefine ring[stream][e];
+      end;
+    end;
+  end;
+end;
+
+-- An entry not yet found posted may hold anything, because software posts
+-- at any time. Once found posted it keeps its lane until it is taken.
+procedure ReadEntry(stream: Stream; e: Entry; expect: boolean; phaseBit: boolean;
+                    laneBit: Lane; var phase: boolean; var lane: Lane);
+begin
+  if !isundefined(ring[stream][e].phase) then
+    phase := ring[stream][e].phase;
+    lane := ring[stream][e].lane;
+  else
+    phase := phaseBit;
+    lane := laneBit;
+    if phaseBit = expect then
+      ring[stream][e].phase := phaseBit;
+      ring[stream][e].lane := laneBit;
+      Release(stream);
+    end;
+  end;
+end;
+
 -- Reference context, applied in arrival order
 
 -- Head and phase of a stream in error depend on how far behind the failing
@@ -157,11 +222,84 @@ begin
       assert s.final = pass "tagged decision differs from arrival order";
     case CONTEXT_WRITE:
       ctx := s.written;
+      undefine ctx.laneKnown;
+      undefine ctx.headLane;
+      -- the write starts the ring afresh, so software may post every entry again
+      undefine ring[s.stream];
     case CONTEXT_READ:
       assert same(s.returned, ctx) "context read returned a stale value";
     end;
     assert same(s.context, ctx) "slot context differs from arrival order";
     reference[s.stream] := ctx;
+    Release(s.stream);
+  end;
+end;
+
+-- Descriptor read at the head, and at the next head with L set. It is taken
+-- as a step of its own at the end of cycle 6, after the final stages of that
+-- cycle, so that the ring it sees has been released up to its own head.
+-- Variants 1 and 10 read the phase alone, at the start of cycles 3 and 5.
+
+function Reading(i: Slot): boolean;
+var
+  age: Age;
+begin
+  if VARIANT = 1 then
+    age := 3;
+  elsif VARIANT = 10 then
+    age := 5;
+  else
+    age := 7;
+  end;
+  return busy[i] & slots[i].kind = UNTAGGED & slots[i].age = age
+    & isundefined(slots[i].descPhase);
+end;
+
+function Waiting(): boolean;
+begin
+  return exists i: Slot do Reading(i) end;
+end;
+
+procedure ReadRing(i: Slot; phaseBit: boolean; laneBit: Lane; nextPhaseBit: boolean;
+                   nextLaneBit: Lane);
+var
+  lane: Lane;
+  next: Entry;
+  nextExpect: boolean;
+  nextPhase: boolean;
+begin
+  alias s: slots[i] do
+    if VARIANT = 1 then
+      if !s.hit then
+        s.descIndex := s.fetched.head;
+      elsif isundefined(slots[s.match].context.head) then
+        s.descIndex := sram[s.stream].head;
+      else
+        s.descIndex := slots[s.match].context.head;
+      end;
+    end;
+    if VARIANT = 1 | VARIANT = 10 | !s.checkPass then
+      s.descPhase := phaseBit;
+      s.leaveKnown := false;
+    else
+      ReadEntry(s.stream, s.descIndex, s.expectPhase, phaseBit, laneBit, s.descPhase, lane);
+      assert !s.hintKnown | s.hintLane = lane "lane hint differs from the descriptor read";
+      if s.last then
+        next := (s.descIndex + 1) % 2;
+        nextExpect := s.expectPhase != (next = 0);
+        ReadEntry(s.stream, next, nextExpect, nextPhaseBit, nextLaneBit, nextPhase, lane);
+        s.leaveKnown := nextPhase = nextExpect;
+      else
+        s.leaveKnown := s.descPhase = s.expectPhase;
+      end;
+      if s.leaveKnown then
+        s.leaveLane := lane;
+      end;
+    end;
+    if VARIANT != 1 & VARIANT != 10 then
+      undefine s.hintKnown;
+      undefine s.hintLane;
+    end;
   end;
 end;
 
@@ -238,6 +376,14 @@ begin
     broadcast := s.checkPass & !s.context.inError & !pass;
     s.final := s.checkPass & !s.context.inError & pass;
     s.decided := true;
+    if s.kind = UNTAGGED & s.final then
+      if s.leaveKnown then
+        s.context.laneKnown := true;
+        s.context.headLane := s.leaveLane;
+      else
+        Forget(s.context);
+      end;
+    end;
     if broadcast then
       s.context.inError := true;
     end;
@@ -250,6 +396,10 @@ begin
     undefine s.descIndex;
     undefine s.expectPhase;
     undefine s.descPhase;
+    undefine s.leaveKnown;
+    undefine s.leaveLane;
+    undefine s.hintKnown;
+    undefine s.hintLane;
     undefine s.pageValid;
     undefine s.returned;
     undefine s.written;
@@ -283,6 +433,7 @@ end;
 procedure Check(i: Slot; var old: array[Slot] of SlotState);
 var
   ctx: Context;
+  clean: boolean;
 begin
   alias s: slots[i] do
     if s.hit then
@@ -290,6 +441,7 @@ begin
     else
       ctx := s.fetched;
     end;
+    clean := !ctx.inError;
     if s.poisoned then
       ctx.inError := true;
     end;
@@ -302,6 +454,13 @@ begin
       s.expectPhase := ctx.phase;
       if s.checkPass & s.last then
         ctx := advance(ctx);
+      end;
+
+      -- The head moves here, but its lane comes only with the descriptor
+      -- read. The bit is cleared on the segment's own check result, so a
+      -- broadcast in the same cycle does not keep it.
+      if clean & VARIANT != 13 then
+        Forget(ctx);
       end;
     case TAGGED:
       s.checkPass := !ctx.inError & s.regionValid;
@@ -328,7 +487,7 @@ end;
 -- One core cycle
 
 procedure Cycle(accept: boolean; var newSlot: Slot; stream: Stream; kind: Kind;
-                last: boolean; written: Entry; ready: boolean; phaseBit: boolean);
+                last: boolean; written: Entry; writtenLane: Lane; ready: boolean);
 var
   old: array[Slot] of SlotState;
   oldBusy: array[Slot] of boolean;
@@ -397,18 +556,16 @@ begin
           s.regionValid := regionValid;
           s.regionEpoch := tableWrites;
         end;
-        if s.age = 3 & s.kind = UNTAGGED & VARIANT = 1 then
-          if !s.hit then
-            s.descIndex := s.fetched.head;
-          elsif isundefined(old[s.match].context.head) then
-            s.descIndex := sram[s.stream].head;
+        if s.age = 2 & s.kind = UNTAGGED then
+          if s.hit then
+            ctx := old[s.match].context;
           else
-            s.descIndex := old[s.match].context.head;
+            ctx := s.fetched;
           end;
-          s.descPhase := phaseBit;
-        end;
-        if s.age = 6 & s.kind = UNTAGGED & VARIANT != 1 & VARIANT != 10 then
-          s.descPhase := phaseBit;
+          s.hintKnown := ctx.laneKnown;
+          if ctx.laneKnown then
+            s.hintLane := ctx.headLane;
+          end;
         end;
         if s.age = 6 & s.kind = TAGGED then
           s.pageValid := pageValid;
@@ -421,7 +578,6 @@ begin
   if VARIANT = 10 then
     for i: Slot do
       if oldBusy[i] & old[i].age = 5 & old[i].kind = UNTAGGED then
-        slots[i].descPhase := phaseBit;
         Decide(i);
       end;
     end;
@@ -492,6 +648,7 @@ begin
     ctx.head := written;
     ctx.phase := true;
     ctx.inError := false;
+    Forget(ctx);
     sram[stream] := ctx;
     reference[stream] := ctx;
     directWrites := 1;
@@ -519,7 +676,14 @@ begin
         undefine slots[i];
         slots[i].context := ctx;
       else
+        ctx := slots[i].context;
         undefine slots[i];
+        if VARIANT = 12 & !isundefined(ctx.laneKnown) then
+          slots[i].context.laneKnown := ctx.laneKnown;
+          if ctx.laneKnown then
+            slots[i].context.headLane := ctx.headLane;
+          end;
+        end;
       end;
     end;
   end;
@@ -530,6 +694,9 @@ begin
     ctx := slots[newSlot].context;
     undefine slots[newSlot];
     slots[newSlot].context := ctx;
+    if VARIANT != 12 | isundefined(ctx.laneKnown) then
+      Forget(slots[newSlot].context);
+    end;
     busy[newSlot] := true;
     alias s: slots[newSlot] do
       s.stream := stream;
@@ -547,6 +714,12 @@ begin
         s.written.head := written;
         s.written.phase := true;
         s.written.inError := false;
+        if VARIANT = 14 then
+          s.written.laneKnown := true;
+          s.written.headLane := writtenLane;
+        else
+          s.written.laneKnown := false;
+        end;
       end;
     end;
     headers := headers + 1;
@@ -566,8 +739,11 @@ begin
     sram[s].head := 0;
     sram[s].phase := true;
     sram[s].inError := false;
+    sram[s].laneKnown := false;
     reference[s] := sram[s];
+    undefine reference[s].laneKnown;
   end;
+  undefine ring;
   regionValid := true;
   pageValid := true;
   tableWrites := 0;
@@ -585,47 +761,84 @@ end;
 
 -- Cycle without a new header
 
-ruleset ready: boolean; phaseBit: boolean do
+ruleset ready: boolean do
   rule "cycle"
-    true
+    !Waiting()
   ==>
   var
     unused: Slot;
     stream: Stream;
+    unusedLane: Lane;
   begin
-    Cycle(false, unused, stream, UNTAGGED, false, 0, ready, phaseBit);
+    Cycle(false, unused, stream, UNTAGGED, false, 0, unusedLane, ready);
   end;
 end;
 
 -- Cycle that accepts the first beat of a segment
 
-ruleset newSlot: Slot; stream: Stream; kind: Kind; last: boolean; ready: boolean;
-        phaseBit: boolean do
+ruleset newSlot: Slot; stream: Stream; kind: Kind; last: boolean; ready: boolean do
   rule "segment"
     (kind = UNTAGGED | kind = TAGGED & !last)
-    & !busy[newSlot] & headers < HEADERS & !headerLastCycle
+    & !busy[newSlot] & headers < HEADERS & !headerLastCycle & !Waiting()
   ==>
   var
     chosen: Slot;
+    unusedLane: Lane;
   begin
     chosen := newSlot;
-    Cycle(true, chosen, stream, kind, last, 0, ready, phaseBit);
+    Cycle(true, chosen, stream, kind, last, 0, unusedLane, ready);
   end;
 end;
 
 -- Cycle that inserts an AHB context access in place of a segment
 
-ruleset newSlot: Slot; stream: Stream; kind: Kind; ready: boolean; phaseBit: boolean do
+ruleset newSlot: Slot; stream: Stream; kind: Kind; writtenLane: Lane; ready: boolean do
   rule "context access"
     (kind = CONTEXT_WRITE | kind = CONTEXT_READ)
-    & !busy[newSlot] & headers < HEADERS & !headerLastCycle
+    & !busy[newSlot] & headers < HEADERS & !headerLastCycle & !Waiting()
     & !(VARIANT = 3 & kind = CONTEXT_READ)
   ==>
   var
     chosen: Slot;
   begin
     chosen := newSlot;
-    Cycle(VARIANT != 3, chosen, stream, kind, false, 0, ready, phaseBit);
+    Cycle(VARIANT != 3, chosen, stream, kind, false, 0, writtenLane, ready);
+  end;
+end;
+
+-- Descriptor read with what it finds. A choice that the read does not use
+-- is tied to another, so that the same step is not taken twice.
+
+function Chosen(phaseBit: boolean; laneBit: Lane; nextPhaseBit: boolean; nextLaneBit: Lane): boolean;
+var
+  lanes: boolean;
+  nexts: boolean;
+begin
+  lanes := false;
+  nexts := false;
+  for i: Slot do
+    if Reading(i) & VARIANT != 1 & VARIANT != 10 then
+      alias s: slots[i] do
+        if s.checkPass then
+          lanes := s.hintKnown | phaseBit = s.expectPhase;
+          nexts := s.last;
+        end;
+      end;
+    end;
+  end;
+  return (lanes | nexts | laneBit = nextLaneBit) & (nexts | !nextPhaseBit);
+end;
+
+ruleset phaseBit: boolean; laneBit: Lane; nextPhaseBit: boolean; nextLaneBit: Lane do
+  rule "descriptor read"
+    Waiting() & Chosen(phaseBit, laneBit, nextPhaseBit, nextLaneBit)
+  ==>
+  begin
+    for i: Slot do
+      if Reading(i) then
+        ReadRing(i, phaseBit, laneBit, nextPhaseBit, nextLaneBit);
+      end;
+    end;
   end;
 end;
 
@@ -633,7 +846,7 @@ end;
 
 ruleset page: boolean do
   rule "invalidate"
-    tableWrites = 0
+    tableWrites = 0 & !Waiting()
   ==>
   begin
     if page then
@@ -697,6 +910,18 @@ cover "slot reused while a younger segment still owes it its context"
 cover "write-back waiting behind a context read"
   exists i: Slot do busy[i] & slots[i].retired end
   & exists j: Slot do busy[j] & slots[j].age = 1 end;
+
+cover "known lane hint taken from an older slot"
+  exists i: Slot do
+    busy[i] & slots[i].kind = UNTAGGED & slots[i].age >= 3 & slots[i].age <= 5
+    & slots[i].hintKnown & slots[i].hit
+  end;
+
+cover "known lane hint taken from the context SRAM"
+  exists i: Slot do
+    busy[i] & slots[i].kind = UNTAGGED & slots[i].age >= 3 & slots[i].age <= 5
+    & slots[i].hintKnown & !slots[i].hit
+  end;
 
 cover "context write in flight behind a failing segment of its stream"
   exists i: Slot do exists j: Slot do
