@@ -6,10 +6,11 @@ Murphi models with the Rumur model checker. The pipeline model follows
 the context pipeline cycle by cycle with its tables. The message model
 follows the messages between the units and the ports, in any order that
 their queues allow. Each model compares the design against the rules of
-*Shinyanga-DDP specification* (sections Checks, Completions, Pipeline and
-Memories) and *Shinyanga-DDP interface* (sections Receive-post and AHB
-registers). A Python reference model gives the expected writes,
-completions and tables for the testbench, and the tracker's throughput.
+*Shinyanga-DDP specification* (sections Tables, Checks, Completions,
+Pipeline and Memories) and *Shinyanga-DDP interface* (sections
+Receive-post and AHB registers). A Python reference model gives the
+expected writes, completions and tables for the testbench, and the
+tracker's throughput.
 A bench of the receive front end checks the first-write limit over lists
 of segments in the simulator.
 
@@ -33,6 +34,17 @@ a cycle with no context read, and leaves the match after that write. A
 failing final stage sets ``error`` in every younger slot of its stream up
 to an AHB context write, the slot in its check stage included.
 
+Each context also holds ``head_lane`` and ``head_lane_known``, with two
+lane values. An untagged segment takes its lane hint at cycle 2 from the
+slot that its match found, or from the SRAM data read at cycle 1. A slot
+reads ``head_lane_known`` as 0 from the cycle it is taken. An untagged
+segment that passes its check stage writes 0 there, and its final stage
+writes the lane and the known bit that its descriptor read found, at the
+next head when ``L`` is set. A tagged segment and a context read keep the
+bit of the context they took, and an AHB context write stores 0. The low
+bits of ``MO`` add the same offset to the hint and to the descriptor's
+address, so they are left out.
+
 The model checks each segment at its final stage against a reference that
 applies every header in arrival order:
 
@@ -47,11 +59,22 @@ applies every header in arrival order:
   followed its region read has cleared
 - from every state the pipeline can drain (liveness, finding DR-4)
 
-The descriptor read returns either phase, which stands for posts at any
-time. Three cover properties show that the model reaches a slot reused
-while a younger segment still owes it its context, a write-back waiting
-behind a context read, and an AHB context write behind a failing segment
-of its stream.
+At its descriptor read, an untagged segment that passed its check stage
+with a known lane hint must find that lane in the descriptor at its head
+(lane hint).
+
+A descriptor that the engine has not yet found posted can hold any phase
+and lane at a read, which stands for posts at any time. Once a read finds
+it posted, it keeps its phase and lane until the reference head has left
+its entry, because software does not rewrite a posted descriptor before
+the engine has taken it. An AHB context write starts the ring afresh. The
+read is taken as a step of its own at the end of cycle 6, after the final
+stages of that cycle.
+
+Five cover properties show that the model reaches a slot reused while a
+younger segment still owes it its context, a write-back waiting behind a
+context read, an AHB context write behind a failing segment of its
+stream, and a known lane hint taken from an older slot and from the SRAM.
 
 Message model
 -------------
@@ -114,24 +137,25 @@ threads.
      - Time
      - Result
    * - Pipeline model, two slots
-     - 414,376
-     - 59 s
+     - 979,295
+     - 77 s
      - no error, every cover reached
    * - Pipeline model, three slots, safety only
-     - 796,899
-     - 29 s
-     - no error
+     - 1,734,334
+     - 36 s
+     - no error, every cover reached
    * - Message model
      - 1,494,869
-     - 23 s
+     - 15 s
      - no error
 
 With three slots, the liveness proof of an earlier revision of the
 pipeline model ran for more than 20 minutes and was stopped, so that size
 is checked for safety alone.
-The failing variants below stop at their first error, after 1,100 to
-950,000 states, in at most 72 seconds. The whole of ``make model`` took
-8 minutes, compilation included.
+The failing variants below stop at their first error, or at 2,000 errors
+for pipeline variants 6, 9 and 10, after 1,100 to 950,000 states, in at
+most 54 seconds. The whole of ``make model`` took 7 minutes, compilation
+included.
 
 .. list-table:: Pipeline model variants
    :header-rows: 1
@@ -172,6 +196,15 @@ The failing variants below stop at their first error, after 1,100 to
    * - 11
      - Ring head and phase compared while the stream is in error
      - slot context
+   * - 12
+     - A slot taken keeps the known lane that its last occupant left
+     - lane hint
+   * - 13
+     - An untagged check stage keeps the known lane of the head it took
+     - lane hint
+   * - 14
+     - An AHB context write stores ``head_lane_known`` as given (1, any lane)
+     - lane hint
 
 .. list-table:: Message model variants
    :header-rows: 1
@@ -205,8 +238,15 @@ The failing variants below stop at their first error, after 1,100 to
      - liveness
 
 Variant 10 first breaks the reference checks, because an out-of-order
-decision also changes the context order, so its run reports up to 2,000
-errors and passes when the order error is among them.
+decision also changes the context order. Variants 6 and 9 reach a stale
+context read one step before the wrong decision, because an untagged
+decision waits for its descriptor read. These three runs report up to
+2,000 errors and pass when the named error is among them.
+
+In variant 13 the final stage still writes the lane that the descriptor
+read found. If the check stage were the only writer, the bit would stay
+at its reset value of 0, no hint would ever be known, and only the two
+lane-hint covers would fail.
 
 Rules the models settled
 ------------------------
@@ -251,6 +291,12 @@ Rules the models settled
 9. A length mismatch is known at the segment's last beat, which comes
    before the next first beat, so the stream's error reaches every later
    segment's check stage.
+10. Allocation clears ``head_lane_known`` in the slot and keeps the rest
+    of its context. A context still owed to a younger segment (rule 1)
+    loses only that bit, so a tagged segment that takes it gives no hint
+    to the segments behind it. Without the clear, an AHB context write of
+    another stream that takes the slot hands the last occupant's lane to
+    the next segment of its own stream.
 
 Counterexamples as testbench cases
 ----------------------------------
@@ -316,6 +362,23 @@ used unless stated. A final-stage failure is made with a buffer overrun
        Send at cycle 4.
      - Both end with ``error`` 1 and ``last_error`` 12; ``ring_head``
        and ``msn`` are not compared
+   * - Pipeline 12
+     - Send of stream A with ``L`` clear at cycle 0, its descriptor at
+       lane a. After its slot has written back, ``SLOTS`` - 1 tagged
+       segments of stream C, then an AHB context write of stream B,
+       which takes the Send's slot, and two cycles later a Send of B with
+       ``L`` clear, its descriptor at lane b.
+     - The Send of B gets no lane hint
+   * - Pipeline 13
+     - Sends of stream S at cycles 0, 5 and 10, with ``L`` clear, set and
+       clear, and descriptors at heads h (lane a) and h + 1 (lane b).
+     - The third Send gets no lane hint and is placed at lane b
+   * - Pipeline 14
+     - AHB context write of stream S with ``head_lane_known`` 1 and
+       ``head_lane`` a at cycle 0, then a Send of S with ``L`` clear at
+       cycle 4, its descriptor at lane b.
+     - The Send gets no lane hint, and a context read returns
+       ``head_lane_known`` 0
    * - Message 1
      - ``wr_ready`` held low. Send with ``L`` set whose ``rx_length``
        covers one beat and which sends two.
@@ -569,9 +632,13 @@ What the models leave out
   ``LENGTH_MISMATCH``, ``QN`` or ``MSN`` failures, closed streams or
   completion backpressure. The message model covers mismatches and the
   completion queue, and the reference model covers the codes.
-- Descriptor posts in the pipeline model are a free phase bit at each
-  read. The order of a post against a read is checked in the message
-  model.
+- Descriptor posts in the pipeline model are free up to the first read
+  that finds the descriptor posted. The order of a post against a read
+  is checked in the message model.
+- The pipeline model has two lane values, a ring of two descriptors and
+  no ``MO``. A ring of one descriptor, which gives no hint, and the
+  port's use of the hint in its admission count are not modelled. The
+  front-end bench covers the admission count.
 - Neither model has resets, the ``hclk`` crossing beyond the order of
   the acknowledge and the fence bit, receive-post bank conflicts, or
   AHB access to the page list and descriptors.
