@@ -83,11 +83,14 @@ class Context:
     ring_head: int = 0
     ring_phase: int = 0
     qn: int = 0
+    head_lane: int = 0
+    head_lane_known: int = 0
     reserved: int = 0
 
     FIELDS = ((0, 0, "valid"), (1, 1, "error"), (7, 4, "last_error"), (23, 8, "pd"),
               (63, 32, "msn"), (73, 64, "ring_base"), (77, 74, "ring_size_log2"),
-              (87, 78, "ring_head"), (88, 88, "ring_phase"), (103, 96, "qn"))
+              (87, 78, "ring_head"), (88, 88, "ring_phase"), (103, 96, "qn"),
+              (108, 104, "head_lane"), (109, 109, "head_lane_known"))
 
     def pack(self) -> int:
         word = self.reserved & ~field_mask(self.FIELDS)
@@ -340,7 +343,10 @@ class Engine:
         segment_number = 0
         for item in items:
             if isinstance(item, TableWrite):
-                self.tables.table(item.table)[item.index] = item.value
+                value = item.value
+                if item.table == "context":
+                    value &= ~put(1, 109, 109)
+                self.tables.table(item.table)[item.index] = value
             elif isinstance(item, TableRead):
                 reads.append(self.tables.table(item.table)[item.index])
             else:
@@ -408,6 +414,12 @@ class Engine:
                 context.ring_head = (context.ring_head + 1) % size
                 if context.ring_head == 0:
                     context.ring_phase ^= 1
+
+            # lane of the head that the segment leaves behind
+            left = Descriptor.unpack(self.tables.descriptors[
+                (context.ring_base + context.ring_head) % ENTRIES])
+            context.head_lane = bits(left.address, 4, 0)
+            context.head_lane_known = int(left.phase == context.ring_phase)
 
         # final stage
         if tagged:
@@ -500,10 +512,14 @@ def line_writes(placed: list[tuple[int, int]], number: int) -> list[Write]:
 
 def comparable_context(word: int) -> int:
     # msn, ring_head and ring_phase of a stream in error depend on how far
-    # behind the failing segment the next ones came, so they are masked
+    # behind the failing segment the next ones came, so they are masked with
+    # the head lane. A lane that is not known carries no meaning.
     context = Context.unpack(word)
     if context.error:
-        context = replace(context, msn=0, ring_head=0, ring_phase=0)
+        context = replace(context, msn=0, ring_head=0, ring_phase=0, head_lane=0,
+                          head_lane_known=0)
+    elif not context.head_lane_known:
+        context = replace(context, head_lane=0)
     return context.pack()
 
 

@@ -77,6 +77,8 @@ class Formats(unittest.TestCase):
     def test_entry_bit_positions(self):
         self.assertEqual(Context(ring_phase=1).pack(), 1 << 88)
         self.assertEqual(Context(qn=0xFF).pack(), 0xFF << 96)
+        self.assertEqual(Context(head_lane=0x1F).pack(), 0x1F << 104)
+        self.assertEqual(Context(head_lane_known=1).pack(), 1 << 109)
         self.assertEqual(Region(to_base=1).pack(), 1 << 80)
         self.assertEqual(Descriptor(phase=1).pack(), 1 << 127)
         self.assertEqual(PageEntry(valid=1, page=1).pack(), 0x1001)
@@ -136,6 +138,32 @@ class Untagged(unittest.TestCase):
         self.assertEqual(result.codes, [BUFFER])
         self.assertEqual(result.writes, [])
 
+    def test_send_takes_the_lane_of_the_next_head(self):
+        table = tables()
+        table.descriptors[RING_BASE + 1] = Descriptor(address=0x200013, length=4096,
+                                                      phase=1).pack()
+        after = context(Engine(table).run([send(0, 0, b"a")]))
+        self.assertEqual((after.ring_head, after.head_lane, after.head_lane_known), (1, 0x13, 1))
+
+    def test_next_head_not_posted_leaves_the_lane_unknown(self):
+        after = context(Engine(tables(posted=1)).run([send(0, 0, b"a")]))
+        self.assertEqual((after.ring_head, after.head_lane_known), (1, 0))
+
+    def test_segment_with_l_clear_takes_the_lane_of_its_own_head(self):
+        table = tables()
+        table.descriptors[RING_BASE] = Descriptor(address=0x100009, length=4096, phase=1).pack()
+        after = context(Engine(table).run([send(0, 0, b"a", last=0)]))
+        self.assertEqual((after.ring_head, after.head_lane, after.head_lane_known), (0, 9, 1))
+
+    def test_context_write_clears_the_known_lane(self):
+        written = Context(valid=1, pd=9, qn=QUEUE_NUMBER, ring_base=RING_BASE, ring_size_log2=1,
+                          ring_phase=1, head_lane=0x15, head_lane_known=1).pack()
+        result = Engine(tables()).run([TableWrite("context", STREAM, written),
+                                       TableRead("context", STREAM)])
+        self.assertEqual(Context.unpack(result.reads[0]).head_lane_known, 0)
+        self.assertEqual(comparable_context(result.reads[0]),
+                         comparable_context(written & ~(1 << 109)))
+
     def test_queue_number_and_msn(self):
         bad_queue = Segment(STREAM, UntaggedHeader(1, 4, 0, 0), b"z")
         result = Engine(tables()).run([bad_queue])
@@ -190,6 +218,13 @@ class Tagged(unittest.TestCase):
         table.pages[PAGE_INDEX] = 0
         self.assertEqual(Engine(table).run([rdma_write(TO_BASE, b"k")]).codes, [PAGE])
 
+    def test_tagged_segment_keeps_the_lane(self):
+        table = tables()
+        table.contexts[STREAM] = replace(Context.unpack(table.contexts[STREAM]), head_lane=6,
+                                         head_lane_known=1).pack()
+        after = context(Engine(table).run([rdma_write(TO_BASE, b"t")]))
+        self.assertEqual((after.head_lane, after.head_lane_known), (6, 1))
+
     def test_short_length_field(self):
         result = Engine(tables()).run([rdma_write(TO_BASE, b"", rx_length=10, sent=10)])
         self.assertEqual(result.codes, [LENGTH])
@@ -241,6 +276,16 @@ class Errors(unittest.TestCase):
         self.assertEqual((masked.msn, masked.ring_head, masked.ring_phase), (0, 0, 0))
         self.assertEqual(comparable_context(Context(valid=1, msn=4).pack()),
                          Context(valid=1, msn=4).pack())
+
+    def test_head_lane_is_compared_only_when_known(self):
+        def lane_fields(word):
+            return bits(comparable_context(word), 109, 104)
+
+        self.assertEqual(lane_fields(Context(valid=1, head_lane=7).pack()), 0)
+        self.assertEqual(lane_fields(Context(valid=1, head_lane=7, head_lane_known=1).pack()),
+                         0x27)
+        self.assertEqual(lane_fields(Context(valid=1, error=1, head_lane=7,
+                                             head_lane_known=1).pack()), 0)
 
 
 class Ports(unittest.TestCase):
