@@ -57,7 +57,9 @@ package ddp_tb_pkg;
 
   // Table entries
   typedef struct packed {
-    bit [23:0] reserved_top;
+    bit [17:0] reserved_top;
+    bit        head_lane_known;
+    bit [4:0]  head_lane;
     bit [7:0]  qn;
     bit [6:0]  reserved_ring;
     bit        ring_phase;
@@ -72,6 +74,18 @@ package ddp_tb_pkg;
     bit        error;
     bit        valid;
   } context_t;
+
+  // Context fields that the engine keeps, judged apart from the rest
+  localparam bit [127:0] CONTEXT_LANE_FIELDS = 128'h3f << 104;
+
+  // How far a context read can show the head lane
+  localparam int LANE_OPEN    = 0;
+  localparam int LANE_CLEARED = 1;
+  localparam int LANE_TAKEN   = 2;
+
+  function automatic bit context_equal(bit [127:0] expected, bit [127:0] seen);
+    return ((expected ^ seen) & ~CONTEXT_LANE_FIELDS) == 0;
+  endfunction
 
   typedef struct packed {
     bit [47:0] to_base;
@@ -134,6 +148,7 @@ package ddp_tb_pkg;
     context_t context_after;
     bit [127:0] context_unknown;
     int descriptor_position;
+    bit lane_taken;
   endclass
 
   class ddp_segment;
@@ -277,6 +292,7 @@ package ddp_tb_pkg;
     longint newest_old;
     longint oldest_new;
     bit [127:0] either;
+    bit lane_taken;
 
     function new();
       newest_old = -1;
@@ -294,6 +310,9 @@ package ddp_tb_pkg;
   class ddp_model;
     context_t context_state[1024];
     bit [127:0] context_unknown[1024];
+    int lane_rule[1024];
+    longint lanes_known;
+    longint lanes_cleared;
     bit [127:0] region[1024];
     bit [63:0] page[1024];
     bit [127:0] descriptor[1024];
@@ -308,6 +327,7 @@ package ddp_tb_pkg;
 
     function new();
       foreach (descriptor_read_cycle[i]) descriptor_read_cycle[i] = -1000;
+      foreach (lane_rule[i]) lane_rule[i] = LANE_OPEN;
     endfunction
 
     function bit [127:0] table_value(int table_number, int index);
@@ -353,9 +373,12 @@ package ddp_tb_pkg;
       if (window == null) return;
       window.closed = 1;
       if (window.table_number != TABLE_CONTEXT) set_table(window.table_number, window.index, window.value);
-      else if (window.unresolved == 0) begin
-        context_state[window.index] = window.new_context;
-        context_unknown[window.index] = window.either;
+      else begin
+        if (window.unresolved == 0) begin
+          context_state[window.index] = window.new_context;
+          context_unknown[window.index] = window.either;
+        end
+        lane_rule[window.index] = window.lane_taken ? LANE_TAKEN : LANE_CLEARED;
       end
       window = null;
     endfunction
@@ -365,7 +388,13 @@ package ddp_tb_pkg;
       string problem;
       problem = "";
       if (window == null) return problem;
-      if (seen != window.previous && seen != window.value)
+      if (window.table_number == TABLE_CONTEXT) begin
+        if (context_equal(window.value, seen)) lane_rule[window.index] = window.lane_taken ? LANE_TAKEN : LANE_CLEARED;
+        else if (!context_equal(window.previous, seen))
+          problem = $sformatf("context %0d reads %h after an aborted write, neither the old %h nor the new %h",
+                              window.index, seen, window.previous, window.value);
+        if (problem == "") problem = lane_problem(window.index, seen);
+      end else if (seen != window.previous && seen != window.value)
         problem = $sformatf("table %0d entry %0d reads %h after an aborted write, neither the old %h nor the new %h",
                             window.table_number, window.index, seen, window.previous, window.value);
       window.closed = 1;
@@ -512,6 +541,7 @@ package ddp_tb_pkg;
         end
       end
       o.code = code;
+      o.lane_taken = !s.is_tagged() && (code == CODE_PASS || code >= CODE_PAGE);
       if (o.placed > 0) place(s, o, c, o.placed);
 
       // Context left behind
@@ -583,6 +613,7 @@ package ddp_tb_pkg;
           return $sformatf("test hazard: %s follows a segment whose side of a context write is unknown", s.describe());
         first = evaluate(s, window.old_context);
         second = evaluate(s, window.new_context);
+        if (first.lane_taken || second.lane_taken) window.lane_taken = 1;
         if (window.new_seen) begin
           s.outcome.push_back(second);
           window.new_context = second.context_after;
@@ -616,6 +647,7 @@ package ddp_tb_pkg;
         set_table(window.table_number, window.index, window.value);
         second = evaluate(s, base);
         set_table(window.table_number, window.index, kept);
+        if (first.lane_taken || second.lane_taken) take_lane(stream);
         if (!same_outcome(first, second) || first.context_after != second.context_after) begin
           s.outcome.push_back(first);
           s.outcome.push_back(second);
@@ -627,10 +659,49 @@ package ddp_tb_pkg;
       end
       s.outcome.push_back(first);
       s.chosen = 0;
+      if (first.lane_taken) take_lane(stream);
       remember(stream, base);
       context_state[stream] = first.context_after;
       context_unknown[stream] |= first.context_unknown;
       return "";
+    endfunction
+
+    // An untagged segment past its check stage lets the stream show a head lane
+    function void take_lane(int stream);
+      if (lane_rule[stream] == LANE_CLEARED) lane_rule[stream] = LANE_TAKEN;
+    endfunction
+
+    // The head lane fields against the rule of their stream. A stream in
+    // error leaves them undefined. Once known, the lane must be that of the
+    // posted descriptor at the head the context shows, which software may
+    // not rewrite before the engine takes it.
+    function string lane_problem(int stream, context_t seen);
+      descriptor_t d;
+      int position;
+      if (seen.error || lane_rule[stream] == LANE_OPEN) return "";
+      if (lane_rule[stream] == LANE_CLEARED) lanes_cleared++;
+      if (!seen.head_lane_known) return "";
+      if (lane_rule[stream] == LANE_CLEARED)
+        return $sformatf("context %0d reads head_lane_known 1 (%h) with no untagged segment past its check stage since its context write",
+                         stream, seen);
+      position = (int'(seen.ring_base) + int'(seen.ring_head)) % 1024;
+      d = descriptor[position];
+      if (!descriptor_known[position]) return "";
+      lanes_known++;
+      if (d.phase != seen.ring_phase)
+        return $sformatf("context %0d reads head_lane_known 1 (%h) while descriptor %0d at its head is not posted (phase %0d, ring_phase %0d)",
+                         stream, seen, position, d.phase, seen.ring_phase);
+      if (d.address[4:0] != seen.head_lane)
+        return $sformatf("context %0d reads head_lane %0d (%h), but descriptor %0d at its head has address %h",
+                         stream, seen.head_lane, seen, position, d.address);
+      return "";
+    endfunction
+
+    // Read-back of an entry whose fields outside the head lane are expected exactly
+    function string context_exact(int stream, bit [127:0] seen, bit [127:0] expected);
+      if (!context_equal(expected, seen))
+        return $sformatf("context %0d reads %h, expected %h outside bits 109:104", stream, seen, expected);
+      return lane_problem(stream, seen);
     endfunction
 
     function void remember(int stream, context_t previous);
@@ -685,20 +756,23 @@ package ddp_tb_pkg;
     // reset the model settles on what was read
     function string check_context(int stream, bit [127:0] seen, longint since, bit settle);
       bit [127:0] care;
-      care = ~context_unknown[stream];
-      if (((seen ^ context_state[stream]) & care) == 0) return "";
+      care = ~context_unknown[stream] & ~CONTEXT_LANE_FIELDS;
+      if (((seen ^ context_state[stream]) & care) == 0) return lane_problem(stream, seen);
       foreach (history[i])
         if (history[i].stream == stream && history[i].cycle >= since && ((seen ^ history[i].context_before) & care) == 0) begin
           if (settle) context_state[stream] = seen;
-          return "";
+          return lane_problem(stream, seen);
         end
       return $sformatf("context %0d reads %h, expected %h (unknown bits %h)", stream, seen, context_state[stream],
-                       context_unknown[stream]);
+                       context_unknown[stream] | CONTEXT_LANE_FIELDS);
     endfunction
 
+    // A core reset may leave a context from before the last segments of its
+    // stream, whose head the bench has since reposted
     function void forget_pending();
       foreach (stream_pending[i]) stream_pending[i] = 0;
       foreach (windows[i]) windows[i].unresolved = 0;
+      foreach (lane_rule[i]) if (lane_rule[i] == LANE_TAKEN) lane_rule[i] = LANE_OPEN;
     endfunction
   endclass
 

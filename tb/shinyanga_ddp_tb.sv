@@ -959,7 +959,10 @@ module shinyanga_ddp_tb;
         REQUEST_TABLE_READ: table_read_now(request.table_number, request.index, result);
         REQUEST_TABLE_EXPECT: begin
           table_read_now(request.table_number, request.index, result);
-          if (result != request.value)
+          if (request.table_number == TABLE_CONTEXT) begin
+            problem = model.context_exact(request.index, result, request.value);
+            if (problem != "") fail($sformatf("%s: %s", request.what, problem));
+          end else if (result != request.value)
             fail($sformatf("%s: table %0d entry %0d reads %h, expected %h", request.what, request.table_number,
                            request.index, result, request.value));
         end
@@ -1150,8 +1153,22 @@ module shinyanga_ddp_tb;
   task automatic open_untagged_stream(int ring_log2, output int stream);
     stream = allocate_stream();
     open_stream(stream, domain, descriptor_next, ring_log2, 1'b1, -1);
+    empty_ring(stream);
     descriptor_next = (descriptor_next + (1 << ring_log2)) % 1024;
   endtask
+
+  // Post every descriptor of a new ring with the phase that reads as empty,
+  // as software sets a ring up. An entry never written holds whatever the
+  // SRAM started with, which can read as posted and give the admission
+  // hint a lane that no descriptor has.
+  function automatic void empty_ring(int stream);
+    descriptor_t d;
+    for (int position = 0; position < 1 << plan[stream].ring_size_log2; position++) begin
+      d = random_entry();
+      d.phase = position < plan[stream].ring_head ? plan[stream].ring_phase : !plan[stream].ring_phase;
+      post_descriptor((plan[stream].ring_base + position) % 1024, d);
+    end
+  endfunction
 
   // Register a region and fill its page-list entries
   task automatic add_region(bit page_2m, bit [31:0] length, int hole, output region_info_t info);
@@ -1437,6 +1454,8 @@ module shinyanga_ddp_tb;
     note($sformatf("%0d AHB transfers, %0d SENSOR polls, %0d feedthrough cycles, %0d core resets", ahb_transfers,
                    sensor_polls, ft_checked, core_resets_seen));
     note($sformatf("rx_ready held to the skid rule in %0d cycles", rx_ready_checked));
+    note($sformatf("%0d context reads held to a known head lane, %0d to a cleared one", model.lanes_known,
+                   model.lanes_cleared));
     $display("BENCH PASS");
     $finish;
   end

@@ -1203,6 +1203,7 @@
     int response;
     longint accepted;
     longint finished;
+    string problem;
 
     open_tagged_stream(stream);
     register_write(ADDRESS_TABLE_INDEX, index_value(TABLE_CONTEXT, stream));
@@ -1242,11 +1243,13 @@
     // Check the read against the context before and after the segment
     expected = odd.outcome[0].context_after;
     if (odd.accept_cycle > accepted + COMMAND_CROSSING) expected = odd.context_before;
-    else if (odd.accept_cycle > accepted && seen == odd.context_before) expected = seen;
-    if (seen != expected)
+    else if (odd.accept_cycle > accepted && context_equal(odd.context_before, seen)) expected = seen;
+    if (!context_equal(expected, seen))
       fail($sformatf("context read of stream %0d addressed at cycle %0d, reaching the core by %0d, under %s (beats %0d to %0d): reads error %0d last_error %0d, expected error %0d last_error %0d (%h, expected %h)",
                      stream, accepted, accepted + COMMAND_CROSSING, odd.describe(), odd.accept_cycle, odd.last_beat_cycle,
                      seen.error, seen.last_error, expected.error, expected.last_error, seen, expected));
+    problem = model.lane_problem(stream, seen);
+    if (problem != "") fail(problem);
 
     // Read again later, then send a segment that the stream must drop
     wait_cycles(200);
@@ -1542,6 +1545,7 @@
     // Back-to-back one-beat Sends of one stream, the ring crossing entry 1023
     stream = allocate_stream();
     open_stream(stream, domain, descriptor_next, 6, 1'b1, 10);
+    empty_ring(stream);
     descriptor_next = (descriptor_next + 64) % 1024;
     for (int i = 0; i < 24; i++) begin
       payload = $urandom_range(14, 1);
@@ -2326,7 +2330,7 @@
       wait (rst_n === 1'b1);
       wait_cycles(10);
       table_read(TABLE_CONTEXT, idle_stream, seen);
-      if (response == RESPONSE_OKAY && seen != value)
+      if (response == RESPONSE_OKAY && !context_equal(value, seen))
         fail($sformatf("table write ended OKAY across a core reset %0d cycles in but was not performed", k));
       problem = model.abort_table_write(seen);
       if (problem != "") fail(problem);
