@@ -74,6 +74,7 @@
       "+test=errors",
       "+test=pages",
       "+test=untagged",
+      "+test=hints",
       "+test=ahb",
       "+test=resets",
       "+test=feedthrough",

@@ -1691,6 +1691,307 @@
   endtask
 
   //--------------------------------------------------------------------------
+  // Host lane hints of short untagged segments
+  //--------------------------------------------------------------------------
+
+  longint hint_latency = 0;
+
+  // Pick a payload of size beats that starts at beat_offset in its first
+  // beat, and a host lane at which it needs no more writes than beats, or
+  // exactly one more
+  task automatic hint_shape(int size, int beat_offset, bit over, output int payload, output int lane);
+    if (over) begin
+      lane = $urandom_range(31, beat_offset + 1);
+      payload = 32 * (size - 1) + $urandom_range(32, 33 - (lane - beat_offset)) - beat_offset;
+    end else begin
+      lane = $urandom_range(beat_offset);
+      payload = $urandom_range(32 * size - beat_offset, 32 * (size - 1) - beat_offset + 1);
+    end
+  endtask
+
+  // Make a short segment: untagged, a message of its own (L set, MO 0) with
+  // its descriptor posted at the head, or tagged in a region of 4 KB pages
+  task automatic hint_segment(int stream, bit with_tag, int size, bit over, output ddp_segment s);
+    region_info_t info;
+    int header;
+    int offset;
+    int payload;
+    int lane;
+    header = with_tag ? TAGGED_HEADER : UNTAGGED_HEADER;
+    offset = $urandom_range(30 - header);
+    hint_shape(size, offset + header, over, payload, lane);
+    if (with_tag) begin
+      info = regions[$urandom_range(1)];
+      s = tagged_segment(stream, info, pick_offset(info, payload, lane), payload, roll(50), offset);
+    end else untagged_message(stream, payload, offset, lane, $urandom_range(64), s);
+    if (s.beats() != size || (over ? lines(lane, payload) != size + 1 : lines(lane, payload) > size))
+      fail($sformatf("bench: %s at host lane %0d is not %0d beats with %s", s.describe(), lane, size,
+                     over ? "one write more" : "no more writes"));
+  endtask
+
+  // Drain a case, print its largest first-write latency, and add a miss of the limit
+  task automatic hint_verdict(string what, ddp_segment batch[$], ref string misses[$]);
+    ddp_segment worst;
+    longint latency;
+    string text;
+    drain(what);
+    worst = null;
+    latency = 0;
+    foreach (batch[i])
+      if (batch[i].first_write_cycle >= 0 && batch[i].first_write_cycle - batch[i].accept_cycle > latency) begin
+        latency = batch[i].first_write_cycle - batch[i].accept_cycle;
+        worst = batch[i];
+      end
+    note($sformatf("%s: %0d segments, largest first-write latency %0d", what, batch.size(), latency));
+    if (latency > hint_latency) hint_latency = latency;
+    if (latency > FIRST_WRITE_CYCLES) begin
+      text = worst.describe();
+      misses.push_back($sformatf("%s: first write of %s came %0d cycles after its first beat at cycle %0d, limit %0d",
+                                 what, text, latency, worst.accept_cycle, FIRST_WRITE_CYCLES));
+    end
+  endtask
+
+  // Rate from the first beat of the 11th segment to the last beat
+  function automatic real batch_rate(ddp_segment batch[$]);
+    longint beats;
+    beats = 0;
+    for (int i = 10; i < batch.size(); i++) beats += batch[i].beats();
+    return real'(beats) / real'(batch[$].last_beat_cycle - batch[10].accept_cycle + 1);
+  endfunction
+
+  // Post the next message of each stream before a batch goes, so that the
+  // batch's last message of the stream finds its descriptor at the new head
+  task automatic post_ahead(int streams[$], output ddp_segment ahead[$]);
+    ddp_segment s;
+    ahead.delete();
+    foreach (streams[i]) begin
+      hint_segment(streams[i], 1'b0, $urandom_range(5, 2), roll(50), s);
+      ahead.push_back(s);
+    end
+  endtask
+
+  // Read the contexts back once the batch is placed, then send the messages posted ahead
+  task automatic read_then_send(int streams[$], ddp_segment ahead[$], string what, ref string misses[$]);
+    foreach (streams[i]) context_expect(streams[i], cycle);
+    foreach (ahead[i]) send(ahead[i]);
+    hint_verdict(what, ahead, misses);
+  endtask
+
+  // Send 40 messages each of two, three, four and five beats back to back
+  // on one stream, header at byte 0 and the descriptor address at the
+  // payload's offset in the beat, so one write per beat
+  task automatic single_stream_rates(int stream, ref string misses[$]);
+    ddp_segment batch[$];
+    ddp_segment ahead[$];
+    ddp_segment s;
+    int payload;
+    real rate;
+
+    for (int size = 2; size <= 5; size++) begin
+      batch.delete();
+      for (int i = 0; i < 40; i++) begin
+        payload = $urandom_range(32 * size - UNTAGGED_HEADER, 32 * (size - 1) - UNTAGGED_HEADER + 1);
+        untagged_message(stream, payload, 0, UNTAGGED_HEADER, $urandom_range(64), s);
+        if (s.beats() != size || lines(UNTAGGED_HEADER, payload) != size)
+          fail($sformatf("bench: %s is not %0d beats of one write each", s.describe(), size));
+        batch.push_back(s);
+      end
+      post_ahead({stream}, ahead);
+      wait_posts();
+      foreach (batch[i]) send(batch[i]);
+      hint_verdict($sformatf("hints, %0d-beat messages on one stream", size), batch, misses);
+      rate = batch_rate(batch);
+      $display("FIGURE single_stream_untagged_short%0d_rx_beats_per_cycle %0.4f", size, rate);
+      read_then_send({stream}, ahead, "hints, a message posted ahead of a context read", misses);
+    end
+  endtask
+
+  // Send 96 short untagged segments of two to five beats back to back on
+  // eight streams, each at a host lane that needs a write more than its
+  // beats, then 96 with aligned and misaligned lanes mixed at random
+  task automatic misaligned_streams(ref string misses[$]);
+    ddp_segment batch[$];
+    ddp_segment ahead[$];
+    ddp_segment s;
+    int count[8];
+    int k;
+    string what;
+
+    for (int round = 0; round < 2; round++) begin
+      batch.delete();
+      foreach (count[i]) count[i] = 0;
+      for (int i = 0; i < 96; i++) begin
+        if (round == 0) k = i % 8;
+        else do k = $urandom_range(7); while (count[k] >= 14);
+        count[k]++;
+        hint_segment(untagged_streams[k], 1'b0, $urandom_range(5, 2), round == 0 || roll(50), s);
+        batch.push_back(s);
+      end
+      post_ahead(untagged_streams, ahead);
+      wait_posts();
+      foreach (batch[i]) send(batch[i]);
+      what = round == 0 ? "hints, misaligned segments on eight streams" : "hints, aligned and misaligned segments mixed";
+      hint_verdict(what, batch, misses);
+      note($sformatf("%s: %0.4f beats per cycle", what, batch_rate(batch)));
+      read_then_send(untagged_streams, ahead, "hints, messages posted ahead of context reads", misses);
+    end
+  endtask
+
+  // Mark the descriptor behind the head of a stream empty at host lane 0, a
+  // lane that every payload fits
+  function automatic void empty_behind_head(int stream);
+    descriptor_t d;
+    int next;
+    next = (plan[stream].ring_head + 1) % (1 << plan[stream].ring_size_log2);
+    d = random_entry();
+    d.address[4:0] = 5'd0;
+    d.phase = next == 0 ? plan[stream].ring_phase : !plan[stream].ring_phase;
+    post_descriptor((plan[stream].ring_base + next) % 1024, d);
+  endfunction
+
+  // Post a descriptor only once the message ahead of it has read its head,
+  // so that its segment gets no hint, and send it at a lane that needs a
+  // write more than its beats among misaligned segments of other streams.
+  // A second message of its stream follows eight segments later.
+  task automatic late_posts(int stream, ref string misses[$]);
+    ddp_segment batch[$];
+    ddp_segment first;
+    ddp_segment late;
+    ddp_segment follow;
+    ddp_segment others[$];
+    ddp_segment s;
+    longint start;
+
+    for (int round = 0; round < 8; round++) begin
+      empty_behind_head(stream);
+      hint_segment(stream, 1'b0, $urandom_range(5, 2), roll(50), first);
+      wait_posts();
+      first.gap_before = 20;
+      send(first);
+
+      // Wait for its first write, long after its descriptor reads
+      start = cycle;
+      while (first.writes_seen == 0) begin
+        @(posedge clk);
+        if (cycle - start > 200) fail($sformatf("bench: %s made no write in 200 cycles", first.describe()));
+      end
+      others.delete();
+      for (int i = 0; i < 16; i++) begin
+        hint_segment(untagged_streams[i % 8], 1'b0, $urandom_range(5, 2), 1'b1, s);
+        others.push_back(s);
+      end
+      hint_segment(stream, 1'b0, $urandom_range(5, 2), 1'b1, late);
+      hint_segment(stream, 1'b0, $urandom_range(5, 2), 1'b1, follow);
+      batch = {first, late};
+      send(late);
+      foreach (others[i]) begin
+        if (i == 8) begin
+          send(follow);
+          batch.push_back(follow);
+        end
+        send(others[i]);
+        batch.push_back(others[i]);
+      end
+      hint_verdict("hints, descriptors posted after the head was read", batch, misses);
+      context_expect(stream, cycle);
+    end
+  endtask
+
+  // Rewrite a quiet stream's context as it stands, but with head lane 0
+  // given as known, and release misaligned segments of that stream among
+  // others as soon as the command ends. The first time, read the context
+  // back in between.
+  task automatic lane_written(int stream, ref string misses[$]);
+    ddp_segment batch[$];
+    ddp_segment ahead[$];
+    ddp_segment s;
+    context_t c;
+
+    for (int round = 0; round < 8; round++) begin
+      c = model.context_state[stream];
+      c.head_lane = 5'd0;
+      c.head_lane_known = 1'b1;
+      batch.delete();
+      for (int i = 0; i < 12; i++) begin
+        hint_segment(i % 3 == 0 ? stream : untagged_streams[i % 8], 1'b0, $urandom_range(5, 2), 1'b1, s);
+        batch.push_back(s);
+      end
+      post_ahead({stream}, ahead);
+      wait_posts();
+      rx_hold = 1'b1;
+      foreach (batch[i]) send(batch[i]);
+      table_write(TABLE_CONTEXT, stream, c);
+      if (round == 0) context_expect(stream, cycle);
+      rx_hold = 1'b0;
+      hint_verdict("hints, segments right after a context write", batch, misses);
+      read_then_send({stream}, ahead, "hints, a message posted ahead of a context read", misses);
+    end
+  endtask
+
+  // Interleave tagged and untagged short segments, aligned or not, on one
+  // stream, then on four
+  task automatic mixed_kinds(int single, ref string misses[$]);
+    ddp_segment batch[$];
+    ddp_segment ahead[$];
+    ddp_segment s;
+    int streams[$];
+    int messages[4];
+    int k;
+    bit with_tag;
+
+    batch.delete();
+    for (int i = 0; i < 60; i++) begin
+      hint_segment(single, roll(50), $urandom_range(5, 2), roll(50), s);
+      batch.push_back(s);
+    end
+    post_ahead({single}, ahead);
+    wait_posts();
+    foreach (batch[i]) send(batch[i]);
+    hint_verdict("hints, tagged and untagged segments on one stream", batch, misses);
+    read_then_send({single}, ahead, "hints, a message posted ahead of a context read", misses);
+
+    batch.delete();
+    streams = untagged_streams[0:3];
+    foreach (messages[i]) messages[i] = 0;
+    for (int i = 0; i < 96; i++) begin
+      k = $urandom_range(3);
+      with_tag = messages[k] >= 14 || roll(50);
+      if (!with_tag) messages[k]++;
+      hint_segment(streams[k], with_tag, $urandom_range(5, 2), roll(50), s);
+      batch.push_back(s);
+    end
+    post_ahead(streams, ahead);
+    wait_posts();
+    foreach (batch[i]) send(batch[i]);
+    hint_verdict("hints, tagged and untagged segments on four streams", batch, misses);
+    read_then_send(streams, ahead, "hints, messages posted ahead of context reads", misses);
+  endtask
+
+  task automatic test_hints();
+    string misses[$];
+    int single;
+    int late;
+    int written;
+
+    environment(2, 8, 4, 32'h0001_0000);
+    open_untagged_stream(6, single);
+    open_untagged_stream(4, late);
+    open_untagged_stream(4, written);
+    wait_posts();
+    note($sformatf("hints: %0d table writes and %0d posts to set up", table_writes, posts_accepted));
+    single_stream_rates(single, misses);
+    misaligned_streams(misses);
+    late_posts(late, misses);
+    lane_written(written, misses);
+    mixed_kinds(single, misses);
+    $display("FIGURE hint_first_write_latency_cycles %0d", hint_latency);
+    note($sformatf("hints: %0d context reads showed a known head lane", model.lanes_known));
+    fail_on_misses(misses);
+    if (model.lanes_known == 0)
+      fail("no context read showed head_lane_known 1, though each batch posted the next head of its streams before it was sent");
+  endtask
+
+  //--------------------------------------------------------------------------
   // AHB registers and table access under traffic
   //--------------------------------------------------------------------------
 
