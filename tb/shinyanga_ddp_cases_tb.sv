@@ -410,7 +410,9 @@ module shinyanga_ddp_cases_tb;
     holding_read(value);
   endtask
 
-  // Fields that the specification leaves undefined while error is 1
+  // Fields that the specification leaves undefined while error is 1. The
+  // head lane fields are left out of every context compare here, and the
+  // main testbench judges them.
   function automatic bit [127:0] error_unknown();
     context_t fields;
     fields = '0;
@@ -424,7 +426,7 @@ module shinyanga_ddp_cases_tb;
     bit [127:0] seen;
     bit [127:0] care;
     table_read(TABLE_CONTEXT, stream, seen);
-    care = expected.error ? ~error_unknown() : '1;
+    care = (expected.error ? ~error_unknown() : '1) & ~CONTEXT_LANE_FIELDS;
     if (((seen ^ expected) & care) != 0)
       miss($sformatf("%s: context %0d reads %h, expected %h (care %h)", what, stream, seen, expected, care));
   endtask
@@ -1064,8 +1066,8 @@ module shinyanga_ddp_cases_tb;
 
       // Accept either order, which the read-back tells apart
       table_read(TABLE_CONTEXT, stream, seen);
-      landed_after = seen == written;
-      if (!landed_after && ((seen ^ written_failed) & ~error_unknown()) != 0)
+      landed_after = context_equal(written, seen);
+      if (!landed_after && ((seen ^ written_failed) & ~error_unknown() & ~CONTEXT_LANE_FIELDS) != 0)
         miss($sformatf("P3 %s: context reads %h, expected %h, or %h with error 1 and last_error 5", point, seen,
                        written, written_failed));
       after_list.push_back(landed_after);
@@ -1203,8 +1205,8 @@ module shinyanga_ddp_cases_tb;
       holding_read(seen);
 
       // The read returns the context before the Send, or after its final stage
-      landed_after = seen != c;
-      if (landed_after && ((seen ^ failed) & ~error_unknown()) != 0)
+      landed_after = !context_equal(c, seen);
+      if (landed_after && ((seen ^ failed) & ~error_unknown() & ~CONTEXT_LANE_FIELDS) != 0)
         miss($sformatf("P7 %s: context reads %h, expected %h, or %h with error 1 and last_error 14", point, seen, c,
                        failed));
       after_list.push_back(landed_after);
