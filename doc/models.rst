@@ -304,6 +304,8 @@ Counterexamples as testbench cases
 Cycle 0 is the first beat of the first segment. One-beat segments are
 used unless stated. A final-stage failure is made with a buffer overrun
 (code 14), because the order of a post and a descriptor read is free.
+Contexts read back are compared without ``head_lane`` and
+``head_lane_known``, which the main testbench judges.
 
 .. list-table::
    :header-rows: 1
