@@ -305,7 +305,12 @@ Cycle 0 is the first beat of the first segment. One-beat segments are
 used unless stated. A final-stage failure is made with a buffer overrun
 (code 14), because the order of a post and a descriptor read is free.
 Contexts read back are compared without ``head_lane`` and
-``head_lane_known``, which the main testbench judges.
+``head_lane_known``, which the main testbench judges. Pipeline variants
+12 to 14 have no case here. A wrong hint shows at the ports only as a
+late first write behind segments that need their spare writes, which the
+main testbench's hints run sends, and the planted faults m13 to m15 of
+the sign-off configuration put three such errors into the RTL for that
+run to catch.
 
 .. list-table::
    :header-rows: 1
@@ -364,23 +369,6 @@ Contexts read back are compared without ``head_lane`` and
        Send at cycle 4.
      - Both end with ``error`` 1 and ``last_error`` 12; ``ring_head``
        and ``msn`` are not compared
-   * - Pipeline 12
-     - Send of stream A with ``L`` clear at cycle 0, its descriptor at
-       lane a. After its slot has written back, ``SLOTS`` - 1 tagged
-       segments of stream C, then an AHB context write of stream B,
-       which takes the Send's slot, and two cycles later a Send of B with
-       ``L`` clear, its descriptor at lane b.
-     - The Send of B gets no lane hint
-   * - Pipeline 13
-     - Sends of stream S at cycles 0, 5 and 10, with ``L`` clear, set and
-       clear, and descriptors at heads h (lane a) and h + 1 (lane b).
-     - The third Send gets no lane hint and is placed at lane b
-   * - Pipeline 14
-     - AHB context write of stream S with ``head_lane_known`` 1 and
-       ``head_lane`` a at cycle 0, then a Send of S with ``L`` clear at
-       cycle 4, its descriptor at lane b.
-     - The Send gets no lane hint, and a context read returns
-       ``head_lane_known`` 0
    * - Message 1
      - ``wr_ready`` held low. Send with ``L`` set whose ``rx_length``
        covers one beat and which sends two.

@@ -537,8 +537,12 @@ untagged segment gets no hint when:
 
 The hint is exact while software keeps to the ring rules: a posted
 descriptor is not rewritten before the message that takes it completes.
-If one is, placement still uses the descriptor read at cycle 6, but a
-first write can come a cycle late for each rewritten descriptor.
+If one is, placement still uses the descriptor read at cycle 6, but the
+admission count runs a write short for the segment that takes it, so a
+later first write can come a cycle late. The queues behind placement are
+sized by the same count, and a testbench run in which every hint was
+wrong gave completions out of order, so treat a rewritten posted
+descriptor as a software error.
 
 Memories
 --------

@@ -128,15 +128,16 @@ module ddp_header_align (
   // its first beat one more for a host line beyond its beats, which its
   // decision may give back, and a length mismatch two. A tagged header in
   // the first beat gives the host lane, so that spare write is reserved
-  // only when the payload needs it. The spare write comes after the
-  // segment's last beat, and a payload that lies further into its beat
-  // than into its host line owes each write until the next beat brings
-  // the rest of its bytes. Either write stays in the count above the later
-  // beats of its segment until the last beat is taken. A one-beat segment
-  // reserves two, because placement finishes a segment at most every
-  // second cycle. The counts stand still in a cycle in which the aligner
-  // or placement waits on backpressure, a full staging buffer or a full
-  // tracker.
+  // only when the payload needs it. An untagged segment gives it back at
+  // the tracker's lane hint, or else at its decision. The spare write
+  // comes after the segment's last beat, and a payload that lies further
+  // into its beat than into its host line owes each write until the next
+  // beat brings the rest of its bytes. Either write stays in the count
+  // above the later beats of its segment until the last beat is taken. A
+  // one-beat segment reserves two, because placement finishes a segment at
+  // most every second cycle. The counts stand still in a cycle in which
+  // the aligner or placement waits on backpressure, a full staging buffer
+  // or a full tracker.
   typedef struct packed {
     logic [2:0] issue;
     logic       header;
@@ -249,6 +250,8 @@ module ddp_header_align (
   logic        model_hold;
   logic        refund;
   logic        refund_own;
+  logic        hint_refund;
+  logic        hint_refund_own;
   logic [16:0] bytes_left;
   logic [15:0] spare_held;
   logic [15:0] spare_now;
@@ -370,8 +373,6 @@ module ddp_header_align (
   logic [15:0] spare_shifted;
   logic [4:0]  undecided_popped;
   logic [4:0]  hinted;
-  logic        hint_refund;
-  logic        hint_refund_own;
   logic [15:0] spare_hinted;
 
   always_comb begin
