@@ -74,7 +74,6 @@
       "+test=errors",
       "+test=pages",
       "+test=untagged",
-      "+test=hints",
       "+test=ahb",
       "+test=resets",
       "+test=feedthrough",

@@ -308,7 +308,7 @@ Contexts read back are compared without ``head_lane`` and
 ``head_lane_known``, which the main testbench judges. Pipeline variants
 12 to 14 have no case here. A wrong hint shows at the ports only as a
 late first write behind segments that need their spare writes, which the
-main testbench's hints run sends, and the planted faults m13 to m15 of
+main testbench's untagged run sends, and the planted faults m13 to m15 of
 the sign-off configuration put three such errors into the RTL for that
 run to catch.
 

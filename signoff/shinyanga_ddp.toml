@@ -164,15 +164,15 @@ fails = "bench:run/test=threshold"
 patch = "tb/mutants/m12_registered_threshold.patch"
 fails = "bench:run/test=threshold"
 
-# Mutants of the lane hint, each caught by the hints run of the main bench
+# Mutants of the lane hint, each caught by the untagged run of the main bench
 [[fault]]
 patch = "tb/mutants/m13_hint_ignores_known.patch"
-fails = "bench:run/test=hints"
+fails = "bench:run/test=untagged"
 
 [[fault]]
 patch = "tb/mutants/m14_write_keeps_known.patch"
-fails = "bench:run/test=hints"
+fails = "bench:run/test=untagged"
 
 [[fault]]
 patch = "tb/mutants/m15_lane_of_used_head.patch"
-fails = "bench:run/test=hints"
+fails = "bench:run/test=untagged"

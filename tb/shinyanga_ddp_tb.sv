@@ -1424,7 +1424,7 @@ module shinyanga_ddp_tb;
       "workload": watchdog_ns = 80000.0;
       "unaligned": watchdog_ns = 40000.0;
       "short": watchdog_ns = 70000.0;
-      "hints": watchdog_ns = 80000.0;
+      "untagged": watchdog_ns = 140000.0;
       default: watchdog_ns = 60000.0;
     endcase
     note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, 2.0 * clk_half));
@@ -1436,8 +1436,11 @@ module shinyanga_ddp_tb;
       "errors": test_errors();
       "overrun": test_overrun();
       "pages": test_pages();
-      "untagged": test_untagged();
-      "hints": test_hints();
+      "untagged": begin
+        test_untagged();
+        drain("untagged, before the lane hints");
+        test_hints();
+      end
       "ahb": test_ahb();
       "resets": test_resets();
       "feedthrough": test_feedthrough();
