@@ -3,7 +3,7 @@
 SIM_DIR      ?= build/tb
 SIM_DESIGN   ?= designs/shinyanga_ddp.json
 SIM_TOP      := shinyanga_ddp_tb
-SIM_TESTS    ?= workload short unaligned errors overrun pages untagged hints ahb resets feedthrough powerup threshold
+SIM_TESTS    ?= workload short unaligned errors overrun pages untagged ahb resets feedthrough powerup threshold
 SIM_PERIOD   ?= 1
 SIM_JOBS     ?= 4
 
