@@ -1,34 +1,39 @@
 name,figure,value
 shinyanga_ddp,bench_context_access_cycles,26
 shinyanga_ddp,bench_first_write_latency_cycles,14
-shinyanga_ddp,bench_long_phase_end_ns,7716
+shinyanga_ddp,bench_hint_first_write_latency_cycles,14
+shinyanga_ddp,bench_long_phase_end_ns,7764
 shinyanga_ddp,bench_long_rx_beats_per_cycle,1
-shinyanga_ddp,bench_rx_beats_per_cycle,0.7067
+shinyanga_ddp,bench_rx_beats_per_cycle,1
 shinyanga_ddp,bench_short2_rx_beats_per_cycle,1
 shinyanga_ddp,bench_short3_rx_beats_per_cycle,1
 shinyanga_ddp,bench_short4_rx_beats_per_cycle,1
 shinyanga_ddp,bench_short5_rx_beats_per_cycle,1
 shinyanga_ddp,bench_short_segment_cycles,2
+shinyanga_ddp,bench_single_stream_untagged_short2_rx_beats_per_cycle,0.7143
+shinyanga_ddp,bench_single_stream_untagged_short3_rx_beats_per_cycle,0.8182
+shinyanga_ddp,bench_single_stream_untagged_short4_rx_beats_per_cycle,1
+shinyanga_ddp,bench_single_stream_untagged_short5_rx_beats_per_cycle,1
 shinyanga_ddp,bench_table_access_cycles,15
 shinyanga_ddp,bench_unaligned_first_write_latency_cycles,13
-shinyanga_ddp,bench_unaligned_rx_beats_per_cycle,0.959
-shinyanga_ddp,bench_untagged_short2_rx_beats_per_cycle,0.7067
-shinyanga_ddp,bench_untagged_short3_rx_beats_per_cycle,0.8197
+shinyanga_ddp,bench_unaligned_rx_beats_per_cycle,0.9557
+shinyanga_ddp,bench_untagged_short2_rx_beats_per_cycle,1
+shinyanga_ddp,bench_untagged_short3_rx_beats_per_cycle,1
 shinyanga_ddp,bench_untagged_short4_rx_beats_per_cycle,1
 shinyanga_ddp,bench_untagged_short5_rx_beats_per_cycle,1
-shinyanga_ddp,cell_area_um2,11037.7
+shinyanga_ddp,cell_area_um2,11061.8
 shinyanga_ddp,core_area_um2,63250.6
 shinyanga_ddp,die_area_um2,63250.6
-shinyanga_ddp,excepted_endpoints,2480
+shinyanga_ddp,excepted_endpoints,2494
 shinyanga_ddp,exceptions,19
-shinyanga_ddp,hold_slack_ns,0.007053
+shinyanga_ddp,hold_slack_ns,0.007956
 shinyanga_ddp,max_delays_ns,33.5
 shinyanga_ddp,period_ns,1
-shinyanga_ddp,power_mw,172.648
-shinyanga_ddp,setup_slack_ns,0.06457
-shinyanga_ddp,synth_cells,50307
-shinyanga_ddp,timed_endpoints,68517
-shinyanga_ddp,wire_length_um,1.07556e+06
+shinyanga_ddp,power_mw,172.935
+shinyanga_ddp,setup_slack_ns,0.041214
+shinyanga_ddp,synth_cells,51071
+shinyanga_ddp,timed_endpoints,68785
+shinyanga_ddp,wire_length_um,1.09291e+06
 shinyanga_ddp_eco1,bench_context_access_cycles,26
 shinyanga_ddp_eco1,bench_first_write_latency_cycles,12
 shinyanga_ddp_eco1,bench_rx_beats_per_cycle,1
