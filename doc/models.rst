@@ -499,7 +499,8 @@ compiled mode and runs its sets side by side.
    * - ``rate``
      - 120 segments of one size back to back, one to five beats. Tagged
        segments must reach one beat per cycle (one-beat ones one header
-       per two cycles). Untagged rates are reported, not judged.
+       per two cycles), and untagged ones of two to five beats, their
+       lanes hinted, must reach it too.
    * - ``burst``
      - One-beat segments behind a segment that needs one write more than
        it has beats
@@ -573,7 +574,8 @@ give the run's arguments with ``+only=N +trace``, for example::
 
    build/checks/admission/obj/bench +mode=random +count=20000 +pauses +backlogs +seed=25015 +only=1155 +trace
 
-On the present RTL every set passes at the default 8 jobs:
+On commit ``bd27799``, whose aligner and bench work as release 2.0.4's,
+every set passes at the default 8 jobs:
 
 .. list-table::
    :header-rows: 1
@@ -600,19 +602,20 @@ On the present RTL every set passes at the default 8 jobs:
      - 0
    * - ``backlog``
      - 160,000
-     - 15 cycles
-     - 5, at 15 cycles
+     - 14 cycles
+     - 0
    * - ``stream``
      - 80
      - 14 cycles
      - 0
 
-The residual misses are in ``backlog.0`` (list 5307), ``backlog.4``
-(lists 1155 and 7083) and ``backlog.6`` (lists 2879 and 4172). Three
-segments were taken in the cycle after a single cycle of ``wr_ready``
-low, and two 4 cycles after a ``cpl_ready`` or ``wr_ready`` stretch
-ended, while the completion queue still drained from it. The
-design review lists them as finding F4-5. The split sets depend on the
+The random lists now also draw whether each untagged lane is hinted, so
+they differ from those of release 2.0.3, which gave five residual misses
+in its ``backlog`` lists: three segments taken in the cycle after a
+single cycle of ``wr_ready`` low, and two taken 4 cycles after a
+``cpl_ready`` or ``wr_ready`` stretch ended, while the completion queue
+still drained from it. The present lists happen to hold no such case,
+and the design review keeps it open as finding F4-5. The split sets depend on the
 number of jobs, so fewer jobs run fewer ``backlog`` lists.
 
 What the models leave out

@@ -688,7 +688,7 @@ module admission_tb;
         // on one-beat ones; untagged segments are reported
         run_rate(1, 1'b1, 0.5);
         for (int beats = 2; beats <= 5; beats++) run_rate(beats, 1'b1, 1.0);
-        for (int beats = 2; beats <= 5; beats++) run_rate(beats, 1'b0, 0.0);
+        for (int beats = 2; beats <= 5; beats++) run_rate(beats, 1'b0, 1.0);
       end
       "burst": begin
         // One-beat segments behind a segment that needs one write more than
