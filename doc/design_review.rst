@@ -447,8 +447,9 @@ the plan alone.
      - Every slot, an AHB access's included, holds ``head_lane_known``
        at 0 from the cycle it is taken until its check stage, or its
        final stage for an untagged segment.
-     - pipeline model (lane hint property and its variants);
-       ``+test=ahb``
+     - pipeline model (lane hint property, variant 12); the lane-hint
+       cases of ``+test=untagged`` (context writes followed at once by
+       traffic)
    * - F5-2
      - Short untagged segments get no hint when they come less than
        seven cycles apart on one stream, after a tagged segment that
@@ -461,7 +462,7 @@ the plan alone.
      - The specification lists every case. A lane broadcast to younger
        tagged slots would remove one of them, and no cheap fix removes
        the others, so they are a stated limit.
-     - single-stream rates in ``+test=workload``
+     - single-stream rates of ``+test=untagged``, reported (open)
    * - F5-3
      - Context bits 109:104 read back as written in releases 2.0 to
        2.0.3 and as the engine left them in release 2.0.4, under the
@@ -469,7 +470,7 @@ the plan alone.
      - low
      - The interface states the change and that software needs neither
        field.
-     - ``+test=ahb`` (context reads)
+     - every context read of the main testbench
    * - F5-4
      - Software posts descriptor D1 again with another buffer after the
        segment before it recorded D1's lane. The next segment's hint then

@@ -523,9 +523,9 @@ untagged segment gets no hint when:
 
 * its first beat issues less than seven cycles after the first beat of an
   untagged segment of its own stream, or less than four cycles after that
-  of a tagged one (one cycle more after a straddling header), so short
-  untagged segments sent round robin over fewer than four streams are
-  taken more slowly;
+  of a tagged one (one cycle more after a straddling header), so
+  two-beat segments sent round robin over fewer than four streams, and
+  three-beat ones over fewer than three, are taken more slowly;
 * an AHB context access of its stream is between taking its slot and its
   check stage;
 * a tagged segment or AHB context read of its stream took the context

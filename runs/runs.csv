@@ -71,3 +71,4 @@ r42-1,route,-52.1,-1155.4,7.3,0,0,32131,build r42 of the lane-hint RTL (bd27799)
 r42-2,route,-6.5,-21.6,7.1,0,147,32068,build r42 with the address add split at bit 32 and every change-stage pass routed again (2625f04): placement +38.4 and clock tree +20.3 ps; the detailed route left 147 violations (108 shorts) on M6 at the pin edge of context bank 1 where the global route asked 143% of the tracks and a second call left 121; stopped
 r42-3,final,32.1,0.0,6.8,0,0,32227,build r42-2 with the channel density cap at 30% (25546d4): route 0 violations; routed +29.7 ps; change stage hold repair alone (288 cells) to +32.1 ps with no slew misses; sign-off size placement equiv electrical slack routing and ir checks pass
 release-2.0.4-record,sign-off,41.2,0.0,8.0,0,0,32227,record: make signoff SIGNOFF_RECORD=1 then make handoff in a fresh clone of 846737e with build/ empty and an empty HOME; both exit 0; SIGNOFF PASS (29 passed; faults 15 of 15; bench_rx_beats_per_cycle 1.0); own checks 8 of 8; hand-off checks 5 of 5, Liberty within 1.17 0.86 0.74 ps; final DEF and netlist equal to build r42 of ac7fbe2; see release-2.0.4.rst
+release-2.0.4,sign-off,41.2,0.0,8.0,0,0,32227,release: make signoff SIGNOFF_RELEASE=1 then make handoff in a fresh clone of b5e415f; both exit 0; SIGNOFF PASS (30 passed; record 37 of 37; faults 15 of 15); own checks 8 of 8; hand-off checks 5 of 5; final DEF and netlist identical to the recording run; see release-2.0.4.rst

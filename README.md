@@ -7,43 +7,38 @@ stream, region and page tables, and writes the payload to host memory at its
 final address. The block is flat in ASAP7 at 1.0 GHz, with 20 SRAM macros, a
 544-bit transmit feedthrough and the thermal monitor as a black box.
 
-![Macros (green), the thermal monitor (yellow), the placement unit's fence (cyan) and the feedthrough band with its stations (magenta), final layout of release 2.0.3](doc/layout_readme.png)
+![Macros (green), the thermal monitor (yellow), the placement unit's fence (cyan) and the feedthrough band with its stations (magenta), final layout of release 2.0.4](doc/layout_readme.png)
 
 ## Status
 
-**Release 2.0.3** is release 2.0.2 with faults of its receive front end
-mended (findings F4-1, F4-3 and F4-4 in
-[doc/design_review.rst](doc/design_review.rst)). A pause inside a segment
-no longer drops a write that the segment still owes from the admission
-count, a segment whose beats run past `rx_length` gets its one write
-without waiting for its end, and the port leaves a cycle more of room
-while placement is held or its done or completion queue is full. It keeps
-release 2.0.2's ports, registers (`ID` still reads 0x44445002), outline,
-macros, pins and spare groups. The changes add state to the admission
-count, which is computed for six kinds of beat in parallel, and a flag
-from the aligner to placement, more than the spare groups near those
-units could give, so the layout was built again from synthesis
-([runs/release-2.0.3.rst](runs/release-2.0.3.rst)).
+**Release 2.0.4** is release 2.0.3 with finding F4-2 of
+[doc/design_review.rst](doc/design_review.rst) mended by a change of the
+architecture, the lane hint. Untagged segments of two and three beats
+were taken at 0.71 and 0.82 beats per cycle, because the port learned
+an untagged segment's host lane only at its descriptor read and held its
+spare write until then. The stream context now keeps the lane of the
+descriptor at its ring head (bits 109:104), an untagged segment with `L`
+set also reads the next head, and the tracker hints each untagged
+segment's lane to the port at cycle 3, where the spare write is given
+back (*Shinyanga-DDP specification*, Pipeline). The change was reviewed
+from the requirements and the plan alone (findings F5-1 to F5-5). It
+keeps release 2.0.3's ports, registers (`ID` still reads 0x44445002),
+outline, macros, pins and spare groups. The layout was built again from
+synthesis, with the cell density of the macro channels capped at 30%
+instead of 40% ([runs/release-2.0.4.rst](runs/release-2.0.4.rst)).
 
-Release 2.0.3 is open, not signed off. The goal `bench_rx_beats_per_cycle`
-takes the lowest rate over long, tagged short and untagged short
-segments, and untagged segments of two and three beats are taken at
-0.7067 and 0.8197 beats per cycle (finding F4-2). The goal stands as its
-row in `signoff/pending`, so the sign-off reads SIGNOFF OPEN, and the
-release bars, which allow nothing open, would fail. Meeting it needs a
-change of the architecture (below). A first write one cycle late when
-the first beat comes just after backpressure (finding F4-5) is open as
-well.
-
-Release 2.0.3 is the layout of commit `f0d4672`. `make signoff
+Release 2.0.4 is the layout of commit `846737e`. `make signoff
 SIGNOFF_RECORD=1` and then `make handoff` in a fresh clone of that
 commit, with `build/` empty and an empty HOME, reusing no stage, both
-exited 0 (18:54 to 19:32 on 26 December 2026): SIGNOFF OPEN with 28
-checks passed, among them `faults` (12 of 12), and `goals` open on
-`bench_rx_beats_per_cycle` alone; the own checks 8 of 8; and the
-hand-off checks 5 of 5. The run wrote its figures to `runs/signoff.csv`
-in commit `6ebf493`, and the figures below come from it. Its final DEF
-and netlist equal those of the trial build r35-6 of the same RTL.
+exited 0 (21:23 to 22:05 on 26 December 2026): SIGNOFF PASS with 29
+checks passed, among them `faults` (15 of 15) and `goals` (4 of 4); the
+own checks 8 of 8; and the hand-off checks 5 of 5. The run wrote its
+figures to `runs/signoff.csv` in commit `b5e415f`, and the figures below
+come from it. `make signoff SIGNOFF_RELEASE=1` and then `make handoff`
+in a fresh clone of `b5e415f`, run the same way (22:06 to 22:56), both
+exited 0: SIGNOFF PASS under the release bars with 30 checks passed,
+`record` 37 of 37 against those figures, the own checks 8 of 8 and the
+hand-off checks 5 of 5. Both runs built the same final DEF and netlist.
 
 **Release 2.0** (commit `19fd410`) wrote the function of release 1.2
 into the RTL: the temperature threshold in `CONTROL` bits 15:4, the
@@ -55,14 +50,16 @@ spare cells over the standard-cell area, 864 cells in all, so that a
 later fix can be made in the metal layers alone on the routed database
 ([doc/floorplan.rst](doc/floorplan.rst), Spare cells). The picture
 [doc/spares.png](doc/spares.png) shows the groups (green) in the final
-layout of release 2.0.3. Release 2.0 was signed off with the release
+layout of release 2.0.4. Release 2.0 was signed off with the release
 bars; [runs/release-2.0.rst](runs/release-2.0.rst) gives its runs,
 [runs/release-2.0.1.rst](runs/release-2.0.1.rst) those of release 2.0.1
-and [runs/release-2.0.2.rst](runs/release-2.0.2.rst) those of release
-2.0.2.
+[runs/release-2.0.2.rst](runs/release-2.0.2.rst) those of release 2.0.2
+and [runs/release-2.0.3.rst](runs/release-2.0.3.rst) those of release
+2.0.3.
 
 | Release | Commit | What it is | Rebuild |
 |---|---|---|---|
+| 2.0.4 | `b5e415f` (layout of `846737e`) | release 2.0.3 with finding F4-2 mended by the lane hint, a change of the architecture | `make signoff SIGNOFF_RELEASE=1`, then `make handoff` |
 | 2.0.3 | `6ebf493` (layout of `f0d4672`) | release 2.0.2 with findings F4-1, F4-3 and F4-4 mended in the RTL; open on the beat-rate goal, not signed off | `make signoff`, then `make handoff` |
 | 2.0.2 | `4e5e1d7` (layout of `0c09569`) | release 2.0.1 with findings F3-1 to F3-4 mended in the RTL | `make signoff SIGNOFF_RELEASE=1`, then `make handoff` |
 | 2.0.1 | `a62a526` (layout of `bed7e54`) | release 2.0 with findings F2-1 to F2-3 mended in the RTL | `make signoff SIGNOFF_RELEASE=1`, then `make handoff` |
@@ -77,33 +74,32 @@ checkout ff4caea && make signoff SIGNOFF_RELEASE=1 && make handoff`. The
 release bars compare the run with the record that the commit holds in
 `runs/signoff.csv`.
 
-What is closed in release 2.0.3:
+What is closed in release 2.0.4:
 
-- The first write comes at most 14 cycles after the first beat also
-  behind a segment that pauses, behind the backlog that a `wr_ready`
-  stall leaves, and on a segment whose beats run past `rx_length` with a
-  pause (`+test=short` and `+test=errors` send the cases of findings F4-1
-  and F4-3). Every testbench run judges the limit, also near table
-  commands, and `make check-admission` judges it over every list of up to
-  five segments from reset in three sets of classes, every list of four
-  with pauses inside segments, 1.6 million random lists, 160,000 random
-  lists with pauses, 160,000 with pauses and stretches of `wr_ready` and
-  `cpl_ready` low, streams of 2,000 segments and the burst case, with the
-  tracker as a fixed delay (`bench_first_write_latency_cycles` 14). A
-  segment taken within a few cycles after backpressure ends can still be
-  written a cycle late (below).
-- Tagged segments of two, three, four and five beats that need one
-  write per beat are taken at 1.0 beats per cycle.
-- Release 2.0.2's closures hold: the monitor controls reach the monitor
-  after any reset (`make check-crossing`, `+test=resets`), segments that
-  need no completion are placed while five completions wait
-  (`+test=short`), and a context access takes its slot after the
-  arriving segment's last beat (`+test=errors`).
+- Untagged segments of two to five beats that need one write per beat,
+  sent back to back on eight streams, are taken at 1.0 beats per cycle,
+  as tagged ones are (`+test=workload`, goal `bench_rx_beats_per_cycle`
+  1.0). The lane hint is exact while software keeps to the ring rules:
+  the pipeline model checks that a known hint always equals the lane of
+  the descriptor that the segment reads, over every order of two
+  segments, a context access and posts (`make model`), and its three
+  broken variants fail. The main testbench judges the context's lane
+  fields at every context read, and its untagged run sends misaligned,
+  mixed, late-posted and just-written cases against the hint. Three
+  planted faults of the hint (m13 to m15) are caught by that run.
+- The first write comes at most 14 cycles after the first beat in every
+  testbench run and in every set of the front-end bench (`make
+  check-admission`), with the tracker's hint modelled and a quarter of
+  the random lanes left unknown.
+- Release 2.0.3's closures hold: findings F4-1, F4-3 and F4-4
+  (`+test=short`, `+test=errors`, `make check-admission`), the monitor
+  controls after any reset, segments that need no completion placed
+  while five completions wait, and a context access that takes its slot
+  after the arriving segment's last beat.
 - The threshold logic is ordinary RTL in `rtl/ddp_ahb.sv`, proved equal
   to release 1.2's patched RTL by the equivalence checker, and tested by
   the main testbench (`+test=threshold`). Its 12 mutants are planted
-  faults of the sign-off configuration, each caught by the threshold run
-  (`faults` 12 of 12).
+  faults of the sign-off configuration, each caught by the threshold run.
 - The outline is held in the flow settings rather than derived, and the
   abstract's outline and pins equal release 1.1's row for row
   (`check-abstract-release` against
@@ -115,27 +111,26 @@ What is closed in release 2.0.3:
 - The eight tie cells of `ID`'s revision byte are in place and
   do-not-touch.
 
-What is open in release 2.0.3:
+What is open in release 2.0.4:
 
-- Untagged segments of two and three beats are taken at 0.7067 and
-  0.8197 beats per cycle even when they need no more writes than beats,
-  which misses the requirements' one beat per cycle for that traffic
-  (finding F4-2). The goal `bench_rx_beats_per_cycle` fails on them and
-  stands as its row in `signoff/pending`. The port sees the same beats
-  whatever an untagged segment's descriptor address, and its decision
-  comes about 10 cycles after its first beat. To keep one beat per cycle
-  the port must take about five two-beat segments before the first of
-  them is decided, and if each needed a write more than its beats, the
-  fifth would be written 15 cycles after its first beat. Both figures
-  together need the host lane before the port admits the next segment,
-  or placement that lets a first write pass a spare one, a change of the
-  architecture that this release does not make.
+- Short untagged segments get no hint, and are taken as before at 0.71
+  and 0.82 beats per cycle for two and three beats, when they come less
+  than seven cycles apart on one stream, after a tagged segment that
+  copied an unknown lane, after a context write, or when the next
+  descriptor was not posted when the segment before read the ring head
+  (always so in a ring of one descriptor). Back to back on one stream,
+  two- and three-beat messages run at 0.7143 and 0.8182 beats per cycle
+  (`+test=untagged`, figures `single_stream_untagged_short2` and `3`),
+  below the requirements' one beat per cycle for that traffic (finding
+  F5-2). The specification states each case. A fix needs the lanes of
+  several descriptors ahead in the context and a way to pass them to the
+  younger slots of the stream, which this release does not make.
 - A first beat taken 1 to 4 cycles after a stretch of `wr_ready` or
   `cpl_ready` low can be written 15 cycles after it, one over the limit,
   while the output stage or the completion queue drains (finding F4-5).
-  The front-end bench reports these as residual misses: 5 of its 160,000
-  backlog lists at 8 jobs, none later than 15 cycles. It fails on any
-  miss more than 8 cycles after backpressure or more than 2 cycles late.
+  The front-end bench reported 5 such residual misses in 160,000
+  backlog lists on release 2.0.3; the lists of release 2.0.4's bench are
+  drawn differently and showed none, which does not mean it is mended.
 - No top was routed against the abstract, and no metal-only fix was
   tried on the database.
 
@@ -154,40 +149,42 @@ a separate build that no later release could take further. Release
 to F3-4 (commits `ff0f94d`, `c77fb8e` and `7be5a23`), and release 2.0.3
 for findings F4-1, F4-3 and F4-4 (commits `ed8bfa7`, `cc0c28a`,
 `d7908b7`, `bc1e439`, `b788f91`, `d3be898` and `33af2e9`), each with a
-test that failed before.
+test that failed before. Release 2.0.4 changes the architecture for
+finding F4-2 (commits `bd27799` and `2625f04`), after the plan review
+that the requirements ask for.
 
-| Target | Limit | Measured in release 2.0.3 (recording run, fresh clone of `f0d4672`) | Verdict |
+| Target | Limit | Measured in release 2.0.4 (recording run, fresh clone of `846737e`) | Verdict |
 |---|---|---|---|
-| Setup, `func` and `shift`, SS, TT and FF, 5% OCV, 30 ps uncertainty, extracted | slack >= 0 | +64.6 ps (func, SS, `rx_first` into `u_align.bytes_left[13]`; +57.8 ps in release 2.0.2) | pass |
-| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +7.1 ps (func, FF, `u_tagged.stage5_end[3]` into the scan input of `u_tracker.context_hold[99]`) | pass |
+| Setup, `func` and `shift`, SS, TT and FF, 5% OCV, 30 ps uncertainty, extracted | slack >= 0 | +41.2 ps (func, SS, `u_align.give_back_last[1]` into `u_align.rx_ready`; +64.6 ps in release 2.0.3) | pass |
+| Hold, every mode and corner, 8 ps uncertainty | slack >= 0 | +8.0 ps (func, FF, `u_untagged.descriptor_address[1]` into the scan input of `u_untagged.table_rdata[0]`) | pass |
 | Clocks | `clk` 1.0 GHz; `hclk` 400 MHz and `sensor_clk` 50 MHz, asynchronous | timed in both modes at each corner; 9 of 9 crossing items | pass |
-| Scan shift | 100 MHz, 8 chains | chains of 1,088 and 2,060 to 2,064 flops, the 72 spare flops among them on chains 1, 3, 4, 5 and 7, shifted at 10 ns in simulation of the final netlist (`make check-scan`); shift mode timed at 10 ns | pass |
+| Scan shift | 100 MHz, 8 chains | chains of 1,088 and 2,069 to 2,074 flops, the 72 spare flops among them on chains 1, 3, 4, 5 and 7, shifted at 10 ns in simulation of the final netlist (`make check-scan`); shift mode timed at 10 ns | pass |
 | Port budgets | inputs 450, 400, 500 and 1,250 ps; outputs 500, 400, 500 and 1,250 ps | in `constraints/`, held to the specification by the `sdc` check | pass |
 | Pin edges | receive and receive-post north, placement south, completion and `ft_out` east, `ft_in` and AHB west | every port on its edge; the abstract's outline and pins equal release 1.1's (`make check-abstract-release`) | pass |
 | Outline | 5:2, wide side east-west; die at most 63,251 um2 | 395.712 x 159.840 um, 63,250.6 um2, held in the flow settings | pass |
-| Utilization | 48% at the start | 47.65% at the floorplan, 47.83% with the spare cells, 50.9% routed | pass |
+| Utilization | 48% at the start | 47.76% at the floorplan, 47.95% with the spare cells, 51.0% routed | pass |
 | Routing layers | signals on M1 to M7, M8 and M9 for supply | signal wires on M1 to M7 only; M8 and M9 hold the supply mesh | pass |
-| Static drop, VDD and VSS | 3% (21 mV) | 1.41% VDD (9.9 mV, at a staging register file), 1.54% VSS (10.8 mV) | pass |
+| Static drop, VDD and VSS | 3% (21 mV) | 1.40% VDD (9.8 mV, at a staging register file), 1.53% VSS (10.7 mV) | pass |
 | Static drop at the monitor's supply pins | 2% (14 mV) | 1.33 mV VDD, 1.50 mV VSS (own check) | pass |
-| Monitor to `u_placement` cell centroid | <= 30 um | 6.8 um (own check) | pass |
+| Monitor to `u_placement` cell centroid | <= 30 um | 7.0 um (own check) | pass |
 | Monitor keep-out | no routing over it on M1 to M5, 2 um halo | clear apart from the stubs to its own pins (`make check-keepout`) | pass |
 | Transmit feedthrough | two stations, exactly two cycles, no logic, own chain | all 544 bits pass two flops on chain 0 with buffers alone (`make check-feedthrough`); every run checks `ft_out` two cycles after `ft_in` | pass |
-| SLVT share of cells | <= 35% | 6.6%, 4,551 of 68,506 (own check) | pass |
+| SLVT share of cells | <= 35% | 6.2%, 4,310 of 69,539 (own check) | pass |
 | Slew, capacitance, port buffers | Liberty and SDC limits | no pin over, every mode and corner; one buffer alone on every signal port's net (`make check-ports`) | pass |
-| Clock tree | 60 ps clock slew at TT; port-register skew 50 ps | clock slew 37.6 ps at TT; port-register skew 20.8, 20.9 and 22.0 ps at SS, TT and FF; `clk` insertion 240.9 to 283.7 ps, 42.7 ps spread, 257.9 ps mean over 15,074 registers at SS (own check) | pass |
+| Clock tree | 60 ps clock slew at TT; port-register skew 50 ps | clock slew 48.9 ps at TT; port-register skew 41.1, 39.9 and 39.7 ps at SS, TT and FF; `clk` insertion 231.9 to 289.6 ps, 57.7 ps spread, 248.5 ps mean over 15,141 registers at SS (own check) | pass |
 | Spare cells | 72 groups, every site within 30 um | 864 cells, 117.6 um2, fixed; worst site 29.916 um from a group (`make check-spares`) | pass |
 | Router rules, DRC, LVS | none | 0 router markers, DRC and LVS pass | pass |
 | Equivalence, RTL against the final netlist, gate-level simulation |  | pass | pass |
-| Receive beats per cycle (goal `bench_rx_beats_per_cycle`) | >= 1.0 | 0.7067 and 0.8197 on untagged segments of two and three beats that need one write per beat; 1.0 on untagged four and five, on long segments and on tagged segments of two to five beats (`+test=workload`) | open (pending, finding F4-2) |
+| Receive beats per cycle (goal `bench_rx_beats_per_cycle`) | >= 1.0 | 1.0 on long segments and on tagged and untagged segments of two to five beats that need one write per beat, on eight streams (`+test=workload`); untagged two- and three-beat messages back to back on one stream 0.7143 and 0.8182, reported (`+test=untagged`, finding F5-2) | pass |
 | Cycles per one-beat segment | <= 2.0 | 2.0 (`+test=short`) | pass |
-| First input beat to first write | <= 14 cycles | 14 over one-beat segments behind short ones, in the burst case and behind a paused segment's backlog (`+test=short`, and the bursts that end `+test=workload`), 11 on the paused segments past `rx_length` (`+test=errors`), 13 unaligned; every run judges it, also near table commands; `make check-admission` 14 over every set, and 15 on 5 of its 160,000 backlog lists taken 1 to 4 cycles after backpressure (residual misses, finding F4-5) | pass; residual misses open |
+| First input beat to first write | <= 14 cycles | 14 over one-beat segments behind short ones, in the burst case and behind a paused segment's backlog (`+test=short`, and the bursts that end `+test=workload`), 14 in the lane-hint cases (`+test=untagged`), 11 on the paused segments past `rx_length` (`+test=errors`), 13 unaligned; every run judges it, also near table commands; `make check-admission` 14 over every set at 8 jobs, run on commit `bd27799`, whose aligner and front-end bench work as release 2.0.4's, with no residual miss | pass; residual misses open (finding F4-5) |
 | Stream match across the in-flight slots | all 16 slots in one cycle | match at cycle 1 over every slot (`+test=untagged`, `+test=short`) | pass |
 | AHB table and context access | 40 and 64 cycles | 15 and 26 cycles at seed 1 | pass |
-| Coverage, mutants, planted faults | 90%; 26 of 30 and 14 of 20 | 99.8% of lines and of branches; 29 of 30 and 19 of 20 (28 of 30 by the main testbench alone, which is what binds at a release); the 12 faults of the threshold logic all caught | pass |
-| Cells after synthesis | about 50,000 | 50,307 at `SLOTS` = 16 (the sign-off command counts 50,188 logic and register cells) | reported |
-| Hold delay cells | about 2,000 planned | 4,140, of which 2,293 on input ports, 1,147 on scan links and 694 between registers (3,835 in release 2.0.2) | reported |
-| Power on the workload |  | 172.6 mW over the workload run's long segments (172.8 mW in release 2.0.2) | reported |
-| Hand-off views | GDS, netlists, abstract, Liberty, SPEF, SDC, monitor views, note | written by `make handoff`; `make check-handoff` 5 of 5: abstract against the final DEF and equal to release 1.1's pin table, Liberty within 1.01, 0.84 and 0.52 ps of flat timing over 8,310 arcs at each corner, hand-off netlist equal to the RTL, netlist for LVS equal to the DEF | pass |
+| Coverage, mutants, planted faults | 90%; 26 of 30 and 14 of 20 | 99.8% of lines and of branches; 29 of 30 and 19 of 20, also by the main testbench alone, which is what binds at a release; the 12 faults of the threshold logic and the 3 of the lane hint all caught | pass |
+| Cells after synthesis | about 50,000 | 51,071 at `SLOTS` = 16 (the sign-off command counts 50,960 logic and register cells) | reported |
+| Hold delay cells | about 2,000 planned | 4,641, of which 2,826 on input ports (1,634 on `ft_in`), 986 on scan links and 824 between registers (4,140 in release 2.0.3) | reported |
+| Power on the workload |  | 172.9 mW over the workload run's long segments (172.6 mW in release 2.0.3) | reported |
+| Hand-off views | GDS, netlists, abstract, Liberty, SPEF, SDC, monitor views, note | written by `make handoff`; `make check-handoff` 5 of 5: abstract against the final DEF and equal to release 1.1's pin table, Liberty within 1.17, 0.86 and 0.74 ps of flat timing over 8,310 arcs at each corner, hand-off netlist equal to the RTL, netlist for LVS equal to the DEF | pass |
 
 ## Known weaknesses
 
@@ -197,7 +194,7 @@ These pass the checks but fall short of the plan, or rest on an assumption.
   30 um legs on M2 to M4, one x2 spare gate between a driver and its load
   costs 99 to 139 ps at SS, and 54 to 96 ps with 15 um legs (the
   floorplan document's fix-cost table, `scripts/fix_cost.py`), against a
-  worst setup slack of +64.6 ps. A fix on the slowest paths needs a group
+  worst setup slack of +41.2 ps. A fix on the slowest paths needs a group
   near both ends or an all-layer change.
 - The spare flops sit on `clk` leaves that the clock stage balances, as
   the plan asks, and the tree grows to reach them in corners where no
@@ -205,13 +202,15 @@ These pass the checks but fall short of the plan, or rest on an assumption.
   they cost about 29 ps of `clk` insertion, 11 ps of spread and 236 hold
   buffers at the layout tool's estimate (see
   [runs/release-2.0.rst](runs/release-2.0.rst)). Against release 1.2 the
-  port-register skew went from 12 to 22 ps in release 2.0.3 (22 ps in
-  release 2.0.2, 26 ps in release 2.0.1 and 29 ps in release 2.0, limit
-  50) and the clock slew at TT from 31.3 to 37.6 ps (38.1, 36.0 and
-  42.5 ps, limit 60).
-- The flow adds 4,140 hold delay cells against a plan of about 2,000.
-  2,293 sit on input ports, which have a minimum input delay of 0 at the
-  mean clock arrival (1,294 of them on `ft_in`), and 1,147 on scan links,
+  port-register skew went from 12 to 41 ps in release 2.0.4 (22 ps in
+  releases 2.0.3 and 2.0.2, 26 ps in release 2.0.1 and 29 ps in release
+  2.0, limit 50) and the clock slew at TT from 31.3 to 48.9 ps (37.6,
+  38.1, 36.0 and 42.5 ps, limit 60). The `clk` spread grew from 42.7 to
+  57.7 ps in release 2.0.4, whose placement differs from release 2.0.3's
+  by the lower channel density, and the cause was not traced further.
+- The flow adds 4,641 hold delay cells against a plan of about 2,000.
+  2,826 sit on input ports, which have a minimum input delay of 0 at the
+  mean clock arrival (1,634 of them on `ft_in`), and 986 on scan links,
   nearly all between flops of the free branches on different leaves.
 - The worst site lies 29.916 um from a group, 0.084 um inside the reach.
   A group moved by two sites more would break it, which `make
@@ -245,45 +244,61 @@ These pass the checks but fall short of the plan, or rest on an assumption.
 - The port admits a first beat by a count of the beats already taken.
   Its 14-cycle bound is checked by the front-end bench (`make
   check-admission`), not proved. That bench takes the tracker as a fixed
-  7-cycle decision, so slot and table-access stalls are covered only by
-  the main testbench. Over every list of up to five segments from reset
+  7-cycle decision, with the lane hint a cycle after each header as the
+  bench gives it, so slot and table-access stalls and the hint's own
+  rules are covered only by the main testbench and the pipeline model. Over every list of up to five segments from reset
   in three sets of classes, every list of four with pauses inside
   segments, 1.9 million random lists with and without pauses and
   backlogs, and 80 streams of 2,000 segments, the first write comes at
   14 cycles, the limit, on the worst bursts.
 - A first beat taken 1 to 4 cycles after a stretch of `wr_ready` or
   `cpl_ready` low can be written after 15 cycles (finding F4-5, 5 of the
-  bench's 160,000 backlog lists). The count does not follow the
+  bench's 160,000 backlog lists on release 2.0.3; the lists of release
+  2.0.4's bench are drawn differently and none showed it). The count does not follow the
   completion queue's drain, and `wr_ready` is kept off the port's
   decision. The bench reports these as residual misses and fails on any
   miss more than 8 cycles after backpressure or more than 2 cycles late,
   so a fault that made only such misses would pass it.
-- An untagged segment's host lane is known only at its descriptor read,
-  so the count holds its spare write until the decision. Untagged
-  segments of two and three beats are taken at 0.71 and 0.82 beats per
-  cycle even when they need no more writes than beats, which misses the
-  requirements' one beat per cycle for that traffic, and the sign-off
-  goal `bench_rx_beats_per_cycle` fails on them (pending row, finding
-  F4-2). The port sees the same beats whatever the descriptor's address,
-  so one beat per cycle cannot be promised for them together with the
-  14-cycle limit without knowing the lane earlier.
+- The lane hint rests on a rule for software: a posted descriptor is not
+  written again before the message that takes it completes. If it is,
+  the admission count runs a write short, a later first write can come a
+  cycle late, and in a testbench run with a broken hint that was wrong
+  for every segment, completions came out of order, because the queues
+  behind placement are sized by the count. The interface states the rule
+  (finding F5-4). No check of the engine can enforce it.
+- A tagged segment or context read that copies a stream's context while
+  an untagged segment ahead of it has not passed its final stage writes
+  the lane back as unknown, so the stream's next untagged segment is
+  taken without a hint. A broadcast of the lane to the younger slots of
+  the stream would remove this case (finding F5-2).
+- The context's bits 109:104 read back as the engine left them, where
+  releases 2.0 to 2.0.3 returned what was written, under the same `ID`
+  (finding F5-3).
 - The layout's setup slack moves by tens of picoseconds between builds of
   nearly the same RTL, because synthesis and placement change with every
   edit: the flow's own final timing of builds r35-1 to r35-6 ranged from
-  -74 to +57 ps (`runs/runs.csv`). Closure rests on the build of
-  `f0d4672`, and an RTL change must be timed again from synthesis.
+  -74 to +57 ps, and the lane-hint builds r42-1 to r42-3 went from
+  -52 ps routed to a route that did not close and to +32 ps
+  (`runs/runs.csv`). Closure rests on the build of `846737e`, and an RTL
+  change must be timed again from synthesis.
 - A comment above placement's mismatch hold still says that the last
   write waits for the end; the comment below it gives the exception for
   beats past `rx_length`. It was left as it is, because the recorded
   layout is built from that text.
-- The worst setup path runs from `rx_first` into the aligner's byte
-  count, +64.6 ps at SS.
+- The worst setup path runs from the aligner's two-bit give-back of
+  spare writes, which the lane hint added, into `rx_ready`, +41.2 ps at
+  SS.
 - In the four-state simulator (`make bench-four-state`), the errors run
   stops at core cycle 3333: a core handshake output is unknown after the
   core reset. The same bench on release 2.0.2's RTL stops at the same
   cycle. The two-state runs, the gate-level simulation of the sign-off
   command and `make check-reset-x` pass, and the cause was not traced in
-  this release. The other four-state runs were not run on release 2.0.3.
+  this release. Of the other four-state runs, only the untagged cases
+  and the lane-hint cases were made on the lane-hint RTL, as two runs
+  before the lane-hint cases joined the untagged run. Both printed BENCH
+  PASS, but the simulator then prints a summary of its warnings, which
+  the verdict of `make bench-four-state` counts as a failure, as it does
+  on earlier releases.
 - Two mutants of the present draw survive both testbenches, one in the
   draw over all modules and one in control logic, and a third survived
   in release 2.0's draw. The testbench notes give the reason that no
