@@ -574,8 +574,8 @@ give the run's arguments with ``+only=N +trace``, for example::
 
    build/checks/admission/obj/bench +mode=random +count=20000 +pauses +backlogs +seed=25015 +only=1155 +trace
 
-On commit ``bd27799``, whose aligner and bench work as release 2.0.4's,
-every set passes at the default 8 jobs:
+In CI on commit ``2fe3ab5`` (release 2.0.4), every set passes at the
+default 8 jobs:
 
 .. list-table::
    :header-rows: 1

@@ -20,7 +20,10 @@ spare write until then. The stream context now keeps the lane of the
 descriptor at its ring head (bits 109:104), an untagged segment with `L`
 set also reads the next head, and the tracker hints each untagged
 segment's lane to the port at cycle 3, where the spare write is given
-back (*Shinyanga-DDP specification*, Pipeline). The change was reviewed
+back (*Shinyanga-DDP specification*, Pipeline). Untagged segments that
+get no hint, short messages back to back on one stream among them, are
+still taken at 0.71 and 0.82 beats per cycle (finding F5-2, open). The
+change was reviewed
 from the requirements and the plan alone (findings F5-1 to F5-5). It
 keeps release 2.0.3's ports, registers (`ID` still reads 0x44445002),
 outline, macros, pins and spare groups. The layout was built again from
@@ -177,7 +180,7 @@ that the requirements ask for.
 | Equivalence, RTL against the final netlist, gate-level simulation |  | pass | pass |
 | Receive beats per cycle (goal `bench_rx_beats_per_cycle`) | >= 1.0 | 1.0 on long segments and on tagged and untagged segments of two to five beats that need one write per beat, on eight streams (`+test=workload`); untagged two- and three-beat messages back to back on one stream 0.7143 and 0.8182, reported (`+test=untagged`, finding F5-2) | pass |
 | Cycles per one-beat segment | <= 2.0 | 2.0 (`+test=short`) | pass |
-| First input beat to first write | <= 14 cycles | 14 over one-beat segments behind short ones, in the burst case and behind a paused segment's backlog (`+test=short`, and the bursts that end `+test=workload`), 14 in the lane-hint cases (`+test=untagged`), 11 on the paused segments past `rx_length` (`+test=errors`), 13 unaligned; every run judges it, also near table commands; `make check-admission` 14 over every set at 8 jobs, run on commit `bd27799`, whose aligner and front-end bench work as release 2.0.4's, with no residual miss | pass; residual misses open (finding F4-5) |
+| First input beat to first write | <= 14 cycles | 14 over one-beat segments behind short ones, in the burst case and behind a paused segment's backlog (`+test=short`, and the bursts that end `+test=workload`), 14 in the lane-hint cases (`+test=untagged`), 11 on the paused segments past `rx_length` (`+test=errors`), 13 unaligned; every run judges it, also near table commands; `make check-admission` 14 over every set at 8 jobs, with no residual miss (CI on `2fe3ab5`) | pass; residual misses open (finding F4-5) |
 | Stream match across the in-flight slots | all 16 slots in one cycle | match at cycle 1 over every slot (`+test=untagged`, `+test=short`) | pass |
 | AHB table and context access | 40 and 64 cycles | 15 and 26 cycles at seed 1 | pass |
 | Coverage, mutants, planted faults | 90%; 26 of 30 and 14 of 20 | 99.8% of lines and of branches; 29 of 30 and 19 of 20, also by the main testbench alone, which is what binds at a release; the 12 faults of the threshold logic and the 3 of the lane hint all caught | pass |
@@ -334,9 +337,9 @@ control crossing check (`make check-crossing`), the front-end bench (`make check
 (each must fail on a broken input) and the check that only `tools/` names
 the flow tools, and ends with a line `N passed, M failed`. Each step's log
 goes to `build/ci/`, and a failing step's last 200 lines are printed under
-its line. It took 745 s on a clean clone of `097714b` with an empty HOME
-(10 passed, 0 failed); the front-end bench step reported its 5 residual
-misses at 15 cycles.
+its line. It took 886 s on a clean clone of `2fe3ab5` with an empty
+HOME (10 passed, 0 failed); the front-end bench step passed every one of
+its 71 runs with no residual miss.
 
 | Target | What it does |
 |---|---|
