@@ -23,7 +23,7 @@ SIM_INPUTS   := $(SIM_SOURCES) tb/shinyanga_ddp_tests.svh
 # A run passes when its last line of its own is BENCH PASS and nothing failed
 define bench_verdict
 if grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' $(1) || \
-   [ "$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $(1) | tail -n 1)" != "BENCH PASS" ]; then \
+   [ "$$(grep -v -e '^- ' -e '^FIGURE ' -e '^poppy: warning' -e '^ *$$' $(1) | tail -n 1)" != "BENCH PASS" ]; then \
   failed=$$((failed + 1)); echo "FAIL  $$test"; grep -m 1 'BENCH FAIL' $(1); \
 else \
   passed=$$((passed + 1)); echo "PASS  $$test  $$(grep -h '^FIGURE' $(1) | cut -d' ' -f2- | paste -sd' ')"; \
