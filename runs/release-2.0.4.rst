@@ -239,11 +239,11 @@ spread was not traced.
 Not run or not checked
 ----------------------
 
-- ``make timing-classes`` was not run on this layout, and of the
-  four-state runs only the untagged and lane-hint cases were run, as two
-  runs on the lane-hint RTL before they were joined. Both printed BENCH
-  PASS; the verdict of ``make bench-four-state`` counts the simulator's
-  closing warning summary as a failure.
+- ``make timing-classes`` was not run on this layout. ``make
+  bench-four-state`` on the RTL of ``45ebdf2`` (the same as ``846737e``)
+  passed 11 of 12 runs; the errors run stops at core cycle 3122 on an
+  unknown core handshake output after the core reset, as it did at cycle
+  3333 on releases 2.0.2 and 2.0.3, and the cause was not traced.
 - The front-end bench takes the tracker as a fixed decision delay and
   the lane hint as the bench gives it, so the hint's own rules are
   covered by the main testbench and the pipeline model only.

@@ -292,16 +292,11 @@ These pass the checks but fall short of the plan, or rest on an assumption.
   spare writes, which the lane hint added, into `rx_ready`, +41.2 ps at
   SS.
 - In the four-state simulator (`make bench-four-state`), the errors run
-  stops at core cycle 3333: a core handshake output is unknown after the
-  core reset. The same bench on release 2.0.2's RTL stops at the same
-  cycle. The two-state runs, the gate-level simulation of the sign-off
-  command and `make check-reset-x` pass, and the cause was not traced in
-  this release. Of the other four-state runs, only the untagged cases
-  and the lane-hint cases were made on the lane-hint RTL, as two runs
-  before the lane-hint cases joined the untagged run. Both printed BENCH
-  PASS, but the simulator then prints a summary of its warnings, which
-  the verdict of `make bench-four-state` counts as a failure, as it does
-  on earlier releases.
+  stops at core cycle 3122 on release 2.0.4's RTL (3333 on releases 2.0.2
+  and 2.0.3): a core handshake output is unknown after the core reset.
+  The other 11 four-state runs pass. The two-state runs, the gate-level
+  simulation of the sign-off command and `make check-reset-x` pass, and
+  the cause was not traced.
 - Two mutants of the present draw survive both testbenches, one in the
   draw over all modules and one in control logic, and a third survived
   in release 2.0's draw. The testbench notes give the reason that no
