@@ -306,8 +306,9 @@ These pass the checks but fall short of the plan, or rest on an assumption.
   the two differ by up to 15 ps, which may also sway the tool's hold
   repair. The hand-off models are written with inputs timed one by one.
 - The testbenches repeat their port lists, and the front-end bench
-  repeats the top's instances of the aligner, placement and completion;
-  they are left as they are.
+  repeats the top's instances of the aligner, placement and completion
+  and the tracker's few lines that form the lane hint; they are left as
+  they are.
   The LEF readers of `scripts/check_lvs_netlist.py`,
   `scripts/hold_cells.py`, `scripts/layout_targets.py` and
   `scripts/check_spares.py` share their parsing loop, each keeping other
